@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/route_margin.tcl
 set report_dir $::env(REPORT_DIR)
 set signal_top $::env(MAX_ROUTING_LAYER)
 
@@ -27,21 +28,27 @@ puts $summary [format "global route, func: worst setup slack %.1f ps, worst hold
 # =============================================================================
 
 # Slew and capacitance go first, since routed wires loaded a FIFO net past its limit in run S3 (51.6 fF).
-# The margins come from the calibration on route R3: of the endpoints within 50 ps of failing, 95% lost at most
-# 11.9 ps of setup at SS and 7.0 ps of hold at FF between this estimate and extraction.
+# The margins, the fanout limit and the macros' extra hold margin are set out in route_margin.tcl; they hold
+# for this session only and leave the delivered constraints as they are.
 # A second round repairs what legalization and the incremental route took back (trial G1: setup +2.1 to -0.4 ps,
 # hold +7.0 to -4.8 ps after the first round).
+set_max_fanout $route_max_fanout [current_design]
+set macro_clock_pins [set_macro_hold_margin $route_macro_hold_extra_ps]
+puts $summary [format "repair margins: setup %.1f ps, hold %.1f ps, %.1f ps more at %d macro clock pins,\
+                       slew %d%%, fanout %d" $route_setup_margin_ps $route_hold_margin_ps $route_macro_hold_extra_ps \
+                   $macro_clock_pins $route_slew_margin_percent $route_max_fanout]
 foreach round {1 2} {
     global_route -start_incremental
     if {$round == 1} {
-        repair_design -verbose
+        repair_design -slew_margin $route_slew_margin_percent -verbose
     }
-    repair_timing -setup -setup_margin 12.0 -verbose
-    repair_timing -hold -hold_margin 7.0 -verbose
+    repair_timing -setup -setup_margin $route_setup_margin_ps -verbose
+    repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/8_congestion_repair.rpt
     estimate_parasitics -global_routing
-    puts $summary [format "after func repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps" $round \
+    puts $summary [format "after func repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps\
+                           (with the macros' extra hold margin)" $round \
                        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 close $summary

@@ -4,13 +4,14 @@
 
 # The functional session cannot time shift hold (see hold_shift.tcl), and the tree stage repaired it on
 # placement estimates only. This session reads the shift constraints alone, routes again and repairs shift
-# hold with the functional session's hold margin, which only adds delay on the paths that miss.
+# hold with the functional session's hold margins (route_margin.tcl), which only add delay on the paths that miss.
 
 source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/shift_case.tcl
+source $::env(FLOW_DIR)/route_margin.tcl
 set report_dir $::env(REPORT_DIR)
 set signal_top $::env(MAX_ROUTING_LAYER)
 set_shift_case_analysis
@@ -22,14 +23,15 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/8_con
 estimate_parasitics -global_routing
 set summary [open $report_dir/8_route.txt a]
 puts $summary [format "global route, shift: worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set_macro_hold_margin $route_macro_hold_extra_ps
 
 foreach round {1 2} {
     global_route -start_incremental
-    repair_timing -hold -hold_margin 7.0 -verbose
+    repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/8_congestion_shift_repair.rpt
     estimate_parasitics -global_routing
-    puts $summary [format "after shift repair round %d: worst hold slack %.1f ps" $round \
+    puts $summary [format "after shift repair round %d: worst hold slack %.1f ps (with the macros' extra hold margin)" $round \
                        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 close $summary
