@@ -103,7 +103,7 @@ proc net_connections {block} {
 
 # Fill comes out before the edits and goes back before detailed routing, since the decap cells carry M1
 # obstructions that the router must see. With every unchanged cell locked, the gaps and so the fill stay
-# as they were except around the edits.
+# as they were except around the edits (without edits, R4 was filled again cell for cell, run C1).
 remove_fillers
 global_route -start_incremental
 set before [cell_states $block]
@@ -231,9 +231,11 @@ flush $summary
 # Detailed routing of the unwired nets
 # =============================================================================
 
-# The router keeps wired nets in passes 0 to 2 and then reroutes only round open violations, up to pass
-# 16. Pass 17 rips up every net of the block, so routing stops after pass 16 (ECO_ROUTE_END_ITERATION),
-# and whatever is still open is reported.
+# The installed router, started in a session of its own, discards the wires that it reads and routes every
+# net from its guides again: in run E4 its first pass took as long as the full route of R4 and left the same
+# length of wire. The stage therefore costs a full detailed route and is kept for edits that cannot wait for
+# the route stage; the flow repairs at global route instead (route.tcl). Routing stops after pass 16
+# (ECO_ROUTE_END_ITERATION), and whatever is still open is reported.
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
 set_thread_count $::env(ROUTE_THREADS)
 set route_start [clock seconds]

@@ -109,7 +109,7 @@ outside CI.
 | `make handoff` | collects the hand-off views into `build/handoff` and reads each one back |
 | `make clock-diagnosis` | core_clk delays by gate, region and branch on the routed database |
 | `make layout-picture` | the routed picture with the macros named by unit |
-| `make eco`, `make route-calibration` | ECO on a routed database with only the changed nets rerouted, and global-route against extracted slack |
+| `make eco`, `make route-calibration` | ECO on a routed database (the installed router then routes every net again, run E4), and global-route against extracted slack by path group |
 
 The test command is `make ci`. The project's own checks on the routed
 block are `make xsim-final scan-sim-final cell-share-final clock-report
