@@ -39,6 +39,9 @@ puts $summary [format "repair margins: setup %.1f ps, hold %.1f ps, %.1f ps more
                    $macro_clock_pins $route_slew_margin_percent $route_max_fanout]
 foreach round {1 2} {
     global_route -start_incremental
+    # The fanout split of the first call drives its new nets with small buffers and leaves their slew
+    # unrepaired (global-route trial G2: 919 pins up to 379 ps at SS), so a second call repairs them.
+    repair_design -slew_margin $route_slew_margin_percent -verbose
     if {$round == 1} {
         repair_design -slew_margin $route_slew_margin_percent -verbose
     }
@@ -48,9 +51,17 @@ foreach round {1 2} {
     global_route -end_incremental -congestion_report_file $report_dir/8_congestion_repair.rpt
     estimate_parasitics -global_routing
     puts $summary [format "after func repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps\
-                           (with the macros' extra hold margin)" $round \
-                       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+                           (with the macros' extra hold margin), %d slew and %d capacitance violations" $round \
+                       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+                       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 close $summary
+
+# Detailed routing takes two hours, so a session that leaves slew or capacitance over the limits stops here.
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    report_check_types -max_slew -max_capacitance -violators
+    error "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations\
+           after the functional repair at global route"
+}
 
 write_db $::env(OUT)

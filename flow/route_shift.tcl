@@ -31,9 +31,16 @@ foreach round {1 2} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/8_congestion_shift_repair.rpt
     estimate_parasitics -global_routing
-    puts $summary [format "after shift repair round %d: worst hold slack %.1f ps (with the macros' extra hold margin)" $round \
-                       [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $summary [format "after shift repair round %d: worst hold slack %.1f ps (with the macros' extra hold margin),\
+                           %d slew and %d capacitance violations" $round [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+                       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 close $summary
+
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    report_check_types -max_slew -max_capacitance -violators
+    error "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations\
+           after the shift repair at global route"
+}
 
 write_db $::env(OUT)
