@@ -55,6 +55,22 @@ foreach round {1 2} {
                        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
                        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# Nets that the incremental route of round 2 took past the slew or capacitance limit get up to two more
+# rounds of design repair alone (the first R5 session found 60 slew violations at its second call in round 1).
+set extra_round 0
+while {([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]) && $extra_round < 2} {
+    incr extra_round
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin_percent -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/8_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    puts $summary [format "after design repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps,\
+                           %d slew and %d capacitance violations" [expr {$extra_round + 2}] \
+                       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+                       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
 close $summary
 
 # Detailed routing takes two hours, so a session that leaves slew or capacitance over the limits stops here.
