@@ -201,9 +201,10 @@ typical-only SRAM views, so they are estimates.
        earliest launching register, not the mean, sets macro input hold.
        402 of 1,984 macro inputs are within 5 ps of hold at FF in T6.
      - moderate
-     - Open. Hold repair buffers them. In run S4 two macro write data
-       inputs still miss by 2.2 ps at FF, where routing took 9.2 ps from
-       the margin that global route left.
+     - Fixed. Hold repair buffers them, and the route stage adds 13 ps
+       of hold margin at the macros' clock pins (run C1). In run S5
+       register to macro inputs meet hold at FF with 14.9 ps to spare
+       (S4: two write data inputs at -2.2 ps).
      - Hold report by path group, macro inputs at FF.
    * - K6
      - In shift, 112 functional data paths into core_clk (configuration

@@ -79,7 +79,7 @@ at the block's ports, so the chip must deliver them with matched insertion,
 because the scan chains cross the domains in the order ring, core,
 channel A, channel B. A lockup latch sits at each change of domain.
 
-The trees as built in run S4 are listed below, with the insertion from
+The trees as built in run R5 (clock report of run S5) are listed below, with the insertion from
 the clock port to the latest sink and the skew over all sinks of the
 domain, the macros' clock pins included.
 
@@ -87,14 +87,14 @@ domain, the macros' clock pins included.
 Clock       SS insertion     TT insertion     FF insertion
             and skew (ps)    and skew (ps)    and skew (ps)
 ==========  ===============  ===============  ===============
-core_clk    334.6, 72.4      262.9, 61.8      226.1, 60.7
-cha_clk     248.1, 37.7      192.5, 33.5      165.8, 34.2
-chb_clk     230.1, 35.4      175.9, 28.5      149.6, 30.6
-ring_clk    246.9, 29.6      185.3, 19.6      155.3, 14.9
+core_clk    331.9, 67.9      259.7, 57.6      222.5, 56.1
+cha_clk     249.0, 38.5      192.1, 32.7      165.2, 33.3
+chb_clk     230.5, 34.8      176.8, 30.0      150.4, 32.0
+ring_clk    246.5, 27.5      187.3, 19.9      158.3, 16.6
 ==========  ===============  ===============  ===============
 
 In shift the chip must match the four clocks at the block's ports. The
-block's core_clk sinks then arrive on average 62 to 82 ps after those of
+block's core_clk sinks then arrive on average 62 to 81 ps after those of
 the other three domains at SS.
 
 The timing models are written from the functional constraints with
@@ -187,9 +187,9 @@ M1 to M7. The abstract obstructs M1 to M9 over the whole block, so the chip
 routes nothing across it. The grid is sized for a static drop of 3% per
 rail with 6 mW per 256x128 macro and 3 mW per other macro. At chip level
 the drop of the chip grid adds to the block's, so the 3% is shared between
-the two levels. In run S4 the bench workload drew 226.7 mW, of which the
-macros took 183.1 mW, and VDD dropped 2.01% (14.1 mV) with ideal supplies
-on the 26 M9 pin stripes of each rail. VSS passed as well. With M8 and M9
+the two levels. In run S5 the bench workload drew 227.1 mW, of which the
+macros took 183.1 mW, VDD dropped 2.01% (14.1 mV) and VSS 1.62% (11.3 mV) with ideal supplies
+on the 26 M9 pin stripes of each rail, worst at u_chb/u_fifo/u_ram4. With M8 and M9
 at 21.6 um, VDD had dropped 3.33% at the FIFO row (trial I1). These
 figures rest on the typical-only SRAM views and are estimates.
 
@@ -236,9 +236,13 @@ the set's ``pending`` file with its figure and the run that gave it, and
 the runs are recorded in Peridot-DCC Runs. The following concern
 integration directly.
 
-- Two macro write data inputs miss hold by 2.2 ps at FF in both modes
-  (section 9), and the 14 loads of one net in ``u_chb/u_shadow`` see up
-  to 322.2 ps of slew at FF, over the 320 ps limit.
+- The reset synchronizer ``u_core_reset/u_first`` misses removal in shift
+  at FF by 0.9 ps on its SETN pin from ``core_rst_n`` (run S5). Setup and
+  hold are met at every corner in both modes, and slew and capacitance are
+  met.
+- The hold report of section 9 gives +9.5 ps as the worst reset removal
+  in shift at FF and does not see that miss; the cause of the difference
+  from the sign-off is not yet found.
 - The SDC files need the sign-off command's ``/opt/signoff/sdc.tcl`` to
   read, because their port budgets count from the measured mean clock
   arrival.
@@ -258,20 +262,23 @@ functional operation. The scan flip-flops (SDFHx1) have only an inverted
 output, so a chain inverts where it passes an odd number of them, which the
 scan simulation of the routed netlist accounts for.
 
-The hold report of the routed database (``make hold-report``, run S4)
+The hold report of the routed database (``make hold-report``, run S5)
 gives the worst hold slack by mode and corner below, in ps, with the
 failing endpoints in parentheses.
 
 =====  =============  =============  ==============
 Mode   SS             TT             FF
 =====  =============  =============  ==============
-func   +12.5 (0)      +7.0 (0)       -2.2 (2)
-shift  +12.5 (0)      +7.0 (0)       -2.2 (2)
+func   +13.5 (0)      +8.7 (0)       +0.1 (0)
+shift  +13.5 (0)      +8.7 (0)       +0.1 (0)
 =====  =============  =============  ==============
 
-At FF both misses are write data inputs of shadow data macros, worst
-``u_cha/u_shadow/u_data3`` ``wd_in[117]``, and they are the same two
-endpoints in both modes. Crossings carry no hold check in func, since each
-is bounded by ``set_max_delay`` and retimed by its synchronizer. Hold
-buffers take 4.71% of the standard-cell area (6,984 buffers).
+At FF the worst endpoint is a scan input in the ring domain,
+``u_ring/out_data[5]`` SI, in both modes; register to macro inputs stand
+at +14.9 ps and reset removal in shift at +9.5 ps. The sign-off's timing
+of the same database finds one reset removal miss in shift at FF, -0.9 ps
+at ``u_core_reset/u_first`` SETN, which this report does not show
+(section 8). Crossings carry no hold check in func, since each is bounded
+by ``set_max_delay`` and retimed by its synchronizer. Hold
+buffers take 5.27% of the standard-cell area (7,895 buffers).
 

@@ -13,7 +13,7 @@ at 100 MHz).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of run R4 (runs table). Channel A
+The picture shows the routed database of run R5 (runs table). Channel A
 lies in the west half and channel B, mirrored, in the east. The tag
 macros (At, Bt) and data macros (Ad, Bd) of each channel's shadow stand
 flush north, and the FIFO macros (Af, Bf) in the middle band. Orange is
@@ -22,26 +22,26 @@ placement blockages at the channel mouths.
 
 ## Status
 
-The design is **not signed off**. Run S4 signed off the routed database of
-run R4 (commit `c26c67f`) in both modes at SS, TT and FF, and ended in
-SIGNOFF FAIL. Lock, size, design, bench, coverage, mutants, goals,
-placement, macros, structure, equivalence, RTL comparison, crossings,
-corners, parasitics, routing, DRC, LVS, gate-level simulation, power,
-clocks and the SDC checks pass. The grid and IR drop checks pass as well,
-and failed in S4 only because their pending rows were still listed; those
-rows are removed. Setup is met at every corner, and every clock tree meets
-its skew and insertion budgets. Two items stay open in `signoff/pending`:
+The design is **not signed off**. Run S5 signed off the routed database of
+run R5 (commit `085f762`) in both modes at SS, TT and FF, and ended in
+SIGNOFF FAIL on one open item. Setup and hold are met at every corner in
+both modes, slew and capacitance are met, and every clock tree meets its
+skew and insertion budgets. Lock, size, design, bench, coverage, mutants,
+goals, placement, macros, structure, grid, IR drop, equivalence, RTL
+comparison, crossings, corners, parasitics, routing, DRC, LVS, gate-level
+simulation, power, clocks and the SDC checks pass. The slew check failed
+in S5 only because its pending row was still listed; that row is
+removed. One item stays open in `signoff/pending`:
 
-- **slack**: two write data inputs of shadow data macros miss hold by
-  2.2 ps at FF, in func and in shift (worst u_cha/u_shadow/u_data3
-  wd_in[117]). SS and TT meet.
-- **electrical**: 14 loads of one 123-pin net in u_chb/u_shadow see up to
-  322.2 ps of slew at FF (320 ps allowed, 314.3 ps at SS).
+- **slack**: the reset synchronizer u_core_reset/u_first misses removal
+  in shift at FF by 0.9 ps on its SETN pin from `core_rst_n`, 1 of 8
+  reset pins. Its delay chain left it +10.5 ps on placement estimates and
+  routing took 11.4 ps (runs record, section 2.31).
 
-An ECO on R4 that resized the net's driver and added 20 hold buffers
-(E4) was stopped after its second routing pass, with 3,441 spacing
-violations on M1 and M2 left across the block (runs record, section 2.27).
-Both items therefore stay open on R4.
+The project's hold report does not see this miss: it gives +9.5 ps as the
+worst reset removal in shift at FF, so its input delay for `core_rst_n`
+differs from the sign-off's, for a reason not yet found. This is listed as
+a weakness of the hold report.
 
 **RTL freeze** is declared at commit `a475ace`, the last change to `rtl/`.
 The frozen outline is the die of 285.12 x 159.84 um (45,574 um2) around a
@@ -49,38 +49,38 @@ core of 280.80 x 155.52 um (specification, section 8).
 
 ## Targets and results
 
-Each figure below is from the sign-off run S4 on R4 (commit `c26c67f`)
+Each figure below is from the sign-off run S5 on R5 (commit `085f762`)
 unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +16.6, cha +109.7, chb +77.8, ring +345.3 ps; TT +177.5, FF +241.7 ps or more | S4 |
-| Hold, func, routed | 0 ps | SS +12.5, TT +7.0, FF -2.2 ps (2 endpoints) | S4 |
-| Hold, shift, routed | 0 ps | SS +12.5, TT +7.0, FF -2.2 ps (the same 2 endpoints) | S4 |
-| Removal, shift, routed | 0 ps | +12.8 ps at FF | S4 |
-| Setup, shift, routed | 10 ns | +1,411.8 ps or more | S4 |
-| DRC, LVS | clean | pass | S4 |
-| Detailed route violations | 0 | 0 | R4 |
-| Global route overflow | 0 | 0 | R4 |
-| Skew within each domain, SS | 80 ps | core 72.4, cha 37.7, chb 35.4, ring 29.6 ps | S4 |
-| Insertion delay, SS | 350 ps | core 334.6, cha 248.1, chb 230.1, ring 246.9 ps | S4 |
-| Clock pin slew, TT | 60 ps | 23.5 ps (sign-off clocks figure); the clock report reads up to 70.7 ps at macro clock pins | S4 |
-| Slew and capacitance | 320 ps, Liberty limits | 14 pins up to 322.2 ps at FF; capacitance met | S4 |
-| Hold buffers | under 10% of standard-cell area | 4.71% (6,984 buffers) | S4 |
-| SLVT share of cells | at most 35% | 11.0% | S4 |
-| Static IR drop | 3% per rail | VDD 2.01% (estimate) | S4 |
-| Power, bench workload | recorded | 226.7 mW, of which macros 183.1 mW (estimate) | S4 |
-| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | P7 |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S4 |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S4 |
-| Floorplan and scan check | all items | 15 of 15 pass | P7 |
-| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | S4 |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +24.5, cha +108.8, chb +61.3, ring +336.6 ps; TT +175.5, FF +241.2 ps or more | S5 |
+| Hold, func, routed | 0 ps | SS +13.5, TT +8.7, FF +0.1 ps | S5 |
+| Hold, shift, routed | 0 ps | SS +13.5, TT +8.7, FF +0.1 ps | S5 |
+| Removal, shift, routed | 0 ps | SS +10.2, TT +4.9, FF -0.9 ps (1 of 8 reset pins) | S5 |
+| Setup, shift, routed | 10 ns | +1,420.8 ps or more | S5 |
+| DRC, LVS | clean | pass | S5 |
+| Detailed route violations | 0 | 0 | R5 |
+| Global route overflow | 0 | 0 | R5 |
+| Skew within each domain, SS | 80 ps | core 67.9, cha 38.5, chb 34.8, ring 27.5 ps | S5 |
+| Insertion delay, SS | 350 ps | core 331.9, cha 249.0, chb 230.5, ring 246.5 ps | S5 |
+| Clock pin slew, TT | 60 ps | 25.4 ps (sign-off clocks figure); the clock report reads up to 70.5 ps at macro clock pins | S5 |
+| Slew and capacitance | 320 ps, Liberty limits | met; worst slew 262.6 ps at SS | S5 |
+| Hold buffers | under 10% of standard-cell area | 5.27% (7,895 buffers) | S5 |
+| SLVT share of cells | at most 35% | 10.9% | S5 |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.62% (estimates) | S5 |
+| Power, bench workload | recorded | 227.1 mW, of which macros 183.1 mW (estimate) | S5 |
+| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | S5 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S5 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S5 |
+| Floorplan and scan check | all items | 15 of 15 pass | S5 |
+| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | S5 |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | M1, B1 |
-| Line and branch coverage | 90% | 99.7% and 98.7% | S4 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | S4 |
+| Line and branch coverage | 90% | 99.7% and 98.7% | S5 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | S5 |
 | Synthesized cells | about 48,000 | 57,373 (LAT_REACH 32) | P4 |
 | Utilization at floorplan | 54 to 58% | 56.4% | P7 |
-| Die | 45,550 to 45,600 um2 | 45,574 um2 | S4 |
+| Die | 45,550 to 45,600 um2 | 45,574 um2 | S5 |
 
 Every figure names its record in `runs/runs.rst`. Figures that rest on the
 typical-only SRAM views are estimates, which includes every timing figure
