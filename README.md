@@ -36,7 +36,10 @@ removed. One item stays open in `signoff/pending`:
 - **slack**: the reset synchronizer u_core_reset/u_first misses removal
   in shift at FF by 0.9 ps on its SETN pin from `core_rst_n`, 1 of 8
   reset pins. Its delay chain left it +10.5 ps on placement estimates and
-  routing took 11.4 ps (runs record, section 2.31).
+  routing took 11.4 ps (Peridot-DCC Runs, section 2.31).
+
+`signoff run --release` on R5 fails on this row alone, and the hand-off
+views of R5 are built and read back (Peridot-DCC Release 1.0, section 5).
 
 The project's hold report does not see this miss: it gives +9.5 ps as the
 worst reset removal in shift at FF, so its input delay for `core_rst_n`
