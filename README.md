@@ -35,8 +35,8 @@ removed. One item stays open in `signoff/pending`:
 
 - **slack**: the reset synchronizer u_core_reset/u_first misses removal
   in shift at FF by 0.9 ps on its SETN pin from `core_rst_n`, 1 of 8
-  reset pins. Its delay chain left it +10.5 ps on placement estimates and
-  routing took 11.4 ps (Peridot-DCC Runs, section 2.31).
+  reset pins. Its delay chain left it +10.5 ps on placement estimates
+  (Peridot-DCC Runs, section 2.31).
 
 `signoff run --release` on R5 fails on this row alone, and the hand-off
 views of R5 are built and read back (Peridot-DCC Release 1.0, section 5).
