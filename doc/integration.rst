@@ -79,9 +79,9 @@ at the block's ports, so the chip must deliver them with matched insertion,
 because the scan chains cross the domains in the order ring, core,
 channel A, channel B. A lockup latch sits at each change of domain.
 
-The trees as built in run R5 (clock report of run S5) are listed below, with the insertion from
-the clock port to the latest sink and the skew over all sinks of the
-domain, the macros' clock pins included.
+The trees as built in run R5 (clock report of run S5) are listed below,
+with the insertion from the clock port to the latest sink and the skew
+over all sinks of the domain, the macros' clock pins included.
 
 ==========  ===============  ===============  ===============
 Clock       SS insertion     TT insertion     FF insertion
@@ -188,9 +188,10 @@ routes nothing across it. The grid is sized for a static drop of 3% per
 rail with 6 mW per 256x128 macro and 3 mW per other macro. At chip level
 the drop of the chip grid adds to the block's, so the 3% is shared between
 the two levels. In run S5 the bench workload drew 227.1 mW, of which the
-macros took 183.1 mW, VDD dropped 2.01% (14.1 mV) and VSS 1.62% (11.3 mV) with ideal supplies
-on the 26 M9 pin stripes of each rail, worst at u_chb/u_fifo/u_ram4. With M8 and M9
-at 21.6 um, VDD had dropped 3.33% at the FIFO row (trial I1). These
+macros took 183.1 mW, VDD dropped 2.01% (14.1 mV) and VSS 1.62%
+(11.3 mV) with ideal supplies on the 26 M9 pin stripes of each rail,
+worst at u_chb/u_fifo/u_ram4. With M8 and M9 at 21.6 um, VDD had dropped
+3.33% at the FIFO row (trial I1). These
 figures rest on the typical-only SRAM views and are estimates.
 
 7. Hand-off checks
@@ -279,6 +280,6 @@ at +14.9 ps and reset removal in shift at +9.5 ps. The sign-off's timing
 of the same database finds one reset removal miss in shift at FF, -0.9 ps
 at ``u_core_reset/u_first`` SETN, which this report does not show
 (section 8). Crossings carry no hold check in func, since each is bounded
-by ``set_max_delay`` and retimed by its synchronizer. Hold
-buffers take 5.27% of the standard-cell area (7,895 buffers).
+by ``set_max_delay`` and retimed by its synchronizer. Hold buffers take
+5.27% of the standard-cell area (7,895 buffers).
 
