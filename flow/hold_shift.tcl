@@ -16,12 +16,17 @@ source $::env(FLOW_DIR)/shift_case.tcl
 set report_dir $::env(REPORT_DIR)
 set hold_margin_ps    10.0
 set hold_buffer_prefix hold
+# The reset delay chains get a margin of their own. With the common 10 ps, sign-off S5 on route R5 found removal
+# at the reset synchronizers up to 14.8 ps below this session's placement estimate (-0.9 ps at FF on
+# u_core_reset/u_first), mostly because it times the reset port from another reference register. 25 ps covers
+# that loss with 10 ps to spare; recovery keeps more than 500 ps in func and 5.5 ns in shift.
+set reset_margin_ps   25.0
 
 set_shift_case_analysis
 
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/reset_delay.tcl
-delay_reset_pins $hold_margin_ps BUFx2_ASAP7_75t_R 6 $report_dir/7_reset_delay.txt
+delay_reset_pins $reset_margin_ps BUFx2_ASAP7_75t_R 6 $report_dir/7_reset_delay.txt
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps -verbose

@@ -37,23 +37,32 @@ set macro_clock_pins [set_macro_hold_margin $route_macro_hold_extra_ps]
 puts $summary [format "repair margins: setup %.1f ps, hold %.1f ps, %.1f ps more at %d macro clock pins,\
                        slew %d%%, fanout %d" $route_setup_margin_ps $route_hold_margin_ps $route_macro_hold_extra_ps \
                    $macro_clock_pins $route_slew_margin_percent $route_max_fanout]
-foreach round {1 2} {
+# One round of repair inside an incremental route: the body's repairs, legalization, the changed nets routed
+# again, and the round's figures in the summary.
+proc repair_round {summary name round body} {
     global_route -start_incremental
-    # The fanout split of the first call drives its new nets with small buffers and leaves their slew
-    # unrepaired (global-route trial G2: 919 pins up to 379 ps at SS), so a second call repairs them.
-    repair_design -slew_margin $route_slew_margin_percent -verbose
-    if {$round == 1} {
-        repair_design -slew_margin $route_slew_margin_percent -verbose
-    }
-    repair_timing -setup -setup_margin $route_setup_margin_ps -verbose
-    repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
+    uplevel 1 $body
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/8_congestion_repair.rpt
+    global_route -end_incremental -congestion_report_file $::report_dir/8_congestion_repair.rpt
     estimate_parasitics -global_routing
-    puts $summary [format "after func repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps\
-                           (with the macros' extra hold margin), %d slew and %d capacitance violations" $round \
+    puts $summary [format "after %s round %d: worst setup slack %.1f ps, worst hold slack %.1f ps\
+                           (with the macros' extra hold margin), %d slew and %d capacitance violations" $name $round \
                        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
                        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    flush $summary
+}
+
+foreach round {1 2} {
+    repair_round $summary "func repair" $round {
+        # The fanout split of the first call drives its new nets with small buffers and leaves their slew
+        # unrepaired (global-route trial G2: 919 pins up to 379 ps at SS), so a second call repairs them.
+        repair_design -slew_margin $route_slew_margin_percent -verbose
+        if {$round == 1} {
+            repair_design -slew_margin $route_slew_margin_percent -verbose
+        }
+        repair_timing -setup -setup_margin $route_setup_margin_ps -verbose
+        repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
+    }
 }
 
 # Nets that the incremental route of round 2 took past the slew or capacitance limit get up to two more
@@ -61,23 +70,13 @@ foreach round {1 2} {
 set extra_round 0
 while {([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]) && $extra_round < 2} {
     incr extra_round
-    global_route -start_incremental
-    repair_design -slew_margin $route_slew_margin_percent -verbose
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/8_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    puts $summary [format "after design repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps,\
-                           %d slew and %d capacitance violations" [expr {$extra_round + 2}] \
-                       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-                       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    repair_round $summary "design repair" [expr {$extra_round + 2}] {
+        repair_design -slew_margin $route_slew_margin_percent -verbose
+    }
 }
 close $summary
 
 # Detailed routing takes two hours, so a session that leaves slew or capacitance over the limits stops here.
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-    report_check_types -max_slew -max_capacitance -violators
-    error "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations\
-           after the functional repair at global route"
-}
+stop_on_electrical_violations "after the functional repair at global route"
 
 write_db $::env(OUT)

@@ -73,3 +73,13 @@ proc set_macro_hold_margin {extra_ps} {
     }
     return $count
 }
+
+# Stops the session if any slew or capacitance violation is left, listing the violators first.
+proc stop_on_electrical_violations {where} {
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    if {$slew || $capacitance} {
+        report_check_types -max_slew -max_capacitance -violators
+        error "$slew slew and $capacitance capacitance violations $where"
+    }
+}
