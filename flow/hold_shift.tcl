@@ -10,19 +10,20 @@
 source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/timing.tcl
-source $::env(FLOW_DIR)/hold_share.tcl
 source $::env(FLOW_DIR)/shift_case.tcl
+with_shift_case_on_scan_flops {
+    source $::env(FLOW_DIR)/timing.tcl
+}
+source $::env(FLOW_DIR)/hold_share.tcl
 set report_dir $::env(REPORT_DIR)
 set hold_margin_ps    10.0
 set hold_buffer_prefix hold
 # The reset delay chains get a margin of their own. With the common 10 ps, sign-off S5 on route R5 found removal
 # at the reset synchronizers up to 14.8 ps below this session's placement estimate (-0.9 ps at FF on
-# u_core_reset/u_first), mostly because it times the reset port from another reference register. 25 ps covers
-# that loss with 10 ps to spare; recovery keeps more than 500 ps in func and 5.5 ns in shift.
+# u_core_reset/u_first), 13.9 ps of it because the session timed core_rst_n from another reference register
+# (now mended in shift_case.tcl). 25 ps would cover the whole loss with 10 ps to spare; recovery keeps more than
+# 500 ps in func and 5.5 ns in shift.
 set reset_margin_ps   25.0
-
-set_shift_case_analysis
 
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/reset_delay.tcl
