@@ -272,3 +272,18 @@ typical-only SRAM views, so they are estimates.
      - serious
      - Fixed. The last part of the name tells them apart.
      - Balance report of the tree stage.
+   * - K15
+     - In shift the constraints hold scan_en at 1 on its port, which stops
+       every clock edge at the clock gates in OpenSTA. The flow's shift
+       sessions moved the constant to the scan flops only after the port
+       budgets had taken their reference registers from the ungated
+       registers alone, so core_rst_n was timed 13.9 ps later than the
+       sign-off times it (R5 at FF), and a 0.9 ps removal miss in S5 went
+       unseen by the flow and the hold report.
+     - serious
+     - Fixed. The shift constraints are read with the constant on the
+       scan flops' SE pins from the start, in the tree stage, the route
+       stage and the hold report, and the reset delay chains keep a
+       margin of their own of 25 ps. On R5 the hold report then gives
+       S5's -0.9 ps removal and its +1.0 ps at chb_dq[107] (run H1).
+     - Runs H1 and S6, hold report, reset removal in shift.
