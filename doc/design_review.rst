@@ -202,8 +202,8 @@ typical-only SRAM views, so they are estimates.
        402 of 1,984 macro inputs are within 5 ps of hold at FF in T6.
      - moderate
      - Fixed. Hold repair buffers them, and the route stage adds 13 ps
-       of hold margin at the macros' clock pins (run C1). In run S5
-       register to macro inputs meet hold at FF with 14.9 ps to spare
+       of hold margin at the macros' clock pins (run C1). In run S6
+       register to macro inputs meet hold at FF with 12.1 ps to spare
        (S4: two write data inputs at -2.2 ps).
      - Hold report by path group, macro inputs at FF.
    * - K6
@@ -286,4 +286,6 @@ typical-only SRAM views, so they are estimates.
        stage and the hold report, and the reset delay chains keep a
        margin of their own of 25 ps. On R5 the hold report then gives
        S5's -0.9 ps removal and its +1.0 ps at chb_dq[107] (run H1).
+       In run S6 on R6 reset removal in shift meets with +24.1 ps at FF,
+       and the hold report gives the same figure.
      - Runs H1 and S6, hold report, reset removal in shift.

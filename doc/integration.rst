@@ -79,7 +79,7 @@ at the block's ports, so the chip must deliver them with matched insertion,
 because the scan chains cross the domains in the order ring, core,
 channel A, channel B. A lockup latch sits at each change of domain.
 
-The trees as built in run R5 (clock report of run S5) are listed below,
+The trees as built in run R6 (clock report of run S6) are listed below,
 with the insertion from the clock port to the latest sink and the skew
 over all sinks of the domain, the macros' clock pins included.
 
@@ -87,14 +87,14 @@ over all sinks of the domain, the macros' clock pins included.
 Clock       SS insertion     TT insertion     FF insertion
             and skew (ps)    and skew (ps)    and skew (ps)
 ==========  ===============  ===============  ===============
-core_clk    331.9, 67.9      259.7, 57.6      222.5, 56.1
-cha_clk     249.0, 38.5      192.1, 32.7      165.2, 33.3
-chb_clk     230.5, 34.8      176.8, 30.0      150.4, 32.0
-ring_clk    246.5, 27.5      187.3, 19.9      158.3, 16.6
+core_clk    330.3, 69.0      258.3, 57.8      221.1, 56.3
+cha_clk     248.4, 38.0      192.1, 31.1      165.2, 32.1
+chb_clk     231.4, 37.0      175.4, 27.3      149.2, 29.7
+ring_clk    246.3, 28.8      184.8, 18.9      157.2, 16.4
 ==========  ===============  ===============  ===============
 
 In shift the chip must match the four clocks at the block's ports. The
-block's core_clk sinks then arrive on average 62 to 81 ps after those of
+block's core_clk sinks then arrive on average 63 to 80 ps after those of
 the other three domains at SS.
 
 The timing models are written from the functional constraints with
@@ -187,7 +187,7 @@ M1 to M7. The abstract obstructs M1 to M9 over the whole block, so the chip
 routes nothing across it. The grid is sized for a static drop of 3% per
 rail with 6 mW per 256x128 macro and 3 mW per other macro. At chip level
 the drop of the chip grid adds to the block's, so the 3% is shared between
-the two levels. In run S5 the bench workload drew 227.1 mW, of which the
+the two levels. In run S6 the bench workload drew 227.3 mW, of which the
 macros took 183.1 mW, VDD dropped 2.01% (14.1 mV) and VSS 1.62%
 (11.3 mV) with ideal supplies on the 26 M9 pin stripes of each rail,
 worst at u_chb/u_fifo/u_ram4. With M8 and M9 at 21.6 um, VDD had dropped
@@ -232,23 +232,24 @@ prints one line that starts with ``HANDOFF``, followed by PASS or FAIL.
 8. Open items
 =============
 
-The block is not signed off. Every target that it still misses stands in
-the set's ``pending`` file with its figure and the run that gave it, and
-the runs are recorded in Peridot-DCC Runs. The following concern
-integration directly.
+The block is signed off (run S6). The set's ``pending`` file holds one
+row, two surviving mutants that no legal use observes, and the runs are
+recorded in Peridot-DCC Runs. The following concern integration directly.
 
-- The reset synchronizer ``u_core_reset/u_first`` misses removal in shift
-  at FF by 0.9 ps on its SETN pin from ``core_rst_n`` (run S5). Setup and
-  hold are met at every corner in both modes, and slew and capacitance are
-  met.
-- The hold report of section 9 gives +9.5 ps as the worst reset removal
-  in shift at FF and does not see that miss; the cause of the difference
-  from the sign-off is not yet found.
 - The SDC files need the sign-off command's ``/opt/signoff/sdc.tcl`` to
   read, because their port budgets count from the measured mean clock
-  arrival.
+  arrival. In shift, a session that reads ``shift.sdc`` with the
+  ``scan_en`` constant on the port leaves the registers behind the clock
+  gates without a clock edge, and so takes its reference registers from
+  the ungated registers alone: at FF on run R5 that timed ``core_rst_n``
+  13.9 ps later than the sign-off does. The block's own flow puts the
+  constant on the scan flops' SE pins before the budgets are set
+  (``flow/shift_case.tcl``).
 - The SRAM macros are empty cells in the GDS, and their timing rests on a
   typical view only.
+- The clock report reads up to 70.5 ps of clock slew at TT on macro clock
+  pins (60 ps allowed at clock pins); the sign-off's clock slew figure,
+  over the registers' clock pins, is 42.5 ps.
 
 9. Scan and hold
 ================
@@ -263,23 +264,21 @@ functional operation. The scan flip-flops (SDFHx1) have only an inverted
 output, so a chain inverts where it passes an odd number of them, which the
 scan simulation of the routed netlist accounts for.
 
-The hold report of the routed database (``make hold-report``, run S5)
+The hold report of the routed database (``make hold-report``, run S6)
 gives the worst hold slack by mode and corner below, in ps, with the
 failing endpoints in parentheses.
 
 =====  =============  =============  ==============
 Mode   SS             TT             FF
 =====  =============  =============  ==============
-func   +13.5 (0)      +8.7 (0)       +0.1 (0)
-shift  +13.5 (0)      +8.7 (0)       +0.1 (0)
+func   +14.7 (0)      +8.7 (0)       +2.7 (0)
+shift  +14.7 (0)      +8.7 (0)       +2.7 (0)
 =====  =============  =============  ==============
 
-At FF the worst endpoint is a scan input in the ring domain,
-``u_ring/out_data[5]`` SI, in both modes; register to macro inputs stand
-at +14.9 ps and reset removal in shift at +9.5 ps. The sign-off's timing
-of the same database finds one reset removal miss in shift at FF, -0.9 ps
-at ``u_core_reset/u_first`` SETN, which this report does not show
-(section 8). Crossings carry no hold check in func, since each is bounded
-by ``set_max_delay`` and retimed by its synchronizer. Hold buffers take
-5.27% of the standard-cell area (7,895 buffers).
-
+At FF the worst endpoint is a scan input in the core_clk domain,
+``u_cha/u_fifo/out_data[53]`` SI, in both modes; register to macro inputs
+stand at +12.1 ps and reset removal in shift at +24.1 ps
+(``u_core_reset/u_second`` RESETN), the sign-off's figure. Crossings
+carry no hold check in func, since each is bounded by ``set_max_delay``
+and retimed by its synchronizer. Hold buffers take 5.63% of the
+standard-cell area (8,469 buffers).

@@ -377,7 +377,9 @@ those time the chains across domains in phase and hold the scan flops'
 data pins against a 0 ps input minimum. That session holds the shift
 constant on the scan flops' SE pins rather than on ``scan_en``, since the
 timer passes no clock edge through a clock gate whose test enable is held
-at 1. The enable nets of the gates are repaired for slew right after the
+at 1, and puts it there while the shift constraints are read, so that the
+port budgets take their reference registers from all the registers of
+their clock, as the sign-off does. The enable nets of the gates are repaired for slew right after the
 clones are made, since a clone shares its gate's enable net.
 
 The ``scan_en`` and ``test_mode`` trees are built again after the gates
@@ -387,7 +389,7 @@ SS on placement estimates. In shift the reset ports are timed at their
 domain's mean clock arrival, so a synchronizer clocked later than the
 mean misses removal. Each such set or reset pin gets a chain of delay
 cells on its own branch of the reset net, sized from its removal slack
-and the 10 ps hold margin, and recovery must still be met.
+and a margin of its own of 25 ps, and recovery must still be met.
 
 Scan uses 16 chains of similar length, built on the placed database.
 Every flip-flop except the reset synchronizers' is replaced by SDFH, and the
