@@ -9,13 +9,12 @@ Peridot-DCC Release 1.0
 1. State
 ========
 
-Release 1.0 of ``peridot_dcc`` is the routed database of run R5, built by
-the flow at commit ``085f762`` and signed off in run S5. The block is
-**not signed off**. S5 ended in SIGNOFF FAIL with the one item of section
-4 open, and ``signoff run --release`` on the same database fails on the
-same item, as section 5 states. Every figure below is from S5 unless
-another run is named, and figures that rest on the typical-only SRAM
-views are estimates.
+Release 1.0 of ``peridot_dcc`` is the routed database of run R6, built by
+the flow at commit ``3e335fd`` and signed off in run S6. The block is
+**signed off**: S6 ended in SIGNOFF PASS, and ``signoff run --release``
+on the same database passes, as section 5 states. Every figure below is
+from S6 unless another run is named, and figures that rest on the
+typical-only SRAM views are estimates.
 
 2. Contents
 ===========
@@ -50,64 +49,59 @@ Guide, section 2).
 3. Figures
 ==========
 
-The main figures of S5 are listed below.
+The main figures of S6 are listed below.
 
 =====================================  ===========================================
-Figure                                 S5
+Figure                                 S6
 =====================================  ===========================================
-Setup, func, SS                        core +24.5, cha +108.8, chb +61.3,
-                                       ring +336.6 ps
-Hold, func, SS / TT / FF               +13.5 / +8.7 / +0.1 ps
-Hold, shift, SS / TT / FF              +13.5 / +8.7 / +0.1 ps
-Removal, shift, SS / TT / FF           +10.2 / +4.9 / -0.9 ps
-Skew, SS (core, cha, chb, ring)        67.9, 38.5, 34.8, 27.5 ps
-Insertion, SS (core, cha, chb, ring)   331.9, 249.0, 230.5, 246.5 ps
-Clock pin slew, TT                     25.4 ps
-Slew, worst pin                        262.6 ps at SS (320 ps allowed)
-Hold buffers                           5.27% of standard-cell area (7,895)
-SLVT share                             10.9% of cells
+Setup, func, SS                        core +26.5, cha +76.4, chb +66.1,
+                                       ring +342.9 ps
+Hold, func, SS / TT / FF               +14.7 / +8.7 / +2.7 ps
+Hold, shift, SS / TT / FF              +14.7 / +8.7 / +2.7 ps
+Removal, shift, SS / TT / FF           +65.8 / +41.8 / +24.1 ps
+Skew, SS (core, cha, chb, ring)        69.0, 38.0, 37.0, 28.8 ps
+Insertion, SS (core, cha, chb, ring)   330.3, 248.4, 231.4, 246.3 ps
+Clock pin slew, TT                     42.5 ps
+Slew, worst pin                        258.1 ps at SS (320 ps allowed)
+Hold buffers                           5.63% of standard-cell area (8,469)
+SLVT share                             10.8% of cells
 Route violations, overflow             0, 0
 DRC, LVS                               pass
-Power, bench workload                  227.1 mW (macros 183.1 mW), estimate
+Power, bench workload                  227.3 mW (macros 183.1 mW), estimate
 Static IR drop, VDD / VSS              2.01% / 1.62%, estimates
 Die                                    285.12 x 159.84 um, 45,574 um2
 =====================================  ===========================================
 
 The model's 50 unit tests pass at the release commit, and the bench,
 coverage (99.7% of lines, 98.7% of branches) and mutants (29 of 30 and
-19 of 20 caught) pass in S5.
+19 of 20 caught) pass in S6.
 
 4. Open items
 =============
 
-Each row of ``signoff/pending`` is listed below with its reason. The two
-timing rows of R4 (macro write data hold at FF and slew on one 123-pin
-net) are closed in R5 by the route stage's margins from run C1.
+Each row of ``signoff/pending`` is listed below with its reason. The
+removal row of S5 (reset removal in shift at FF, -0.9 ps at
+u_core_reset/u_first) is closed in R6: the flow's shift sessions now set
+the port budgets with the shift constant on the scan flops' SE pins, as
+the sign-off does (Peridot-DCC Runs, section 2.32), and S6 gives +24.1 ps
+at FF.
 
 ==================  ==========================================================
 Row                 Reason
 ==================  ==========================================================
-slack               removal in shift at FF misses by 0.9 ps at
-                    u_core_reset/u_first SETN from core_rst_n, 1 of 8 reset
-                    pins. The tree stage's delay chain left it +10.5 ps on
-                    placement estimates; most of the loss lies in the port
-                    budget's reference register (Peridot-DCC Runs, section
-                    2.31). Setup and hold meet at every corner in both
-                    modes.
 mutant-survivors    two surviving mutants that no legal use observes (run
-                    B4).
+                    B4). The mutants check passes.
 ==================  ==========================================================
 
-The project's hold report passes on R5 but gives +9.5 ps as the worst
-reset removal in shift at FF, so it does not see the miss above; the
-cause of the difference is not yet found and is listed as a weakness.
+The project's hold report gives the sign-off's removal figures on R6 at
+every corner; on R5, run again with the same change, it gives S5's
+-0.9 ps miss (run H1).
 
 5. Release check
 ================
 
-``signoff run --release`` ran on the database of R5 after S5 and ended in
-SIGNOFF FAIL, with 28 checks passed and slack failed on the removal miss
-of section 4 alone. The Murphi models (four runs) and the model's 50 unit
-tests pass at the release commit. ``make handoff`` collected the 15 files
-of the set from R5 at commit ``c8ba12e`` and read each one back, with
-HANDOFF MANIFEST, PORTS and GDS PASS.
+``signoff run --release`` ran on the database of R6 after S6 and ended in
+SIGNOFF PASS, with 29 checks passed, the record check among them. The Murphi models (four runs) and the model's 50 unit tests
+pass at the release commit. ``make handoff`` collected the 15 files of the
+set from R6 at commit ``25474e2`` and read each one back, with HANDOFF
+MANIFEST, PORTS and GDS PASS.

@@ -13,7 +13,7 @@ at 100 MHz).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of run R5 (runs table). Channel A
+The picture shows the routed database of run R6 (runs table). Channel A
 lies in the west half and channel B, mirrored, in the east. The tag
 macros (At, Bt) and data macros (Ad, Bd) of each channel's shadow stand
 flush north, and the FIFO macros (Af, Bf) in the middle band. Orange is
@@ -22,29 +22,29 @@ placement blockages at the channel mouths.
 
 ## Status
 
-The design is **not signed off**. Run S5 signed off the routed database of
-run R5 (commit `085f762`) in both modes at SS, TT and FF, and ended in
-SIGNOFF FAIL on one open item. Setup and hold are met at every corner in
-both modes, slew and capacitance are met, and every clock tree meets its
-skew and insertion budgets. Lock, size, design, bench, coverage, mutants,
-goals, placement, macros, structure, grid, IR drop, equivalence, RTL
-comparison, crossings, corners, parasitics, routing, DRC, LVS, gate-level
-simulation, power, clocks and the SDC checks pass. The slew check failed
-in S5 only because its pending row was still listed; that row is
-removed. One item stays open in `signoff/pending`:
+The design is **signed off**. Run S6 signed off the routed database of
+run R6 (flow at commit `3e335fd`) in both modes at SS, TT and FF and
+ended in SIGNOFF PASS: all 28 checks that apply passed (lock, size,
+design, bench, coverage, mutants, goals, placement, macros, structure,
+grid, IR drop, equivalence, RTL comparison, crossings, corners,
+parasitics, routing, DRC, LVS, gate-level simulation, power, clocks,
+slack, electrical, SDC, constraints and exceptions). Setup, hold and
+reset removal meet at every corner in both modes, and every own check of
+the routed block passes. `signoff run --release` on the same database
+passes, and the hand-off views are built and read back (Peridot-DCC
+Release 1.0, section 5).
 
-- **slack**: the reset synchronizer u_core_reset/u_first misses removal
-  in shift at FF by 0.9 ps on its SETN pin from `core_rst_n`, 1 of 8
-  reset pins. Its delay chain left it +10.5 ps on placement estimates
-  (Peridot-DCC Runs, section 2.31).
+One row stays in `signoff/pending`, and it is not a sign-off miss:
 
-`signoff run --release` on R5 fails on this row alone, and the hand-off
-views of R5 are built and read back (Peridot-DCC Release 1.0, section 5).
+- **mutant-survivors**: two mutants survive that no legal use observes
+  (run B4); the mutants check passes with 29 of 30 and 19 of 20 caught.
 
-The project's hold report does not see this miss: it gives +9.5 ps as the
-worst reset removal in shift at FF, so its input delay for `core_rst_n`
-differs from the sign-off's, for a reason not yet found. This is listed as
-a weakness of the hold report.
+The one miss of S5 (reset removal in shift at FF, -0.9 ps) was closed at
+its cause: the flow's shift sessions had set the port budgets before the
+shift constant left the scan_en port, so they took their reference
+registers from the ungated registers alone and timed `core_rst_n` 13.9 ps
+later than the sign-off (Peridot-DCC Runs, section 2.32). S6 gives
++24.1 ps at FF.
 
 **RTL freeze** is declared at commit `a475ace`, the last change to `rtl/`.
 The frozen outline is the die of 285.12 x 159.84 um (45,574 um2) around a
@@ -52,38 +52,38 @@ core of 280.80 x 155.52 um (specification, section 8).
 
 ## Targets and results
 
-Each figure below is from the sign-off run S5 on R5 (commit `085f762`)
+Each figure below is from the sign-off run S6 on R6 (commit `3e335fd`)
 unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +24.5, cha +108.8, chb +61.3, ring +336.6 ps; TT +175.5, FF +241.2 ps or more | S5 |
-| Hold, func, routed | 0 ps | SS +13.5, TT +8.7, FF +0.1 ps | S5 |
-| Hold, shift, routed | 0 ps | SS +13.5, TT +8.7, FF +0.1 ps | S5 |
-| Removal, shift, routed | 0 ps | SS +10.2, TT +4.9, FF -0.9 ps (1 of 8 reset pins) | S5 |
-| Setup, shift, routed | 10 ns | +1,420.8 ps or more | S5 |
-| DRC, LVS | clean | pass | S5 |
-| Detailed route violations | 0 | 0 | R5 |
-| Global route overflow | 0 | 0 | R5 |
-| Skew within each domain, SS | 80 ps | core 67.9, cha 38.5, chb 34.8, ring 27.5 ps | S5 |
-| Insertion delay, SS | 350 ps | core 331.9, cha 249.0, chb 230.5, ring 246.5 ps | S5 |
-| Clock pin slew, TT | 60 ps | 25.4 ps (sign-off clocks figure); the clock report reads up to 70.5 ps at macro clock pins | S5 |
-| Slew and capacitance | 320 ps, Liberty limits | met; worst slew 262.6 ps at SS | S5 |
-| Hold buffers | under 10% of standard-cell area | 5.27% (7,895 buffers) | S5 |
-| SLVT share of cells | at most 35% | 10.9% | S5 |
-| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.62% (estimates) | S5 |
-| Power, bench workload | recorded | 227.1 mW, of which macros 183.1 mW (estimate) | S5 |
-| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | S5 |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S5 |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S5 |
-| Floorplan and scan check | all items | 15 of 15 pass | S5 |
-| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | S5 |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +26.5, cha +76.4, chb +66.1, ring +342.9 ps; TT +175.8, FF +240.4 ps or more | S6 |
+| Hold, func, routed | 0 ps | SS +14.7, TT +8.7, FF +2.7 ps | S6 |
+| Hold, shift, routed | 0 ps | SS +14.7, TT +8.7, FF +2.7 ps | S6 |
+| Removal, shift, routed | 0 ps | SS +65.8, TT +41.8, FF +24.1 ps | S6 |
+| Setup, shift, routed | 10 ns | +1,409.1 ps or more | S6 |
+| DRC, LVS | clean | pass | S6 |
+| Detailed route violations | 0 | 0 | R6 |
+| Global route overflow | 0 | 0 | R6 |
+| Skew within each domain, SS | 80 ps | core 69.0, cha 38.0, chb 37.0, ring 28.8 ps | S6 |
+| Insertion delay, SS | 350 ps | core 330.3, cha 248.4, chb 231.4, ring 246.3 ps | S6 |
+| Clock pin slew, TT | 60 ps | 42.5 ps (sign-off clocks figure); the clock report reads up to 70.5 ps at macro clock pins | S6 |
+| Slew and capacitance | 320 ps, Liberty limits | met; worst slew 258.1 ps at SS | S6 |
+| Hold buffers | under 10% of standard-cell area | 5.63% (8,469 buffers) | S6 |
+| SLVT share of cells | at most 35% | 10.8% | S6 |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.62% (estimates) | S6 |
+| Power, bench workload | recorded | 227.3 mW, of which macros 183.1 mW (estimate) | S6 |
+| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | S6 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S6 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S6 |
+| Floorplan and scan check | all items | 15 of 15 pass | S6 |
+| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | S6 |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | M1, B1 |
-| Line and branch coverage | 90% | 99.7% and 98.7% | S5 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | S5 |
+| Line and branch coverage | 90% | 99.7% and 98.7% | S6 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | S6 |
 | Synthesized cells | about 48,000 | 57,373 (LAT_REACH 32) | P4 |
 | Utilization at floorplan | 54 to 58% | 56.4% | P7 |
-| Die | 45,550 to 45,600 um2 | 45,574 um2 | S5 |
+| Die | 45,550 to 45,600 um2 | 45,574 um2 | S6 |
 
 Every figure names its record in `runs/runs.rst`. Figures that rest on the
 typical-only SRAM views are estimates, which includes every timing figure
