@@ -155,8 +155,7 @@ $(BUILD_DIR)/6_dpl.odb: $(BUILD_DIR)/6_dpl.sha
 	        $(TIMED) report_$$mode $(OPENROAD) $(FLOW_DIR)/report_mode.tcl > $(BUILD_DIR)/6_report_$$mode.log 2>&1 || exit 1; \
 	done
 	@# The repair constraints must leave no endpoint unconstrained and name nothing that is missing.
-	@if [ -s $(REPORT_DIR)/6_func_check_setup.txt ]; then head -5 $(REPORT_DIR)/6_func_check_setup.txt; exit 1; fi
-	@if grep -hE "STA-0[0-9]+\] .*not found" $(BUILD_DIR)/6_dpl.log $(BUILD_DIR)/6_report_func.log; then exit 1; fi
+	$(SCRIPT_DIR)/constraint_gate.sh $(REPORT_DIR)/6_func_check_setup.txt $(BUILD_DIR)/6_dpl.log $(BUILD_DIR)/6_report_func.log
 	IN=$@ OUT=$(BUILD_DIR)/6_dpl.def $(OPENROAD) $(FLOW_DIR)/write_def.tcl > /dev/null 2>&1
 	$(PYTHON_EXE) $(SCRIPT_DIR)/layout_image.py $(BUILD_DIR)/6_dpl.def $(REPORT_DIR)/6_dpl.png 900 \
 	    $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef \
