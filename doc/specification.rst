@@ -315,6 +315,22 @@ both orientations.
 
 Each tree is built for at most 350 ps insertion and 80 ps skew at SS,
 counting the macros' clock pins, and the registers get 40 ps of the skew.
+The clock slew limits by kind of sink are listed below. Each holds at SS,
+TT and FF, and the clock report fails where a pin is over its limit.
+
+=================  ========  ==================================================
+Clock sink         Limit     Source
+=================  ========  ==================================================
+Register pins      60 ps     the sign-off's bar at TT, which the tree is built
+                             to meet at SS too
+Macro clock pins   227 ps    the top of the range over which the macros'
+                             Liberty views are characterized on their clock
+                             pins (9 to 227 ps)
+=================  ========  ==================================================
+
+Every leaf buffer is placed so that its farthest sink would see 60 ps on
+the estimate's clock wire, so a macro pin that reads more than 60 ps is
+reported as a note.
 The tree stage builds every domain in the steps below, each a section of
 the tree script.
 

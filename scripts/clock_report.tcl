@@ -14,6 +14,10 @@ set insertion_limit 350.0
 set register_budget 40.0
 set slew_target     60.0
 
+# Clock pin slew limits by kind of sink, at every corner: the sign-off's bar for registers (60 ps at TT, built
+# to hold at SS too), and the range of the macros' Liberty views on their clock pins (9 to 227 ps).
+set slew_limits {registers 60.0 macros 227.0}
+
 define_corners [string tolower $corner]
 foreach lib [concat [corner_libs $corner] [macro_libs $corner]] {
     read_liberty $lib
@@ -239,12 +243,20 @@ if {[dict exists $arrivals unclocked]} {
 }
 
 # -----------------------------------------------------------------------------
-puts $report [format "%-5s %-9s %-10s %8s  %s" corner clock sinks slew_ps "worst clock pin"]
+puts $report [format "%-5s %-9s %-10s %8s %8s  %s" corner clock sinks slew_ps limit_ps "worst clock pin"]
 foreach domain $domains {
     foreach kind {registers macros} {
-        if {[dict exists $slews [list $domain $kind]]} {
-            lassign [dict get $slews [list $domain $kind]] slew pin
-            puts $report [format "%-5s %-9s %-10s %8.1f  %s" $corner $domain $kind $slew $pin]
+        if {![dict exists $slews [list $domain $kind]]} {
+            continue
+        }
+        lassign [dict get $slews [list $domain $kind]] slew pin
+        set limit [dict get $slew_limits $kind]
+        puts $report [format "%-5s %-9s %-10s %8.1f %8.1f  %s" $corner $domain $kind $slew $limit $pin]
+        if {$slew > $limit} {
+            lappend failures [format "%s %s clock pin slew %.1f ps at %s, over %.0f" $domain $kind $slew $pin $limit]
+        } elseif {$slew > $slew_target} {
+            lappend notes [format "%s %s clock pin slew %.1f ps at %s, over the tree's %.0f ps target" \
+                               $domain $kind $slew $pin $slew_target]
         }
     }
 }
