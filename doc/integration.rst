@@ -13,8 +13,8 @@ Peridot-DCC Integration Guide
 protocol analyzer ASIC, once per probed GDDR6 device. The die is
 285.12 um x 159.84 um with the PHY pins on the south edge, and it contains
 22 SRAM macros of the platform. The ports and their behaviour are given in
-the Peridot-DCC Interface Specification, section 2. The block is not
-signed off yet, and section 8 lists what is open.
+the Peridot-DCC Interface Specification, section 2. The block is signed
+off, and section 8 lists what stays open.
 
 2. Deliverables
 ===============
@@ -36,8 +36,11 @@ peridot_dcc_ff.lib         timing model at FF                                  `
 peridot_dcc_ss.spef        extracted parasitics for SS                         ``make views``, flow/views.tcl
 peridot_dcc_tt.spef        extracted parasitics for TT                         ``make views``, flow/views.tcl
 peridot_dcc_ff.spef        extracted parasitics for FF                         ``make views``, flow/views.tcl
-func.sdc                   functional mode constraints                         copied from constraints/
-shift.sdc                  scan shift mode constraints                         copied from constraints/
+func_ss.sdc, func_tt.sdc,  functional mode constraints of one corner, with     ``make handoff``,
+func_ff.sdc                the port budgets resolved on the routed database    scripts/handoff/write_sdc.tcl
+shift_ss.sdc,              scan shift mode constraints of one corner, with     ``make handoff``,
+shift_tt.sdc,              the port budgets resolved on the routed database    scripts/handoff/write_sdc.tcl
+shift_ff.sdc
 peridot_dcc.limits.toml    the targets of the block                            copied from signoff/
 pending                    the open items with their figures and runs          copied from signoff/
 hold_report.txt            hold slack and hold buffers by path group, both     ``make hold-report``,
@@ -135,8 +138,31 @@ against its own domain's clock, and every output 4,000 ps and 0 ps. The
 reset ports are timed in shift against their domain's clock, since
 ``test_mode`` bypasses the synchronizers.
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, the sign-off command's
-helper that measures the mean clock arrival in this layout (section 8).
+The block's own constraints (``constraints/``) measure the mean clock
+arrival of each port's clock at run time and count the budgets from a
+reference register nearest that mean. The hand-off constraints give each
+budget as a plain figure for one corner of the routed block, so they read
+in any SDC timer, and the corner's file must be loaded with the corner's
+Liberty and SPEF. The figures are derived as shown below, where the late
+and early arrivals are those of the clock's rising edge at the reference
+register's clock pin.
+
+==================  ===================================================
+Constraint          Hand-off figure
+==================  ===================================================
+Input, max          budget + late arrival
+Input, min          budget + early arrival
+Output, max         budget - late arrival
+Output, min         budget - early arrival
+==================  ===================================================
+
+Each file's header names its reference registers with both arrivals, and
+a comment above each delay gives the budget and the arrival that it adds.
+Every other constraint and exception is written as the block's own
+constraints give it, with its reason. In shift the ``scan_en`` constant
+stands on the scan flip-flops' SE pins rather than on the port, because
+OpenSTA passes no clock edge through a clock gate whose test enable is
+held at 1 and would leave the registers behind the gates untimed.
 
 5. Pins
 =======
@@ -198,9 +224,11 @@ figures rest on the typical-only SRAM views and are estimates.
 ==================
 
 ``make handoff`` rebuilds the views where the routed database changed,
-copies the set, writes the manifest and then runs the three read-back
+copies the set, writes the manifest and then runs the four read-back
 checks below. Every check runs before the verdict, and a missing or empty
-file fails the check that needs it.
+file fails the check that needs it. The constraint files are written first,
+one session for each mode and corner, which also records the port slacks
+of the block's own constraints for the read-back.
 
 .. list-table::
    :header-rows: 1
@@ -222,12 +250,22 @@ file fails the check that needs it.
      - exactly one top cell, ``peridot_dcc``, and its bounding box equal to
        the abstract's SIZE and ORIGIN within one database unit
      - KLayout with ``scripts/handoff/gds_check.py``
+   * - Constraints
+     - each mode and corner's file, read with only the hand-off netlist,
+       the corner's SPEF and the kit's Liberty of the corner: the worst
+       setup and hold slack of every data port within 0.1 ps of what the
+       block's own constraints give on the routed database at that corner
+     - ``sta`` with ``scripts/handoff/sdc_check.tcl``
 
-``make handoff-check`` reruns the three checks on ``build/handoff`` without
+``make handoff-check`` reruns the four checks on ``build/handoff`` without
 collecting again. ``make handoff-check HANDOFF_DIR=folder`` runs them on a
-received copy, which must keep its ``manifest.sha256``. The port check
-writes its log next to the folder (``build/handoff_ports.log``). Each check
-prints one line that starts with ``HANDOFF``, followed by PASS or FAIL.
+received copy, which must keep its ``manifest.sha256``. The constraint
+check compares with the slack tables that the writing sessions left in
+``build/flow/views/sdc`` (``HANDOFF_SDC_DIR``), so it needs the routed
+database's build. The port and constraint checks write their logs next to
+the folder (``build/handoff_ports.log``, ``build/handoff_sdc_func_ss.log``).
+Each check prints one line that starts with ``HANDOFF``, followed by PASS
+or FAIL, and the constraint check one line for each file.
 
 8. Open items
 =============
@@ -236,15 +274,8 @@ The block is signed off (run S6). The set's ``pending`` file holds one
 row, two surviving mutants that no legal use observes, and the runs are
 recorded in Peridot-DCC Runs. The following concern integration directly.
 
-- The SDC files need the sign-off command's ``/opt/signoff/sdc.tcl`` to
-  read, because their port budgets count from the measured mean clock
-  arrival. In shift, a session that reads ``shift.sdc`` with the
-  ``scan_en`` constant on the port leaves the registers behind the clock
-  gates without a clock edge, and so takes its reference registers from
-  the ungated registers alone: at FF on run R5 that timed ``core_rst_n``
-  13.9 ps later than the sign-off does. The block's own flow puts the
-  constant on the scan flops' SE pins before the budgets are set
-  (``flow/shift_case.tcl``).
+- The hand-off constraints hold for the routed database that they were
+  written from. A new layout needs new files from ``make handoff``.
 - The SRAM macros are empty cells in the GDS, and their timing rests on a
   typical view only.
 - The clock report reads up to 70.5 ps of clock slew at TT on macro clock

@@ -208,7 +208,6 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/9_views.sha
 	        $(TIMED) timing_model_$$corner $(OPENROAD) $(FLOW_DIR)/timing_model.tcl \
 	        > $(BUILD_DIR)/9_timing_model_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/9_timing_model_$$corner.log; exit 1; }; \
 	done
-	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
 	TOP=$(TOP) DEF=$(BUILD_DIR)/final.def OUT=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    LEF_FILES="$(LAYOUT_LEFS)" GDS_FILES="$(CELL_GDS)" GDS_ALLOW_EMPTY='fake.*' \
 	    $(TIMED) gds_merge $(PYTHON_EXE) $(SCRIPT_DIR)/gds_merge.py > $(BUILD_DIR)/9_gds.log 2>&1 \

@@ -8,8 +8,11 @@ HANDOFF_PENDING := signoff/pending
 HANDOFF_SIGNOFF := build/signoff/$(TOP)/report.json
 HANDOFF_HOLD    := $(REPORT_DIR)/hold.txt
 LOWER_CORNERS   := $(shell echo $(CORNERS) | tr A-Z a-z)
+# Stand-alone constraints of each mode and corner, with the port slack tables of the block's own constraints
+HANDOFF_SDC_DIR ?= $(VIEW_DIR)/sdc
+HANDOFF_SDCS    := $(foreach mode,$(MODES),$(foreach corner,$(LOWER_CORNERS),$(mode)_$(corner)))
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-sdc handoff-check
 
 # =============================================================================
 # Collection
@@ -20,7 +23,8 @@ LOWER_CORNERS   := $(shell echo $(CORNERS) | tr A-Z a-z)
 handoff: $(BUILD_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	for file in $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc \
+	$(MAKE) --no-print-directory handoff-sdc
+	for file in $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).lef $(foreach name,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(name).sdc) \
 	            $(foreach corner,$(LOWER_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef); do \
 	    test -s $$file || { echo "handoff: missing or empty $$file"; exit 1; }; \
 	    cp $$file $(HANDOFF_DIR)/ || exit 1; \
@@ -41,6 +45,21 @@ handoff: $(BUILD_DIR)/final.gds
 	    sha256sum $$(ls | grep -vx manifest.sha256); \
 	} > manifest.sha256
 	$(MAKE) --no-print-directory handoff-check BUILD_DIR=$(BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+
+# Each mode and corner in a session of its own, on the routed database and the corner's parasitics
+handoff-sdc: $(BUILD_DIR)/final.gds
+	rm -rf $(HANDOFF_SDC_DIR)
+	mkdir -p $(HANDOFF_SDC_DIR)
+	commit=$$(git describe --always --dirty) && \
+	for name in $(HANDOFF_SDCS); do \
+	    mode=$${name%_*}; corner=$${name#*_}; \
+	    IN=$(BUILD_DIR)/final.odb MODE=$$mode CORNER=$$(echo $$corner | tr a-z A-Z) SDC=constraints/$$mode.sdc \
+	        PARASITICS=$(VIEW_DIR)/$(TOP)_$$corner.spef OUT=$(HANDOFF_SDC_DIR)/$$name.sdc \
+	        REFERENCE=$(HANDOFF_SDC_DIR)/$$name.slack COMMIT=$$commit \
+	        $(TIMED) handoff_sdc_$$name $(OPENROAD) $(SCRIPT_DIR)/handoff/write_sdc.tcl \
+	        > $(HANDOFF_SDC_DIR)/$$name.log 2>&1 || { tail -5 $(HANDOFF_SDC_DIR)/$$name.log; exit 1; }; \
+	    tail -1 $(HANDOFF_SDC_DIR)/$$name.log; \
+	done
 
 # =============================================================================
 # Read-back
@@ -64,4 +83,13 @@ handoff-check:
 	    || { echo "HANDOFF PORTS FAIL, see $(HANDOFF_DIR)_ports.log"; status=1; }; \
 	TOP=$(TOP) GDS=$(HANDOFF_DIR)/$(TOP).gds LEF=$(HANDOFF_DIR)/$(TOP).lef \
 	    $(PYTHON_EXE) $(SCRIPT_DIR)/handoff/gds_check.py || status=1; \
+	for name in $(HANDOFF_SDCS); do \
+	    corner=$${name#*_}; \
+	    TOP=$(TOP) NETLIST=$(HANDOFF_DIR)/$(TOP).v PARASITICS=$(HANDOFF_DIR)/$(TOP)_$$corner.spef \
+	        SDC=$(HANDOFF_DIR)/$$name.sdc CORNER=$$(echo $$corner | tr a-z A-Z) \
+	        REFERENCE=$(HANDOFF_SDC_DIR)/$$name.slack PLATFORM_DIR=$(PLATFORM_DIR) \
+	        sta -no_init -exit $(SCRIPT_DIR)/handoff/sdc_check.tcl > $(HANDOFF_DIR)_sdc_$$name.log 2>&1 || status=1; \
+	    grep -h "^HANDOFF SDC\|^  " $(HANDOFF_DIR)_sdc_$$name.log \
+	        || { echo "HANDOFF SDC FAIL $$name.sdc, no verdict in $(HANDOFF_DIR)_sdc_$$name.log"; status=1; }; \
+	done; \
 	exit $$status
