@@ -19,11 +19,13 @@ foreach name {TOP NETLIST PARASITICS SDC CORNER REFERENCE PLATFORM_DIR SYNTH_VT}
 set corner $::env(CORNER)
 set label  [file tail $::env(SDC)]
 
-# The kit's Liberty of the corner: the five cell families in each flavour, and the macros' one view.
+# The kit's Liberty of the corner: the five cell families in each flavour, in the releases that the flow reads
+# (flow/platform.tcl), and the macros' one view.
 set libraries {}
 foreach vt $::env(SYNTH_VT) {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        set found [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
+    foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        set found [glob -nocomplain \
+                       $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${release}.lib*]
         if {[llength $found] != 1} {
             puts "HANDOFF SDC FAIL $label: [llength $found] Liberty files for $family $vt $corner"
             exit 1
