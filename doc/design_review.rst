@@ -289,3 +289,54 @@ typical-only SRAM views, so they are estimates.
        In run S6 on R6 reset removal in shift meets with +24.1 ps at FF,
        and the hold report gives the same figure.
      - Runs H1 and S6, hold report, reset removal in shift.
+
+3. Release review
+=================
+
+Release 1.0 was read as chip integration reads it, and its hand-off set
+was rebuilt from a clean checkout. Each finding below gives its case,
+its state in release 1.0.1, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - State
+     - Covered by
+   * - L1
+     - The hand-off ``func.sdc`` and ``shift.sdc`` source the sign-off
+       command's own ``sdc.tcl`` for ``at_mean_arrival``, which chip
+       integration does not have, so neither file reads outside the
+       block's build machine.
+     - serious
+     - Fixed. ``make handoff`` writes the constraints of each mode and
+       corner with every port budget resolved to its figure on the routed
+       database, and reads each one back in a plain ``sta`` session.
+     - Hand-off constraint check, run D1.
+   * - L2
+     - No limit is stated for the clock slew at macro clock pins, while
+       the documents cite 60 ps "at clock pins" beside 70.5 ps at TT on
+       them. At SS the FIFO macro u_chb/u_fifo/u_ram0 reads 102.4 ps at
+       rclk and 103.7 ps at wclk, against 46.8 ps on registers.
+     - moderate
+     - Limits stated by kind of sink (specification, section 10) and
+       checked by the clock report. The cause, leaf buffers sized down
+       to BUFx2 by the macro tap rounds, stays open for the next tree
+       run.
+     - Clock report, runs S7 and 2.35.
+   * - L3
+     - The placement stage's gate on unconstrained endpoints and on
+       constraints that name nothing was never seen to fail.
+     - minor
+     - Fixed. It fails on both bad inputs.
+     - Own checks table of Peridot-DCC Runs, section 3.
+   * - L4
+     - The Integration Guide still called the block not signed off, and a
+       runs record gave a schedule as the reason for a stop.
+     - minor
+     - Fixed.
+     - Integration Guide, section 1, and runs record 2.27.
+
