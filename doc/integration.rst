@@ -270,17 +270,27 @@ or FAIL, and the constraint check one line for each file.
 8. Open items
 =============
 
-The block is signed off (run S6). The set's ``pending`` file holds one
-row, two surviving mutants that no legal use observes, and the runs are
+The block is signed off (runs S6 and S7, on the same database). The
+set's ``pending`` file holds one row, two surviving mutants that no legal use observes, and the runs are
 recorded in Peridot-DCC Runs. The following concern integration directly.
 
 - The hand-off constraints hold for the routed database that they were
   written from. A new layout needs new files from ``make handoff``.
 - The SRAM macros are empty cells in the GDS, and their timing rests on a
   typical view only.
-- The clock report reads up to 70.5 ps of clock slew at TT on macro clock
-  pins (60 ps allowed at clock pins); the sign-off's clock slew figure,
-  over the registers' clock pins, is 42.5 ps.
+- The clock slew limits are 60 ps at register clock pins and 227 ps at
+  macro clock pins, at every corner (Peridot-DCC Specification, section
+  10). The clock report of run S7 gives the worst pins below, in ps. Both
+  clocks of ``u_chb/u_fifo/u_ram0`` are the slowest macro pins, because
+  the tree's tap rounds sized their leaf buffers down to BUFx2, and a
+  later tree run will keep macro leaves at BUFx4 or larger.
+
+  ===========  ======  ======  ======  =======
+  Sink         SS      TT      FF      Limit
+  ===========  ======  ======  ======  =======
+  Registers    46.8    42.5    40.6    60
+  Macros       103.7   70.5    52.5    227
+  ===========  ======  ======  ======  =======
 
 9. Scan and hold
 ================

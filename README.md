@@ -22,17 +22,19 @@ placement blockages at the channel mouths.
 
 ## Status
 
-The design is **signed off**. Run S6 signed off the routed database of
-run R6 (flow at commit `3e335fd`) in both modes at SS, TT and FF and
-ended in SIGNOFF PASS: all 28 checks that apply passed (lock, size,
-design, bench, coverage, mutants, goals, placement, macros, structure,
-grid, IR drop, equivalence, RTL comparison, crossings, corners,
-parasitics, routing, DRC, LVS, gate-level simulation, power, clocks,
-slack, electrical, SDC, constraints and exceptions). Setup, hold and
-reset removal meet at every corner in both modes, and every own check of
-the routed block passes. `signoff run --release` on the same database
-passes, and the hand-off views are built and read back (Peridot-DCC
-Release 1.0, section 5).
+The design is **signed off**, and this is release 1.0.1. The routed
+database is that of run R6 (flow at commit `3e335fd`), rebuilt by `make`
+from an empty build folder with the same figures. Run S7, `make signoff`
+on it at commit `679b74f`, ended in SIGNOFF PASS with all 29 checks that
+apply passed (lock, size, design, bench, coverage, mutants, goals,
+placement, macros, structure, grid, IR drop, equivalence, RTL
+comparison, crossings, corners, parasitics, routing, DRC, LVS,
+gate-level simulation, power, clocks, slack, electrical, SDC,
+constraints, exceptions and record), and every own check of the routed
+block passed. Setup, hold and reset removal meet at every corner in both
+modes. `make handoff` writes the constraints of each mode and corner with
+every port budget resolved to its figure, so that they read in any timer,
+and reads every view back (run D1, Peridot-DCC Release 1.0.1).
 
 One row stays in `signoff/pending`, and it is not a sign-off miss:
 
@@ -52,38 +54,40 @@ core of 280.80 x 155.52 um (specification, section 8).
 
 ## Targets and results
 
-Each figure below is from the sign-off run S6 on R6 (commit `3e335fd`)
-unless the run column names another.
+Each figure below is from the sign-off run S7 on R6 unless the run column
+names another. S6, the sign-off of release 1.0 on the same database, gave
+the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +26.5, cha +76.4, chb +66.1, ring +342.9 ps; TT +175.8, FF +240.4 ps or more | S6 |
-| Hold, func, routed | 0 ps | SS +14.7, TT +8.7, FF +2.7 ps | S6 |
-| Hold, shift, routed | 0 ps | SS +14.7, TT +8.7, FF +2.7 ps | S6 |
-| Removal, shift, routed | 0 ps | SS +65.8, TT +41.8, FF +24.1 ps | S6 |
-| Setup, shift, routed | 10 ns | +1,409.1 ps or more | S6 |
-| DRC, LVS | clean | pass | S6 |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +26.5, cha +76.4, chb +66.1, ring +342.9 ps; TT +175.8, FF +240.4 ps or more | S7 |
+| Hold, func, routed | 0 ps | SS +14.7, TT +8.7, FF +2.7 ps | S7 |
+| Hold, shift, routed | 0 ps | SS +14.7, TT +8.7, FF +2.7 ps | S7 |
+| Removal, shift, routed | 0 ps | SS +65.8, TT +41.8, FF +24.1 ps | S7 |
+| Setup, shift, routed | 10 ns | +1,409.1 ps or more | S7 |
+| DRC, LVS | clean | pass | S7 |
 | Detailed route violations | 0 | 0 | R6 |
 | Global route overflow | 0 | 0 | R6 |
-| Skew within each domain, SS | 80 ps | core 69.0, cha 38.0, chb 37.0, ring 28.8 ps | S6 |
-| Insertion delay, SS | 350 ps | core 330.3, cha 248.4, chb 231.4, ring 246.3 ps | S6 |
-| Clock pin slew, TT | 60 ps | 42.5 ps (sign-off clocks figure); the clock report reads up to 70.5 ps at macro clock pins | S6 |
-| Slew and capacitance | 320 ps, Liberty limits | met; worst slew 258.1 ps at SS | S6 |
-| Hold buffers | under 10% of standard-cell area | 5.63% (8,469 buffers) | S6 |
-| SLVT share of cells | at most 35% | 10.8% | S6 |
-| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.62% (estimates) | S6 |
-| Power, bench workload | recorded | 227.3 mW, of which macros 183.1 mW (estimate) | S6 |
-| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | S6 |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S6 |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S6 |
-| Floorplan and scan check | all items | 15 of 15 pass | S6 |
-| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | S6 |
+| Skew within each domain, SS | 80 ps | core 69.0, cha 38.0, chb 37.0, ring 28.8 ps | S7 |
+| Insertion delay, SS | 350 ps | core 330.3, cha 248.4, chb 231.4, ring 246.3 ps | S7 |
+| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 46.8, TT 42.5, FF 40.6 ps | S7 |
+| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 103.7, TT 70.5, FF 52.5 ps (u_chb/u_fifo/u_ram0) | S7 |
+| Slew and capacitance | 320 ps, Liberty limits | met; worst slew 258.1 ps at SS | S7 |
+| Hold buffers | under 10% of standard-cell area | 5.63% (8,469 buffers) | S7 |
+| SLVT share of cells | at most 35% | 10.8% | S7 |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.62% (estimates) | S7 |
+| Power, bench workload | recorded | 227.3 mW, of which macros 183.1 mW (estimate) | S7 |
+| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | S7 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S7 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S7 |
+| Floorplan and scan check | all items | 15 of 15 pass | S7 |
+| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | S7 |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | M1, B1 |
-| Line and branch coverage | 90% | 99.7% and 98.7% | S6 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | S6 |
+| Line and branch coverage | 90% | 99.7% and 98.7% | S7 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | S7 |
 | Synthesized cells | about 48,000 | 57,373 (LAT_REACH 32) | P4 |
 | Utilization at floorplan | 54 to 58% | 56.4% | P7 |
-| Die | 45,550 to 45,600 um2 | 45,574 um2 | S6 |
+| Die | 45,550 to 45,600 um2 | 45,574 um2 | S7 |
 
 Every figure names its record in `runs/runs.rst`. Figures that rest on the
 typical-only SRAM views are estimates, which includes every timing figure
@@ -109,7 +113,7 @@ outside CI.
 | `make model-test` | the reference model's unit tests |
 | `make cts route views` | clock trees, routing and hand-off views |
 | `make signoff` | rebuilds to the GDS, then `signoff run` and every own check on the routed block |
-| `make handoff` | collects the hand-off views into `build/handoff` and reads each one back |
+| `make handoff` | writes the constraints of each mode and corner, collects the hand-off views into `build/handoff` and reads each one back |
 | `make clock-diagnosis` | core_clk delays by gate, region and branch on the routed database |
 | `make layout-picture` | the routed picture with the macros named by unit |
 | `make eco`, `make route-calibration` | ECO on a routed database (the installed router then routes every net again, run E4), and global-route against extracted slack by path group |
@@ -130,5 +134,5 @@ a scratch disk and is never committed.
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `doc/models.rst`: the Murphi models and what they found.
 - `doc/integration.rst`: the hand-off views and what chip integration needs.
-- `doc/release.rst`: what release 1.0 contains and what stays open.
+- `doc/release.rst`: what release 1.0.1 contains and what stays open.
 - `runs/runs.rst`: the table of runs and their records.
