@@ -292,7 +292,6 @@ proc handoff_command {command line args} {
 }
 
 proc handoff_reference {clock} {
-    global mark
     return [list -clock $clock -reference_pin [reference_pin $clock]]
 }
 
