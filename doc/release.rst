@@ -162,3 +162,6 @@ hold reports, and the floorplan check with 15 of 15 items. ``make
 handoff`` (run D1) wrote the six constraint files, collected the 19 files
 of the set and read each one back, with HANDOFF MANIFEST, PORTS, GDS and
 SDC PASS for every constraint file.
+
+``signoff run --release`` then ran on the same database at commit
+``8a5fa41`` and ended in SIGNOFF PASS, with 29 checks passed.
