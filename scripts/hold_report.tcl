@@ -31,18 +31,7 @@ set lockup_pattern   scan_lockup_*
 set hold_buffer_name {^hold[0-9]+$}
 set hold_share_limit 10.0
 
-# Every tool line of a read is kept, so that a warning stops the report instead of thinning it.
-proc read_quietly {what command} {
-    utl::teeStringBegin
-    set code [catch {uplevel 1 $command} message]
-    set text [utl::teeStringEnd]
-    if {$code} {
-        error "$what: $message"
-    }
-    if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {
-        error "$what: $line"
-    }
-}
+source [file join [file dirname [info script]] read_quietly.tcl]
 
 define_corners [string tolower $corner]
 foreach lib [concat [corner_libs $corner] [macro_libs $corner]] {

@@ -17,6 +17,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source [file join [file dirname [info script]] port_slack.tcl]
+source [file join [file dirname [info script]] .. read_quietly.tcl]
 
 foreach name {IN MODE CORNER PARASITICS SDC OUT REFERENCE COMMIT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -34,19 +35,6 @@ if {$::env(PARASITICS) ne "placement" && ![file readable $::env(PARASITICS)]} {
 set mode   $::env(MODE)
 set corner [string tolower $::env(CORNER)]
 set sdc    $::env(SDC)
-
-# Every tool line of a read is kept, so that a warning stops the session instead of thinning the timing.
-proc read_quietly {what command} {
-    utl::teeStringBegin
-    set code [catch {uplevel 1 $command} message]
-    set text [utl::teeStringEnd]
-    if {$code} {
-        error "$what: $message"
-    }
-    if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {
-        error "$what: $line"
-    }
-}
 
 # =============================================================================
 # The block's constraints on the routed database
