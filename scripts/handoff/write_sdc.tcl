@@ -199,7 +199,7 @@ proc format_time {value} {
 
 # set_input_delay and set_output_delay: a budget with a reference pin becomes its figure for each side.
 proc port_delay {command line arguments} {
-    global references corner
+    global references
     set clock ""
     set reference ""
     set sides {}
