@@ -405,7 +405,7 @@ reorder_scan_chains $report_dir/7_scan_reorder.txt
 # =============================================================================
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_mode_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # =============================================================================

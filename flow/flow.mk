@@ -65,9 +65,9 @@ $(eval $(call stamp,1_synth,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/platf
 $(eval $(call stamp,2_floorplan,$(BUILD_DIR)/1_synth.v $(SCRIPT_DIR)/floorplan.py $(FLOW_DIR)/tapcell.tcl,$(MACRO_HALO) $(CORE_WIDTH) $(CORE_HEIGHT),$(BUILD_DIR)/1_synth.odb))
 $(eval $(call stamp,3_pdn,$(BUILD_DIR)/2_floorplan.odb $(SCRIPT_DIR)/pdn.tcl,,$(BUILD_DIR)/2_floorplan.odb))
 $(eval $(call stamp,4_scan,$(BUILD_DIR)/3_pdn.odb $(SCRIPT_DIR)/scan_swap.py,,$(BUILD_DIR)/3_pdn.odb))
-$(eval $(call stamp,5_gpl,$(BUILD_DIR)/4_scan.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(PLACE_DENSITY),$(BUILD_DIR)/4_scan.odb))
+$(eval $(call stamp,5_gpl,$(BUILD_DIR)/4_scan.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES),$(PLACE_DENSITY),$(BUILD_DIR)/4_scan.odb))
 $(eval $(call stamp,5_stitch,$(BUILD_DIR)/5_gpl.odb $(SCRIPT_DIR)/scan_stitch.py,$(SCAN_CHAINS) $(LOCKUP_CELL),$(BUILD_DIR)/5_gpl.odb))
-$(eval $(call stamp,6_dpl,$(BUILD_DIR)/5_stitch.odb $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(SCRIPT_DIR)/layout_image.py $(FLOW_DIR)/write_def.tcl,,$(BUILD_DIR)/5_stitch.odb))
+$(eval $(call stamp,6_dpl,$(BUILD_DIR)/5_stitch.odb $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES) $(SCRIPT_DIR)/layout_image.py $(FLOW_DIR)/write_def.tcl,,$(BUILD_DIR)/5_stitch.odb))
 VIEW_DIR          := $(BUILD_DIR)/views
 CORNERS           := SS TT FF
 MODES             := func shift

@@ -29,7 +29,7 @@ proc clock_slack {clock side corner} {
 }
 
 set summary [open $report_dir/$::env(STAGE)_$mode.txt w]
-puts $summary [format "%-10s %-5s %-6s %10s %12s %9s" clock check corner wns_ps tns_ps endpoints]
+puts $summary [format "%-10s %-7s %-6s %10s %12s %9s" clock check corner wns_ps tns_ps endpoints]
 foreach clock {core_clk cha_clk chb_clk ring_clk} {
     foreach {side corner} {max ss min ss min ff} {
         lassign [clock_slack $clock $side $corner] worst total count
@@ -38,7 +38,30 @@ foreach clock {core_clk cha_clk chb_clk ring_clk} {
         } else {
             set worst [format %.1f $worst]
         }
-        puts $summary [format "%-10s %-5s %-6s %10s %12.1f %9d" $clock $side $corner $worst $total $count]
+        puts $summary [format "%-10s %-7s %-6s %10s %12.1f %9d" $clock $side $corner $worst $total $count]
+    }
+}
+
+# Reset removal by clock at each corner, at the synchronizers' set and reset pins
+set reset_pins [all_registers -async_pins]
+foreach clock {core_clk cha_clk chb_clk ring_clk} {
+    foreach corner {ss ff} {
+        set worst ""
+        set count 0
+        foreach path [find_timing_paths -path_delay min -to $reset_pins -group_path_count 1000 -endpoint_path_count 1 \
+                          -scenes $corner] {
+            if {[get_full_name [get_property $path endpoint_clock]] ne $clock} {
+                continue
+            }
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+            incr count
+        }
+        if {$count} {
+            puts $summary [format "%-10s %-7s %-6s %10.1f %12s %9d" $clock removal $corner $worst - $count]
+        }
     }
 }
 close $summary

@@ -9,10 +9,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/shift_case.tcl
-with_shift_case_on_scan_flops {
-    source $::env(FLOW_DIR)/timing.tcl
-}
+source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/route_margin.tcl
 set report_dir $::env(REPORT_DIR)
 set signal_top $::env(MAX_ROUTING_LAYER)

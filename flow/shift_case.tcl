@@ -37,3 +37,12 @@ proc with_shift_case_on_scan_flops {body} {
         error "the shift constraints hold the scan_en port $::shift_case_redirects times, not once"
     }
 }
+
+# Every session reads one mode's constraints here, the shift constraints with the constant on the SE pins.
+proc read_mode_sdc {sdc} {
+    if {[file tail $sdc] eq "shift.sdc"} {
+        with_shift_case_on_scan_flops [list uplevel #0 [list read_sdc $sdc]]
+    } else {
+        uplevel #0 [list read_sdc $sdc]
+    }
+}

@@ -17,4 +17,5 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
 
-read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/shift_case.tcl
+read_mode_sdc $::env(SDC)

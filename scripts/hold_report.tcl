@@ -90,12 +90,8 @@ if {![llength $scan_flops]} {
 # In shift, the constant on the scan_en port goes to the scan flops' SE pins before the SDC sets its port
 # budgets, as in the flow (shift_case.tcl).
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-    source $::env(FLOW_DIR)/shift_case.tcl
-    read_quietly "constraints $mode" [list with_shift_case_on_scan_flops [list read_sdc $constraints]]
-} else {
-    read_quietly "constraints $mode" [list read_sdc $constraints]
-}
+source $::env(FLOW_DIR)/shift_case.tcl
+read_quietly "constraints $mode" [list read_mode_sdc $constraints]
 set_propagated_clock [all_clocks]
 
 # =============================================================================

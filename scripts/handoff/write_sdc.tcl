@@ -55,12 +55,8 @@ if {$::env(PARASITICS) eq "placement"} {
 }
 
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-    source $::env(FLOW_DIR)/shift_case.tcl
-    read_quietly "constraints" [list with_shift_case_on_scan_flops [list read_sdc $sdc]]
-} else {
-    read_quietly "constraints" [list read_sdc $sdc]
-}
+source $::env(FLOW_DIR)/shift_case.tcl
+read_quietly "constraints" [list read_mode_sdc $sdc]
 if {[info commands ::at_mean_arrival] eq ""} {
     error "write_sdc: $sdc defines no at_mean_arrival, so there is no budget to resolve"
 }
