@@ -9,6 +9,26 @@ CORES   ?= 8
 .PHONY: all ci function model-test vectors-check early signoff model
 all: place
 
+# =============================================================================
+# One make at a time
+# =============================================================================
+
+# Two invocations in one build folder race on the stage stamps, so a second one stops at once. The lock holds
+# the top make's process id, and a lock whose process has ended is taken over.
+ifeq ($(MAKELEVEL),0)
+MAKE_LOCK   := build/make.pid
+LOCK_HOLDER := $(shell mkdir -p build; \
+    for attempt in 1 2; do \
+        if (set -C; echo $$PPID > $(MAKE_LOCK)) 2> /dev/null; then exit 0; fi; \
+        holder=$$(cat $(MAKE_LOCK) 2> /dev/null); \
+        if [ -n "$$holder" ] && kill -0 $$holder 2> /dev/null; then echo $$holder; exit 0; fi; \
+        rm -f $(MAKE_LOCK); \
+    done; echo unknown)
+ifneq ($(LOCK_HOLDER),)
+$(error build is in use by make process $(LOCK_HOLDER), so this make stops; run it again when that one has ended)
+endif
+endif
+
 include flow/flow.mk
 include flow/eco.mk
 include flow/handoff.mk
