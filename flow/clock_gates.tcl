@@ -9,12 +9,27 @@
 # keeps the same gating function. Regions come from cuts at the widest gap between registers along the longer
 # side, which falls on a macro where the registers straddle one.
 
+# A clone copies its gate's nets without looking at them, so every load must be a flip-flop's or latch's clock pin
+# and every input of the gate must be connected.
 proc gate_sinks {gate} {
+    foreach term {CLK ENA SE} {
+        if {[[$gate findITerm $term] getNet] eq "NULL"} {
+            error "clock gate [$gate getName] has its $term pin unconnected"
+        }
+    }
     set sinks {}
     set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        error "clock gate [$gate getName] drives no net"
+    }
     foreach iterm [$output getITerms] {
         if {[$iterm getInst] eq $gate} {
             continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+            error "clock gate [$gate getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]\
+                   ([$master getName]), which is not a flip-flop clock pin"
         }
         set box [[$iterm getInst] getBBox]
         lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -98,6 +113,9 @@ proc split_clock_gates {max_sinks max_span_um} {
             set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$index"]
             foreach term {CLK ENA SE} {
                 [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+                if {[[$clone findITerm $term] getNet] ne [[$gate findITerm $term] getNet]} {
+                    error "clone [$clone getName] has its $term pin off its gate's net"
+                }
             }
             set net [odb::dbNet_create $block "[$output getName]_region$index"]
             $net setSigType CLOCK
