@@ -22,22 +22,31 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_vt_tag           SL
 set clock_root_buffer      BUFx16f_ASAP7_75t_$clock_vt_tag
 set clock_buffers          [lmap drive {4 8 12} {format BUFx%d_ASAP7_75t_%s $drive $clock_vt_tag}]
-set macro_leaf_buffer      BUFx4_ASAP7_75t_$clock_vt_tag
 # Each macro is clocked ahead of the registers that launch into it, which helps hold at its inputs and costs their
-# setup. The advance is the macro's worst input slack with ideal clocks less the input reserve, within the limits,
-# and its tap is held within the tolerance. In run S2 the routed tree and wires took about 120 ps beyond the
-# advance from the worst macro input (u_cha/u_shadow/u_data3, 94 ps with ideal clocks, -62 ps routed). The reserve
-# takes 80 ps of it, since the regional clock gates narrow the register spread that made most of the rest. The
-# upper limit leaves the register spread 55 ps of the 80 ps skew budget.
-set macro_advance_limits   {10.0 25.0}
+# setup. Each clock pin's advance is the worst slack of its own data pins with ideal clocks less the input reserve,
+# within the limits of macro_taps.tcl, and its tap is held within the window. In run S2 the routed tree and wires
+# took about 120 ps beyond the advance from the worst macro input (u_cha/u_shadow/u_data3, 94 ps with ideal
+# clocks, -62 ps routed). The reserve takes 80 ps of it, since the regional clock gates narrow the register spread
+# that made most of the rest. The upper limit leaves the register spread 55 ps of the 80 ps skew budget.
 set macro_input_reserve    80.0
 set macro_advance_window   5.0
-# Each leaf buffer sits at its macro pin, so the long wire is on the stronger tree net. Placed at the tree net's
-# driver, one left a 196 um leaf wire and 476 ps of slew at a tag macro in a trial.
+# The rounds keep each advance this far inside the limits, since repair and legalization move it a little later.
+set macro_advance_guard    1.5
+# Each leaf buffer sits at its macro pin, so the long wire is on the tree net. Placed at the tree net's driver,
+# one left a 196 um leaf wire and 476 ps of slew at a tag macro in a trial. Macro leaves are BUFx4 or larger,
+# since a BUFx2 gave 103 ps of slew at SS into a 25 fF clock pin (run R6).
 set macro_leaf_reach_um    100.0
-set leaf_delay_ps          25.0
+set macro_leaf_sizes       [lmap drive {4 5 6f 8 12f} {format BUFx%s_ASAP7_75t_%s $drive $clock_vt_tag}]
+# Delay from a tree net's loads to the macro pin, before the rounds measure it (run R6: 50 to 80 ps), and the
+# step of a delay cell
+set macro_tap_delay        {60.0 0.1 18.0}
+# A tap that arrives early on every near net takes up to two delay cells ahead of its leaf.
+set macro_tap_delay_cells  2
+set tap_delay_serial       0
+set macro_tap_rounds       6
+set macro_tap_trials       3
+# Register leaf buffers that balancing may resize
 set leaf_sizes             [lmap drive {2 3 4 5 6f 8 12f} {format BUFx%s_ASAP7_75t_%s $drive $clock_vt_tag}]
-set leaf_retap_ps          15.0
 # A leaf buffer or clock gate whose registers arrive more than the threshold from their domain's mean is moved,
 # within reach of its clock pin, correcting a share of its error each round; below resize_below a leaf buffer is
 # resized instead. The wire cost is a rough slow-corner figure for choosing between taps at different distances,
@@ -70,25 +79,18 @@ proc worst_slack {pins} {
     return $worst
 }
 
+source $::env(FLOW_DIR)/macro_taps.tcl
 estimate_parasitics -placement
 set macro_advance {}
 set advance_report [open $report_dir/7_macro_advance.txt w]
-puts $advance_report [format "%-40s %10s %10s %10s" macro input_ps output_ps advance_ps]
-foreach master $macro_names {
-    foreach cell [get_cells -quiet -hierarchical -filter "ref_name==$master"] {
-        set data {}
-        foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-            if {![get_property $pin is_clock]} {
-                lappend data $pin
-            }
-        }
-        set input_slack  [worst_slack $data]
-        set output_slack [worst_slack [get_pins -of_objects $cell -filter "direction==output"]]
-        lassign $macro_advance_limits low high
-        set advance [expr {min($high, max($low, $input_slack - $macro_input_reserve))}]
-        dict set macro_advance [get_full_name $cell] $advance
-        puts $advance_report [format "%-40s %10.1f %10.1f %10.1f" [get_full_name $cell] $input_slack $output_slack $advance]
-    }
+puts $advance_report [format "%-44s %10s %10s %10s" pin input_ps output_ps advance_ps]
+lassign $macro_advance_limits low high
+foreach pin [macro_clock_pins $macro_names] {
+    set input_slack  [worst_slack [macro_data_pins $pin]]
+    set output_slack [worst_slack [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]]
+    set advance [expr {min($high, max($low, $input_slack - $macro_input_reserve))}]
+    dict set macro_advance [get_full_name $pin] $advance
+    puts $advance_report [format "%-44s %10.1f %10.1f %10.1f" [get_full_name $pin] $input_slack $output_slack $advance]
 }
 close $advance_report
 
@@ -223,9 +225,9 @@ write_spread $report_dir/7_skew_registers.txt tree w
 # The database with the built tree, from which balancing can be tried again
 write_db [file rootname $::env(OUT)]_tree.odb
 source $::env(FLOW_DIR)/clock_balance.tcl
-source $::env(FLOW_DIR)/macro_taps.tcl
 balance_clocks {core_clk cha_clk chb_clk ring_clk} $balance_rounds $balance_settings $report_dir/7_balance.txt
 write_spread $report_dir/7_skew_registers.txt balanced a
+write_db [file rootname $::env(OUT)]_balanced.odb
 
 # =============================================================================
 # Macro leaf buffers
@@ -261,54 +263,172 @@ proc tree_nets {root} {
     return $found
 }
 
-# The tree net whose arrival plus the leaf buffer's delay lands nearest the target, near nets first on a tie. Nets
-# beyond the reach of the macro pin are passed over, and the nearest net stands in if none is within reach.
-proc best_tree_net {candidates target leaf_delay x y} {
-    global dbu macro_leaf_reach_um
-    set best ""
-    set nearest ""
-    foreach candidate $candidates {
+# The walks of a round, kept until the next estimate
+set ::tree_walks {}
+proc round_tree_nets {root} {
+    if {![dict exists $::tree_walks $root]} {
+        dict set ::tree_walks $root [tree_nets $root]
+    }
+    return [dict get $::tree_walks $root]
+}
+
+# Tree nets within reach of the pin with a number of delay cells ahead of the leaf, best first by predicted error
+# against the target. The delay from a net's loads to the macro pin grows with the wire to the tap, as offset plus
+# slope times distance, and each delay cell adds its step.
+proc ranked_tree_nets {tap model} {
+    global dbu macro_leaf_reach_um macro_tap_delay_cells
+    lassign $model offset slope step
+    lassign [dict get $tap pin_location] x y
+    set target [expr {[dict get $tap reference] - [dict get $tap advance]}]
+    set nearest {}
+    foreach candidate [round_tree_nets [dict get $tap root]] {
         lassign $candidate net arrival net_x net_y
         set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $net $net_x $net_y]
-        }
         if {$distance > $macro_leaf_reach_um} {
             continue
         }
-        set score [expr {abs($arrival + $leaf_delay - $target) + 0.1 * $distance}]
-        if {$best eq "" || $score < [lindex $best 0]} {
-            set best [list $score $net $net_x $net_y]
+        if {![dict exists $nearest $net] || $distance < [lindex [dict get $nearest $net] 0]} {
+            dict set nearest $net [list $distance $arrival]
         }
     }
-    if {$best eq ""} {
-        set best $nearest
+    set ranked {}
+    dict for {net entry} $nearest {
+        lassign $entry distance arrival
+        for {set count 0} {$count <= $macro_tap_delay_cells} {incr count} {
+            set error [expr {$target - ($arrival + $offset + $slope * $distance + $count * $step)}]
+            lappend ranked [list [expr {abs($error) + 0.1 * $distance + 2.0 * $count}] $net $distance $count]
+        }
     }
-    return [lrange $best 1 end]
+    return [lmap item [lsort -real -index 0 $ranked] {lrange $item 1 end}]
+}
+
+# Advance and error of every tap on the current estimate
+proc measure_taps {taps} {
+    set measured {}
+    foreach tap $taps {
+        set reference [mean [lmap pin [dict get $tap drivers] {late_arrival $pin}]]
+        set arrival [late_arrival [dict get $tap pin]]
+        set advance [expr {$reference - $arrival}]
+        lappend measured [list $reference $arrival $advance [expr {$advance - [dict get $tap advance]}]]
+    }
+    return $measured
+}
+
+# Distance from the pin to the nearest tree buffer on the net, and the arrival there, or {} off the tree
+proc tap_net_entry {tap net} {
+    global dbu
+    lassign [dict get $tap pin_location] x y
+    set best {}
+    foreach candidate [round_tree_nets [dict get $tap root]] {
+        lassign $candidate candidate_net arrival net_x net_y
+        if {$candidate_net ne $net} {
+            continue
+        }
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $arrival]
+        }
+    }
+    return $best
+}
+
+# A tap outside the limits costs more than any error within them, and a long tap wire costs a little.
+proc tap_cost {advance error distance} {
+    global macro_advance_limits macro_advance_guard
+    lassign $macro_advance_limits low high
+    set low  [expr {$low + $macro_advance_guard}]
+    set high [expr {$high - $macro_advance_guard}]
+    set outside [expr {$advance < $low ? $low - $advance : ($advance > $high ? $advance - $high : 0.0)}]
+    return [expr {abs($error) + 10.0 * $outside + 0.02 * $distance}]
+}
+
+proc on_target {advance error} {
+    global macro_advance_limits macro_advance_window macro_advance_guard
+    lassign $macro_advance_limits low high
+    return [expr {abs($error) <= $macro_advance_window && $advance >= $low + $macro_advance_guard \
+                      && $advance <= $high - $macro_advance_guard}]
+}
+
+# A tap is its delay cells, head first from the tree net, and the leaf buffer at the pin.
+proc tap_net {tap} {
+    set delays [dict get $tap delays]
+    set head [expr {[llength $delays] ? [lindex $delays 0] : [dict get $tap buffer]}]
+    return [[$head findITerm A] getNet]
+}
+
+# Puts each listed tap on its net with its number of delay cells. Cells go in only on a fresh estimate, since the
+# estimator stops on a buffer inserted after other edits (EST-0104), so every edit is made first.
+proc set_taps {choices} {
+    global placed_taps balance_settings
+    set inserts {}
+    foreach {index net count} $choices {
+        set tap [lindex $placed_taps $index]
+        set delays [dict get $tap delays]
+        if {[llength $delays] == $count} {
+            set head [expr {$count ? [lindex $delays 0] : [dict get $tap buffer]}]
+            set input [$head findITerm A]
+            if {[$input getNet] ne $net} {
+                $input disconnect
+                $input connect $net
+            }
+            continue
+        }
+        set leaf_input [[dict get $tap buffer] findITerm A]
+        set inner [lmap delay $delays {[$delay findITerm Y] getNet}]
+        $leaf_input disconnect
+        foreach delay $delays {
+            odb::dbInst_destroy $delay
+        }
+        foreach inner_net $inner {
+            if {$inner_net ne "NULL"} {
+                odb::dbNet_destroy $inner_net
+            }
+        }
+        $leaf_input connect $net
+        dict set tap delays {}
+        lset placed_taps $index $tap
+        if {$count} {
+            lappend inserts $index $count
+        }
+    }
+    estimate_parasitics -placement
+    foreach {index count} $inserts {
+        set tap [lindex $placed_taps $index]
+        set leaf_pin [get_pins -of_objects [leaf_buffer [dict get $tap pin]] -filter "direction==input"]
+        set delays {}
+        for {set cell 0} {$cell < $count} {incr cell} {
+            set name [format "%s_delay%d" [lindex [split [[dict get $tap buffer] getName] /] end] [incr ::tap_delay_serial]]
+            insert_buffer -buffer_cell [dict get $balance_settings delay_cell] -load_pins $leaf_pin \
+                -buffer_name $name -net_name ${name}_net -location [dict get $tap location]
+            lappend delays [sta::sta_to_db_inst [leaf_buffer $leaf_pin]]
+        }
+        dict set tap delays $delays
+        lset placed_taps $index $tap
+    }
+    if {[llength $inserts]} {
+        estimate_parasitics -placement
+    }
 }
 
 set placed_taps {}
 foreach tap $macro_taps {
+    set pin_name [get_full_name [dict get $tap pin]]
     set drivers [macro_drivers $tap]
     if {![llength $drivers]} {
-        error "[get_full_name [dict get $tap pin]] has no launching register on [dict get $tap clock]"
+        error "$pin_name has no launching register on [dict get $tap clock]"
     }
-    set reference [mean [lmap pin $drivers {late_arrival $pin}]]
-    set advance [dict get $macro_advance [get_full_name [get_cells -of_objects [dict get $tap pin]]]]
-    dict set tap advance $advance
-    set target [expr {$reference - $advance}]
     set iterm [dict get $tap iterm]
     set box [$iterm getBBox]
-    set pin_x [$box xMin]
-    set pin_y [$box yMin]
-    set candidates [tree_nets [dict get $tap root]]
-    lassign [best_tree_net $candidates $target $leaf_delay_ps $pin_x $pin_y] net net_x net_y
-    dict set tap net $net
+    dict set tap advance [dict get $macro_advance $pin_name]
     dict set tap drivers $drivers
-    dict set tap reference $reference
-    dict set tap candidates $candidates
-    dict set tap location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-    dict set tap pin_location [list $pin_x $pin_y]
+    dict set tap reference [mean [lmap pin $drivers {late_arrival $pin}]]
+    dict set tap location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    dict set tap pin_location [list [$box xMin] [$box yMin]]
+    dict set tap delays {}
+    dict set tap net [lindex [lsearch -all -inline -index 2 [ranked_tree_nets $tap $macro_tap_delay] 0] 0 0]
+    if {[dict get $tap net] eq ""} {
+        error "$pin_name has no tree net of [dict get $tap clock] within [format %.0f $macro_leaf_reach_um] um"
+    }
     lappend placed_taps $tap
 }
 
@@ -321,7 +441,7 @@ estimate_parasitics -placement
 set index 0
 foreach tap $placed_taps {
     set name clock_macro_$index
-    insert_buffer -buffer_cell $macro_leaf_buffer -load_pins [dict get $tap pin] \
+    insert_buffer -buffer_cell [lindex $macro_leaf_sizes 0] -load_pins [dict get $tap pin] \
         -buffer_name $name -net_name ${name}_net -location [dict get $tap location]
     dict set tap buffer [sta::sta_to_db_inst [leaf_buffer [dict get $tap pin]]]
     odb::dbDoubleProperty_create [dict get $tap buffer] macro_advance_ps [dict get $tap advance]
@@ -329,63 +449,154 @@ foreach tap $placed_taps {
     incr index
 }
 
-# Each round measures the advances. A leaf buffer that misses the window by less than 15 ps is resized by one step,
-# one that misses by more moves to a better tree net.
-for {set round 0} {$round < 8} {incr round} {
+# Each round measures every tap. A tap off its target is tried on the best few tree nets and delay cell counts of
+# the delay model, which is fitted to the taps as they stand, all taps at once, and keeps the choice that measured
+# best. Its leaf size is then chosen by timing each size in turn. The last round only measures.
+set tap_log [open $report_dir/7_macro_tap_rounds.txt w]
+set model $macro_tap_delay
+for {set round 0} {$round <= $macro_tap_rounds} {incr round} {
     detailed_placement
     estimate_parasitics -placement
-    set missed 0
-    set moves {}
-    foreach tap $placed_taps {
-        set reference [mean [lmap pin [dict get $tap drivers] {late_arrival $pin}]]
-        set arrival [late_arrival [dict get $tap pin]]
-        set advance [expr {$reference - $arrival}]
-        set error [expr {$advance - [dict get $tap advance]}]
-        if {abs($error) <= $macro_advance_window} {
-            continue
+    set ::tree_walks {}
+    set measured [measure_taps $placed_taps]
+
+    # Delay model from the taps as placed
+    set points {}
+    set entries {}
+    foreach tap $placed_taps values $measured {
+        set entry [tap_net_entry $tap [tap_net $tap]]
+        lappend entries $entry
+        if {[llength $entry]} {
+            lappend points [list [lindex $entry 0] [expr {[lindex $values 1] - [lindex $entry 1]}] \
+                                [llength [dict get $tap delays]]]
         }
-        incr missed
-        set buffer [dict get $tap buffer]
-        set size [lsearch $leaf_sizes [[$buffer getMaster] getName]]
-        set size [expr {$error < 0 ? $size + 1 : $size - 1}]
-        if {abs($error) < $leaf_retap_ps && $size >= 0 && $size < [llength $leaf_sizes]} {
-            $buffer swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $size]]
-            continue
-        }
-        set leaf_delay [expr {$arrival - [late_arrival [get_pins -of_objects [leaf_buffer [dict get $tap pin]] \
-                                                          -filter "direction==input"]]}]
-        lassign [dict get $tap pin_location] x y
-        lappend moves $buffer [best_tree_net [dict get $tap candidates] [expr {$reference - [dict get $tap advance]}] \
-                                   $leaf_delay $x $y]
     }
-    puts [format "Macro tap round %d: %d of %d advances off their target by more than %.0f ps" \
-              $round $missed [llength $placed_taps] $macro_advance_window]
-    if {!$missed} {
+    set direct [lsearch -all -inline -index 2 $points 0]
+    if {[llength $direct] >= 4} {
+        set count [llength $direct]
+        set sum_x  [tcl::mathop::+ {*}[lmap point $direct {lindex $point 0}]]
+        set sum_y  [tcl::mathop::+ {*}[lmap point $direct {lindex $point 1}]]
+        set sum_xx [tcl::mathop::+ {*}[lmap point $direct {expr {[lindex $point 0] ** 2}}]]
+        set sum_xy [tcl::mathop::+ {*}[lmap point $direct {expr {[lindex $point 0] * [lindex $point 1]}}]]
+        set spread [expr {$count * $sum_xx - $sum_x ** 2}]
+        if {$spread > 1e-6} {
+            set slope [expr {max(0.0, ($count * $sum_xy - $sum_x * $sum_y) / $spread)}]
+            lset model 0 [expr {($sum_y - $slope * $sum_x) / $count}]
+            lset model 1 $slope
+        }
+    }
+    set steps {}
+    foreach point $points {
+        lassign $point distance delay count
+        if {$count} {
+            lappend steps [expr {($delay - [lindex $model 0] - [lindex $model 1] * $distance) / $count}]
+        }
+    }
+    if {[llength $steps]} {
+        lset model 2 [expr {max(5.0, [mean $steps])}]
+    }
+
+    set off {}
+    for {set index 0} {$index < [llength $placed_taps]} {incr index} {
+        lassign [lindex $measured $index] reference arrival advance error
+        set tap [lindex $placed_taps $index]
+        dict set tap reference $reference
+        lset placed_taps $index $tap
+        if {![on_target $advance $error]} {
+            lappend off $index
+        }
+    }
+    puts $tap_log [format "round %d: %d of %d taps off target, delay model %.1f ps + %.3f ps/um + %.1f ps a delay cell" \
+                       $round [llength $off] [llength $placed_taps] {*}$model]
+    flush $tap_log
+    if {![llength $off] || $round == $macro_tap_rounds} {
         break
     }
-    foreach {buffer choice} $moves {
-        lassign $choice net x y
-        set input [$buffer findITerm A]
-        if {$net ne [$input getNet]} {
-            $input disconnect
-            $input connect $net
+
+    # Trials on the best tree nets and delay cells, every off tap at once
+    set options {}
+    foreach index $off {
+        set tap [lindex $placed_taps $index]
+        lassign [lindex $measured $index] reference arrival advance error
+        set net [tap_net $tap]
+        set count [llength [dict get $tap delays]]
+        set distance [lindex [lindex $entries $index] 0]
+        if {$distance eq ""} {
+            set distance $macro_leaf_reach_um
         }
+        dict set options $index [list [list [tap_cost $advance $error $distance] $net $count]]
+        set trials {}
+        foreach choice [ranked_tree_nets $tap $model] {
+            if {[lindex $choice 0] ne $net || [lindex $choice 2] != $count} {
+                lappend trials $choice
+            }
+            if {[llength $trials] == $macro_tap_trials} {
+                break
+            }
+        }
+        dict set tap trials $trials
+        lset placed_taps $index $tap
+    }
+    for {set trial 0} {$trial < $macro_tap_trials} {incr trial} {
+        set tried {}
+        set choices {}
+        foreach index $off {
+            set choice [lindex [dict get [lindex $placed_taps $index] trials] $trial]
+            if {[llength $choice]} {
+                lassign $choice net distance count
+                lappend choices $index $net $count
+                lappend tried $index
+            }
+        }
+        if {![llength $tried]} {
+            break
+        }
+        set_taps $choices
+        set trial_measured [measure_taps $placed_taps]
+        foreach index $tried {
+            lassign [lindex [dict get [lindex $placed_taps $index] trials] $trial] net distance count
+            lassign [lindex $trial_measured $index] reference arrival advance error
+            dict lappend options $index [list [tap_cost $advance $error $distance] $net $count]
+        }
+    }
+    set choices {}
+    foreach index $off {
+        lassign [lindex [lsort -real -index 0 [dict get $options $index]] 0] cost net count
+        lappend choices $index $net $count
+    }
+    set_taps $choices
+
+    # Leaf size by timing each size
+    foreach index $off {
+        set tap [lindex $placed_taps $index]
+        set leaf [leaf_buffer [dict get $tap pin]]
+        set best ""
+        foreach size $macro_leaf_sizes {
+            replace_cell $leaf $size
+            lassign [lindex [measure_taps [list $tap]] 0] reference arrival advance error
+            set cost [tap_cost $advance $error 0.0]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $size]
+            }
+        }
+        replace_cell $leaf [lindex $best 1]
     }
 }
 detailed_placement
 estimate_parasitics -placement
 
-set taps_report [open $report_dir/7_macro_taps.txt w]
-puts $taps_report [format "%-56s %-9s %-26s %9s %9s %8s %8s" pin clock tree_net drivers_ps macro_ps advance_ps target_ps]
-foreach tap $placed_taps {
-    set buffer [dict get $tap buffer]
-    set reference [mean [lmap pin [dict get $tap drivers] {late_arrival $pin}]]
-    set arrival [late_arrival [dict get $tap pin]]
-    puts $taps_report [format "%-56s %-9s %-26s %9.1f %9.1f %8.1f %8.1f" [get_full_name [dict get $tap pin]] \
-                           [dict get $tap clock] [[[$buffer findITerm A] getNet] getName] \
-                           $reference $arrival [expr {$reference - $arrival}] [dict get $tap advance]]
+# Every macro pin against its registers and its target after the rounds. The tree stage measures them again on
+# the database that it writes (tap_report.tcl).
+lassign [macro_advance_table $macro_names] rows faults
+write_macro_advance_table $tap_log $rows $macro_advance_window
+foreach fault $faults {
+    puts $tap_log "FAIL $fault"
 }
-close $taps_report
+close $tap_log
+write_spread $report_dir/7_skew_registers.txt taps a
+if {[llength $faults]} {
+    error "macro taps: [join $faults {; }]"
+}
 
 # A trial of the tree alone stops here, before timing repair.
 if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY) eq "1"} {

@@ -77,7 +77,7 @@ LAYOUT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                      $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-$(eval $(call stamp,7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS),$(BUILD_DIR)/6_dpl.odb))
+$(eval $(call stamp,7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS),$(BUILD_DIR)/6_dpl.odb))
 $(eval $(call stamp,8_route,$(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_cts.odb))
 $(eval $(call stamp,9_views,$(BUILD_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing_model.tcl $(SCRIPT_DIR)/gds_merge.py constraints/func.sdc constraints/shift.sdc,$(CORNERS),$(BUILD_DIR)/final.odb))
 
@@ -174,6 +174,9 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.sha
 	    IN=$@ SDC=constraints/$$mode.sdc MODE=$$mode STAGE=7 REPORT_DIR=$(REPORT_DIR) CLOCK_TREE_BUILT=1 \
 	        $(TIMED) report_$$mode $(OPENROAD) $(FLOW_DIR)/report_mode.tcl > $(BUILD_DIR)/7_report_$$mode.log 2>&1 || exit 1; \
 	done
+	IN=$@ SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
+	    $(TIMED) tap_report $(OPENROAD) $(FLOW_DIR)/tap_report.tcl > $(BUILD_DIR)/7_tap_report.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/7_tap_report.log; mv $@ $(BUILD_DIR)/7_cts_failed.odb; exit 1; }
 
 # Global route with the functional repair, the shift hold repair on the same estimate, then detailed routing.
 # The database keeps the name that sign-off reads, and the DEF feeds the GDS merge.

@@ -34,19 +34,31 @@ proc clock_arrivals {macro_names} {
     return $arrivals
 }
 
-# One line per clock and kind of sink: count, earliest, latest, mean and spread in ps
+# One line per clock and kind of sink, and one for all its sinks (its skew): count, earliest, latest, mean and
+# spread in ps
 proc clock_spread_lines {arrivals label} {
     set lines {}
-    foreach key [lsort [dict keys $arrivals]] {
-        if {$key eq "unclocked"} {
-            continue
+    set clocks {}
+    foreach key [dict keys $arrivals] {
+        if {$key ne "unclocked"} {
+            dict lappend clocks [lindex $key 0] {*}[dict get $arrivals $key]
         }
-        set values [dict get $arrivals $key]
-        set low  [tcl::mathfunc::min {*}$values]
-        set high [tcl::mathfunc::max {*}$values]
-        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-        lappend lines [format "%-14s %-9s %-10s %6d %9.1f %9.1f %9.1f %8.1f" $label {*}$key [llength $values] \
-                           $low $high $mean [expr {$high - $low}]]
+    }
+    foreach clock [lsort [dict keys $clocks]] {
+        foreach kind {registers macros all} {
+            if {$kind eq "all"} {
+                set values [dict get $clocks $clock]
+            } elseif {[dict exists $arrivals [list $clock $kind]]} {
+                set values [dict get $arrivals [list $clock $kind]]
+            } else {
+                continue
+            }
+            set low  [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+            lappend lines [format "%-14s %-9s %-10s %6d %9.1f %9.1f %9.1f %8.1f" $label $clock $kind \
+                               [llength $values] $low $high $mean [expr {$high - $low}]]
+        }
     }
     return $lines
 }
