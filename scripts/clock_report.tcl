@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source scripts/clock_arrivals.tcl
+source $::env(FLOW_DIR)/macro_taps.tcl
 read_db $::env(IN)
 # The SDC reuses the name macro_masters for its derate list.
 set macro_names $macro_masters
@@ -303,6 +304,20 @@ foreach row $beyond {
     lassign $row domain leaf master x y count farthest reach load slew
     puts $report [format "%-5s %-9s %-44s %-10s %5d %8.1f %8.1f %8.1f %8.1f" $corner $domain $leaf \
                       [string map {_ASAP7_75t_ _} $master] $count $farthest $reach $load $slew]
+}
+
+# -----------------------------------------------------------------------------
+# Each macro's advance against its target is reported, and a pin off its limits is noted, since the taps are
+# tuned on placement estimates and the tree stage holds them there.
+lassign [macro_advance_table $macro_names] tap_rows tap_faults
+puts $report "$corner macro clock advance"
+write_macro_advance_table $report $tap_rows 5.0
+foreach fault $tap_faults {
+    if {[string match "*outside*" $fault] || [string match "*after its registers" $fault]} {
+        lappend notes $fault
+    } else {
+        lappend failures $fault
+    }
 }
 
 foreach note $notes {
