@@ -347,7 +347,7 @@ Step   Name                    Action
                                beside them
 6      Balancing               Four rounds move early and late branches
 7      Macro taps              Each macro pin gets a leaf buffer on the tree
-                               net that meets its target advance
+                               net, and delay cells, that meet its target
 8      Test nets               ``scan_en`` and ``test_mode`` get buffer trees
 9      Scan order              Each chain segment is ordered by leaf buffer
 10     Repair                  Setup at SS, then hold at FF
@@ -359,7 +359,9 @@ recursively at the widest gap between registers along the longer side of
 their box, which falls on a macro where the registers straddle one, so no
 gated subtree crosses a macro. The clone takes the gate's own clock, enable
 and test-enable nets and drives a new net, so every register keeps its
-gating function, and equivalence proves each clone. Every gate and clone is
+gating function, and equivalence proves each clone. The clone script
+stops on a gate with its clock or an enable unconnected, or with a load
+other than a flip-flop or latch clock pin. Every gate and clone is
 placed at the centroid of its registers. The builder then takes the gates
 as sinks of the top tree and balances the free registers against it with
 delay buffers. A leaf buffer whose farthest register lies more than 20 um
@@ -372,13 +374,31 @@ net of the same gated region.
 The macros' clock pins are taken off the register tree before it is
 built, and each is then driven by its own leaf buffer. A macro clocked
 ahead of the registers that launch into it gains hold at its inputs and
-loses setup there. Its target advance is its worst input slack with ideal
-clocks less an 80 ps reserve, between 10 and 25 ps, since the routed tree
-and wires took about 120 ps beyond the advance from the worst macro input
-of the first routed run. The leaf buffer sits at the macro pin and takes
-the tree net within 100 um whose arrival meets the target, passing over
-nets driven by a balancing delay cell. Taps are tuned within 5 ps of the
-target on placement estimates, by leaf size or by another tree net.
+loses setup there. Each clock pin has its own target advance, which is
+the worst slack of the data pins that its own checks refer to, with ideal
+clocks, less an 80 ps reserve, between 15 and 20 ps. A tap within 5 ps
+of its target then lies within the limits of 10 to 25 ps, whose upper
+end leaves the register spread 55 ps of the 80 ps skew budget. The
+reserve comes from the first routed run, whose tree and wires took about
+120 ps beyond the advance from the worst macro input. The write and read
+clocks of a FIFO macro get their targets from their own sides.
+
+The leaf buffer sits at the macro pin and is BUFx4 or larger, since a
+BUFx2 there gave 103 ps of slew at SS into the pin's 25 fF. It takes a
+tree net within 100 um, passing over nets driven by a balancing delay
+cell, and up to two delay cells (BUFx2) may sit between the tree net and
+the leaf. The tap rounds fit the delay from a tree net to the macro pin
+as an offset, a slope per um of tap wire and a step per delay cell, try
+every tap that is off target on its three best choices at once on
+placement estimates, keep the choice that measured best, and then time
+each leaf size. A tap is on target within 5 ps of its target advance and
+1.5 ps inside the limits, since repair and legalization move it a little
+later. After six rounds the tree stage measures every macro clock pin
+against the mean arrival of its launching registers, on its own
+database, and fails where a pin is clocked after its registers or
+outside 10 to 25 ps. The clock report gives the same table on the
+routed database.
+
 Macro inputs that miss their 50 ps hold get hold buffers. Hold buffers for
 macros, ports and scan shift together must stay under 10% of
 standard-cell area.
@@ -390,13 +410,15 @@ M7. Setup is repaired at SS with a 20 ps margin and hold at FF with a
 10 ps margin, first with the repair constraints of the functional mode and
 then in a second session with the shift constraints alone, since only
 those time the chains across domains in phase and hold the scan flops'
-data pins against a 0 ps input minimum. That session holds the shift
-constant on the scan flops' SE pins rather than on ``scan_en``, since the
-timer passes no clock edge through a clock gate whose test enable is held
-at 1, and puts it there while the shift constraints are read, so that the
-port budgets take their reference registers from all the registers of
-their clock, as the sign-off does. The enable nets of the gates are repaired for slew right after the
-clones are made, since a clone shares its gate's enable net.
+data pins against a 0 ps input minimum. Every session that reads the
+shift constraints (the mode reports, both shift repairs, the hold report
+and the hand-off writer) holds the shift constant on the scan flops' SE
+pins rather than on ``scan_en``, since the timer passes no clock edge
+through a clock gate whose test enable is held at 1. The constant goes
+there while the constraints are read, so that the port budgets take their
+reference registers from all the registers of their clock, as the
+sign-off does. The enable nets of the gates are repaired for slew right
+after the clones are made, since a clone shares its gate's enable net.
 
 The ``scan_en`` and ``test_mode`` trees are built again after the gates
 are cloned, from clusters of at most 24 loads within 30 um and larger

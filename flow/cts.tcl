@@ -24,7 +24,8 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_$clock_vt_tag
 set clock_buffers          [lmap drive {4 8 12} {format BUFx%d_ASAP7_75t_%s $drive $clock_vt_tag}]
 # Each macro is clocked ahead of the registers that launch into it, which helps hold at its inputs and costs their
 # setup. Each clock pin's advance is the worst slack of its own data pins with ideal clocks less the input reserve,
-# within the limits of macro_taps.tcl, and its tap is held within the window. In run S2 the routed tree and wires
+# at least the window inside the limits of macro_taps.tcl, so that a tap within the window of its target is within
+# the limits. In run S2 the routed tree and wires
 # took about 120 ps beyond the advance from the worst macro input (u_cha/u_shadow/u_data3, 94 ps with ideal
 # clocks, -62 ps routed). The reserve takes 80 ps of it, since the regional clock gates narrow the register spread
 # that made most of the rest. The upper limit leaves the register spread 55 ps of the 80 ps skew budget.
@@ -88,7 +89,7 @@ lassign $macro_advance_limits low high
 foreach pin [macro_clock_pins $macro_names] {
     set input_slack  [worst_slack [macro_data_pins $pin]]
     set output_slack [worst_slack [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]]
-    set advance [expr {min($high, max($low, $input_slack - $macro_input_reserve))}]
+    set advance [expr {min($high - $macro_advance_window, max($low + $macro_advance_window, $input_slack - $macro_input_reserve))}]
     dict set macro_advance [get_full_name $pin] $advance
     puts $advance_report [format "%-44s %10.1f %10.1f %10.1f" [get_full_name $pin] $input_slack $output_slack $advance]
 }
@@ -515,6 +516,7 @@ for {set round 0} {$round <= $macro_tap_rounds} {incr round} {
 
     # Trials on the best tree nets and delay cells, every off tap at once
     set options {}
+    set start {}
     foreach index $off {
         set tap [lindex $placed_taps $index]
         lassign [lindex $measured $index] reference arrival advance error
@@ -524,7 +526,9 @@ for {set round 0} {$round <= $macro_tap_rounds} {incr round} {
         if {$distance eq ""} {
             set distance $macro_leaf_reach_um
         }
-        dict set options $index [list [list [tap_cost $advance $error $distance] $net $count]]
+        set cost [tap_cost $advance $error $distance]
+        dict set start $index [list $cost $net $count [[dict get $tap buffer] getMaster]]
+        dict set options $index [list [list $cost $net $count]]
         set trials {}
         foreach choice [ranked_tree_nets $tap $model] {
             if {[lindex $choice 0] ne $net || [lindex $choice 2] != $count} {
@@ -581,6 +585,25 @@ for {set round 0} {$round <= $macro_tap_rounds} {incr round} {
         }
         replace_cell $leaf [lindex $best 1]
     }
+
+    # The choices were timed apart, so a tap that ends worse than it began, with the others moved, goes back.
+    set ended [measure_taps $placed_taps]
+    set choices {}
+    foreach index $off {
+        lassign [dict get $start $index] cost net count master
+        lassign [lindex $ended $index] reference arrival advance error
+        set tap [lindex $placed_taps $index]
+        set entry [tap_net_entry $tap [tap_net $tap]]
+        set distance [expr {[llength $entry] ? [lindex $entry 0] : $macro_leaf_reach_um}]
+        if {[tap_cost $advance $error $distance] > $cost + 0.5} {
+            lappend choices $index $net $count
+            replace_cell [leaf_buffer [dict get $tap pin]] [$master getName]
+        }
+    }
+    if {[llength $choices]} {
+        set_taps $choices
+    }
+    puts $tap_log [format "round %d: %d taps moved, %d of them back" $round [llength $off] [expr {[llength $choices] / 3}]]
 }
 detailed_placement
 estimate_parasitics -placement
