@@ -186,16 +186,24 @@ typical-only SRAM views, so they are estimates.
        In T6, 13 of 32 taps lie more than 5 ps from their target and two
        macros are clocked after their registers.
      - serious
-     - Open. A retune by leaf size on global-route parasitics made four
-       taps worse and was dropped.
-     - Macro tap report of the tree stage.
+     - Fixed in run T12. The rounds time their choices, the last round
+       only measures, and the tree stage measures every macro clock pin
+       again on its own database and fails on a pin clocked after its
+       registers or outside 10 to 25 ps. The tree database of R6 fails
+       it with 23 pins. In T12, 26 of 32 taps end within 5 ps of their
+       target and every tap within the limits.
+     - Macro tap report of the tree stage, clock report.
    * - K4
      - Taps hang on balancing delay cells (BUFx2) and on trunk nets
        110 to 128 um away. The taps alone cost core_clk 20 ps of spread.
      - serious
-     - Partly fixed. Nets driven by a delay cell are no longer offered.
-       The spread after the taps is not yet written by the tree stage.
-     - Clock report on the routed database.
+     - Reported. The tree stage writes the register spread and the skew
+       of every domain before and after the taps, and the clock report
+       the same on the routed database. In T12 the taps cost core_clk
+       10.3 ps of register spread on placement estimates (39.2 to
+       49.5 ps), since their tap wires load the tree nets. No tap is
+       more than 100 um from its net.
+     - Skew report of the tree stage, clock report.
    * - K5
      - An SS advance of 13.5 to 24.5 ps is 8 to 15 ps at FF, and the
        earliest launching register, not the mean, sets macro input hold.
@@ -247,12 +255,11 @@ typical-only SRAM views, so they are estimates.
        flip-flop clock pin nor that its enable pins are connected. In
        this netlist every gate drives flip-flops only.
      - minor
-     - Partly fixed. The clock report fails on a gate with its clock or an
-       enable unconnected, or with a load other than a clock pin past the
-       tree's buffers. On R3 its 401 gates reach 10,646 clock pins and
-       nothing else. The clone script itself still checks nothing.
-     - Clock report, clock gate line, and equivalence of the routed
-       netlist.
+     - Fixed. The clone script stops on a gate with its clock or an
+       enable unconnected, or with a load other than a flip-flop or
+       latch clock pin, before any clone is made, and it was seen to stop
+       on both. The clock report checks the routed gates as before.
+     - Clone script of the tree stage, clock report.
    * - K12
      - Leaf buffers at macro pins could fall inside a halo, and one tree
        net carries four taps.
@@ -263,7 +270,9 @@ typical-only SRAM views, so they are estimates.
      - A FIFO's write and read clocks share one advance, set by the
        tighter side.
      - minor
-     - Open, with no effect while both clamp at the ceiling.
+     - Fixed. Each clock pin takes its target from the data pins that its
+       own checks refer to. Every FIFO pin still clamps at the top of the
+       target range, with 147.5 to 495.4 ps of input slack.
      - Macro advance report.
    * - K14
      - The macro leaf buffers sit inside their macros' modules, so a
@@ -287,7 +296,10 @@ typical-only SRAM views, so they are estimates.
        margin of their own of 25 ps. On R5 the hold report then gives
        S5's -0.9 ps removal and its +1.0 ps at chb_dq[107] (run H1).
        In run S6 on R6 reset removal in shift meets with +24.1 ps at FF,
-       and the hold report gives the same figure.
+       and the hold report gives the same figure. Since release 1.1
+       every session reads the shift constraints through one procedure,
+       the mode reports of the placement and tree stages among them,
+       which had kept the port constant.
      - Runs H1 and S6, hold report, reset removal in shift.
 
 3. Release review
@@ -322,10 +334,9 @@ its state in release 1.0.1, and what covers it.
        them. At SS the FIFO macro u_chb/u_fifo/u_ram0 reads 102.4 ps at
        rclk and 103.7 ps at wclk, against 46.8 ps on registers.
      - moderate
-     - Limits stated by kind of sink (specification, section 10) and
-       checked by the clock report. The cause, leaf buffers sized down
-       to BUFx2 by the macro tap rounds, stays open for the next tree
-       run.
+     - Fixed at its cause in run T12. Macro leaves are BUFx4 or larger,
+       and the tap rounds tune the advance by tree net, delay cells ahead
+       of the leaf, and leaf size from BUFx4 up.
      - Clock report, runs S7 and 2.35.
    * - L3
      - The placement stage's gate on unconstrained endpoints and on
