@@ -307,7 +307,7 @@ typical-only SRAM views, so they are estimates.
 
 Release 1.0 was read as chip integration reads it, and its hand-off set
 was rebuilt from a clean checkout. Each finding below gives its case,
-its state in release 1.0.1, and what covers it.
+its state in release 1.1, and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -350,4 +350,22 @@ its state in release 1.0.1, and what covers it.
      - minor
      - Fixed.
      - Integration Guide, section 1, and runs record 2.27.
+   * - L5
+     - Two ``make`` invocations in one build folder raced on the stage
+       stamps (``.sha.new``) while 1.0.1 was prepared.
+     - minor
+     - Fixed. A second invocation on a busy build folder stops at once
+       and names the process that holds it.
+     - Own checks table of Peridot-DCC Runs, section 3.
+   * - L6
+     - The ECO stage's detailed routing worked through every window and
+       rerouted every net in E1 to E4, so the flow had no working ECO.
+     - moderate
+     - Cause found on a unit routed alone (E5): a fresh router session
+       flags the tree's double-spacing nets at the rails and reroutes
+       around them. With those rules off the wired nets, the unit's ECO
+       keeps every unchanged net. On the block (E6) the first pass held
+       at 4 violations and then stopped on a scan flop's SE pin without
+       an access point. Open.
+     - Peridot-DCC Runs, section 2.39.
 
