@@ -82,7 +82,7 @@ at the block's ports, so the chip must deliver them with matched insertion,
 because the scan chains cross the domains in the order ring, core,
 channel A, channel B. A lockup latch sits at each change of domain.
 
-The trees as built in run R6 (clock report of run S6) are listed below,
+The trees as built in run R7 (clock report of run S8) are listed below,
 with the insertion from the clock port to the latest sink and the skew
 over all sinks of the domain, the macros' clock pins included.
 
@@ -90,14 +90,14 @@ over all sinks of the domain, the macros' clock pins included.
 Clock       SS insertion     TT insertion     FF insertion
             and skew (ps)    and skew (ps)    and skew (ps)
 ==========  ===============  ===============  ===============
-core_clk    330.3, 69.0      258.3, 57.8      221.1, 56.3
-cha_clk     248.4, 38.0      192.1, 31.1      165.2, 32.1
-chb_clk     231.4, 37.0      175.4, 27.3      149.2, 29.7
-ring_clk    246.3, 28.8      184.8, 18.9      157.2, 16.4
+core_clk    327.5, 59.0      253.6, 51.0      217.7, 52.0
+cha_clk     247.7, 37.2      188.5, 29.9      162.4, 32.7
+chb_clk     237.1, 41.5      176.7, 29.9      149.5, 29.0
+ring_clk    246.0, 27.1      185.6, 18.5      159.6, 17.9
 ==========  ===============  ===============  ===============
 
 In shift the chip must match the four clocks at the block's ports. The
-block's core_clk sinks then arrive on average 63 to 80 ps after those of
+block's core_clk sinks then arrive on average 62 to 80 ps after those of
 the other three domains at SS.
 
 The timing models are written from the functional constraints with
@@ -270,9 +270,10 @@ or FAIL, and the constraint check one line for each file.
 8. Open items
 =============
 
-The block is signed off (runs S6 and S7, on the same database). The
-set's ``pending`` file holds one row, two surviving mutants that no legal use observes, and the runs are
-recorded in Peridot-DCC Runs. The following concern integration directly.
+The block is signed off (run S8 on the routed database of R7, release
+1.1). The set's ``pending`` file holds one row, two surviving mutants that
+no legal use observes, and the runs are recorded in Peridot-DCC Runs. The
+following concern integration directly.
 
 - The hand-off constraints hold for the routed database that they were
   written from. A new layout needs new files from ``make handoff``.
@@ -280,17 +281,16 @@ recorded in Peridot-DCC Runs. The following concern integration directly.
   typical view only.
 - The clock slew limits are 60 ps at register clock pins and 227 ps at
   macro clock pins, at every corner (Peridot-DCC Specification, section
-  10). The clock report of run S7 gives the worst pins below, in ps. Both
-  clocks of ``u_chb/u_fifo/u_ram0`` are the slowest macro pins, because
-  the tree's tap rounds sized their leaf buffers down to BUFx2, and a
-  later tree run will keep macro leaves at BUFx4 or larger.
+  10). Every macro clock pin is driven by a leaf of BUFx4 or larger. The
+  clock report of run S8 gives the worst pins below, in ps, with those of
+  R6 (run S7) for comparison.
 
-  ===========  ======  ======  ======  =======
-  Sink         SS      TT      FF      Limit
-  ===========  ======  ======  ======  =======
-  Registers    46.8    42.5    40.6    60
-  Macros       103.7   70.5    52.5    227
-  ===========  ======  ======  ======  =======
+  ===========  ======  ======  ======  =======  ====================
+  Sink         SS      TT      FF      Limit    R6 at SS / TT / FF
+  ===========  ======  ======  ======  =======  ====================
+  Registers    46.4    42.1    40.2    60       46.8 / 42.5 / 40.6
+  Macros       56.2    39.0    29.9    227      103.7 / 70.5 / 52.5
+  ===========  ======  ======  ======  =======  ====================
 
 9. Scan and hold
 ================
@@ -305,21 +305,21 @@ functional operation. The scan flip-flops (SDFHx1) have only an inverted
 output, so a chain inverts where it passes an odd number of them, which the
 scan simulation of the routed netlist accounts for.
 
-The hold report of the routed database (``make hold-report``, run S6)
+The hold report of the routed database (``make hold-report``, run S8)
 gives the worst hold slack by mode and corner below, in ps, with the
 failing endpoints in parentheses.
 
 =====  =============  =============  ==============
 Mode   SS             TT             FF
 =====  =============  =============  ==============
-func   +14.7 (0)      +8.7 (0)       +2.7 (0)
-shift  +14.7 (0)      +8.7 (0)       +2.7 (0)
+func   +15.3 (0)      +7.8 (0)       +1.6 (0)
+shift  +15.3 (0)      +7.8 (0)       +1.6 (0)
 =====  =============  =============  ==============
 
-At FF the worst endpoint is a scan input in the core_clk domain,
-``u_cha/u_fifo/out_data[53]`` SI, in both modes; register to macro inputs
-stand at +12.1 ps and reset removal in shift at +24.1 ps
-(``u_core_reset/u_second`` RESETN), the sign-off's figure. Crossings
-carry no hold check in func, since each is bounded by ``set_max_delay``
-and retimed by its synchronizer. Hold buffers take 5.63% of the
-standard-cell area (8,469 buffers).
+At FF the worst endpoint is ``u_cha/u_verdict/record[57]`` D, from
+``u_cha/u_shadow/check_edc_fail[1]`` inside core_clk, in both modes.
+Scan inputs stand at +2.3 ps, register to macro inputs at +10.2 ps and
+reset removal in shift at +15.9 ps (``u_core_reset/u_second`` RESETN),
+the sign-off's figure. Crossings carry no hold check in func, since each
+is bounded by ``set_max_delay`` and retimed by its synchronizer. Hold
+buffers take 5.12% of the standard-cell area (7,649 buffers).
