@@ -29,35 +29,7 @@ flush $summary
 # Wire shapes
 # =============================================================================
 
-# A net's wiring as its sorted wire and via rectangles, so that a net written again with the same
-# shapes in another order still counts as kept.
-proc wire_shapes {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    set shapes {}
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layer [$via getName]
-            } else {
-                set layer [[$shape getTechLayer] getName]
-            }
-            lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-        }
-    }
-    return [lsort -unique $shapes]
-}
+source scripts/wire_shapes.tcl
 
 proc wire_signatures {block} {
     set signatures {}

@@ -2,38 +2,26 @@
 # wires.tcl : per-net wire signatures and their comparison
 # -----------------------------------------------------------------------------
 
+source $::env(STUDY_DIR)/../wire_shapes.tcl
+
 # A net's signature holds its wire and via counts, its wire length in database units and a checksum of
-# its sorted shapes, so that the same shapes written in another order still match.
+# its shapes (wire_shapes.tcl). A shape named by no routing layer is a via.
 proc wire_signature {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    set shapes [wire_shapes $net]
+    if {![llength $shapes]} {
         return {0 0 0 0}
     }
-    set shapes {}
+    set tech [ord::get_db_tech]
     set length 0
     set vias 0
-    set iterator   [odb::dbWirePathItr]
-    set path       [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layer [$via getName]
-                incr vias
-            } else {
-                set layer [[$shape getTechLayer] getName]
-                incr length [expr {max([$shape getDX], [$shape getDY])}]
-            }
-            lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {[$tech findLayer $layer] eq "NULL"} {
+            incr vias
+        } else {
+            incr length [expr {max($x1 - $x0, $y1 - $y0)}]
         }
     }
-    set shapes [lsort -unique $shapes]
     return [list [expr {[llength $shapes] - $vias}] $vias $length [zlib crc32 [join $shapes \n]]]
 }
 
