@@ -174,11 +174,15 @@ Bits       Field           Meaning
 [55:52]    bank            bank of the burst
 [51:38]    row             row of the burst (0 when the bank state is unknown)
 [37:32]    column          column of the burst
-[31:0]     mismatch        bytes that differ from the shadow, bit ``2b + l``
+[31:0]     mismatch        compared bytes that differ from the shadow, bit ``2b + l``
 =========  ==============  ====================================================
 
 An ``edc_fail`` bit is set only for a half-lane that was checked and
-failed. ``mismatch`` is nonzero only with code 2.
+failed. Byte ``2b + l`` of a burst (beat b, lane l) belongs to half-lane
+``2h + l`` with h = b / 8, since beats 8h to 8h + 7 form half h. A byte of
+a read is compared only if the EDC check of its half-lane passed or was not
+made, so ``mismatch`` bit ``2b + l`` is 0 whenever ``edc_fail`` bit
+``2h + l`` is 1. ``mismatch`` is nonzero only with code 2.
 
 3.2 Verdict codes
 -----------------
@@ -186,25 +190,49 @@ failed. ``mismatch`` is nonzero only with code 2.
 The codes below are the only ones used. The action on the shadow is taken
 before the next burst of the same channel is looked up.
 
-====  =========================  ==================================================
-Code  Verdict                    Shadow action
-====  =========================  ==================================================
-0     empty slot                 none
-1     read, data matched         none
-2     read, data mismatch        none
-3     read, not tracked          none (outside the window, entry invalid or tag differs)
-4     write stored               entry written and marked valid
-5     write outside the window   none
-6     masked write               entry invalidated if inside the window
-7     write with failed EDC      entry invalidated if inside the window
-8     burst not checked          none (bank state unknown or bank closed)
-9     counter record             none, see section 3.3
-====  =========================  ==================================================
+====  =============================  ============================================
+Code  Verdict                        Shadow action
+====  =============================  ============================================
+0     empty slot                     none
+1     read, compared bytes match     none
+2     read, a compared byte differs  none
+3     read, not tracked or compared  none (outside the window, entry invalid, tag
+                                     differs, or all four half-lanes failed)
+4     write stored                   entry written and marked valid
+5     write outside the window       none
+6     masked write                   entry invalidated if inside the window
+7     write with failed EDC          entry invalidated if inside the window
+8     burst not checked              none (bank state unknown or bank closed)
+9     counter record                 none, see section 3.3
+====  =============================  ============================================
 
-A read with a failed EDC half is still compared, and its ``edc_fail`` shows
-the failure. A masked write with a failed EDC half gets code 6. Codes 6 and
-7 are given inside and outside the window. An invalidation clears the valid
-bit of the burst's index whatever tag the entry holds.
+The device computes the EDC of a read over the data that it drives, so a
+half-lane whose check failed carried a transfer error and tells nothing of
+the stored data, and its bytes are not compared (section 3.1). A read inside
+the window whose entry is valid and holds its tag is tracked. A tracked read
+with at least one half-lane compared gets code 2 when a compared byte
+differs and code 1 otherwise, and its ``edc_fail`` shows the failed
+half-lanes. A tracked read whose four half-lanes all failed compares nothing
+and gets code 3, so a wrong CRC latency that fails every read is never
+reported as a match. A read with ``edc_fail`` 0, because EDC is disabled for
+reads or a flush made its result unchecked (section 4.4), is compared in
+full. The table below gives the outcome of a tracked read for some
+combinations.
+
+========  =================================  ====  ================
+edc_fail  Bytes that differ from the shadow  Code  mismatch
+========  =================================  ====  ================
+0x0       none                               1     0x00000000
+0x0       beat 2 lane 0, beat 9 lane 1       2     0x00080010
+0x4       beat 11 lane 0                     1     0x00000000
+0x8       beat 2 lane 0, beat 9 lane 1       2     0x00000010
+0x2       beat 5 lane 1, beat 14 lane 0      2     0x10000000
+0xF       any or none                        3     0x00000000
+========  =================================  ====  ================
+
+A masked write with a failed EDC half gets code 6. Codes 6 and 7 are given
+inside and outside the window. An invalidation clears the valid bit of the
+burst's index whatever tag the entry holds.
 
 3.3 Counter record
 ------------------
@@ -388,20 +416,20 @@ Each channel has the counters below. They are 32 bits wide and wrap. The
 core counters are cleared by a core reset, and the protocol error counter
 by a reset of its channel.
 
-=====  ====================================  =========
-Index  Counts                                Domain
-=====  ====================================  =========
-0      reads matched (code 1)                core
-1      reads mismatched (code 2)             core
-2      reads not tracked (code 3)            core
-3      writes stored (code 4)                core
-4      writes outside the window (code 5)    core
-5      masked writes (code 6)                core
-6      bursts with any ``edc_fail`` bit      core
-7      bursts not checked (code 8)           core
-8      bursts dropped on a full FIFO         core
-9      protocol errors                       channel
-=====  ====================================  =========
+=====  ==========================================  =========
+Index  Counts                                      Domain
+=====  ==========================================  =========
+0      reads matched (code 1)                      core
+1      reads mismatched (code 2)                   core
+2      reads not tracked or not compared (code 3)  core
+3      writes stored (code 4)                      core
+4      writes outside the window (code 5)          core
+5      masked writes (code 6)                      core
+6      bursts with any ``edc_fail`` bit            core
+7      bursts not checked (code 8)                 core
+8      bursts dropped on a full FIFO               core
+9      protocol errors                             channel
+=====  ==========================================  =========
 
 5.5 Configuration copies
 ------------------------

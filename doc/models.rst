@@ -112,9 +112,10 @@ time), because two slots with RL 2 and WL 1 take 23.8 million states and
 280 s. The decoder view keeps RL 3 and WL 1, so that a later write can reach
 the bus ahead of an earlier read. The window is left out of this model, as
 the shadow pipeline model checks it cycle by cycle. A read's EDC result is
-left out, because a read is compared whatever its result and a corrupted
-capture gives a true mismatch. A capture error is modelled only together
-with the failed EDC result of the write that it corrupts.
+left out, because it only selects which bytes of the read are compared and
+changes neither the shadow nor the order of bursts. A capture error is
+modelled only together with the failed EDC result of the write that it
+corrupts.
 
 A reset is applied in one step, and bursts that arrive during a reset behave
 like dropped bursts. A change of RL or WL on the device itself is not

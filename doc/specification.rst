@@ -14,9 +14,10 @@ one GDDR6 device. The ASIC carries four copies, one per probed device. Each
 copy watches the device's two 16-bit channels through their PHYs, predicts
 from the command stream where every BL16 burst lands, checks the burst's
 EDC bits and compares every read against the last write to the same
-address. One verdict record per burst leaves on a 128-bit AXI4-Stream to
-trace memory, and the register ring of the analyzer configures the block
-and reads its counters.
+address, in the bytes of the half-lanes whose EDC check did not fail. One
+verdict record per burst leaves on a 128-bit AXI4-Stream to trace memory,
+and the register ring of the analyzer configures the block and reads its
+counters.
 
 The ports, registers, record formats and the behaviour visible at them are
 given in the Peridot-DCC Interface Specification. This document gives the
@@ -121,16 +122,16 @@ half reaches the capture stage.
 In the core domain each channel runs the pipeline below, one burst per
 cycle, with no stall inside.
 
-=====  =================================================================
+=====  =================================================================================
 Cycle  Work done in the cycle and registered at its end
-=====  =================================================================
+=====  =================================================================================
 0      FIFO macros read out into the FIFO output registers
 1      window match, index and tag formed and presented to the macros
 2      macro read cycle, tag compared with the valid bit into the hit flop
 3      256-bit compare reduced to the 32-bit byte mismatch mask
-4      verdict record formed and counters updated
+4      bytes of failed EDC half-lanes masked, verdict record formed and counters updated
 5      merge selects the beat into the trace output registers
-=====  =================================================================
+=====  =================================================================================
 
 A verdict therefore reaches ``trace_tdata`` 6 core cycles after its burst
 leaves the FIFO in steady flow. The last burst read before a stall of

@@ -6,6 +6,7 @@ import argparse
 import os
 import random
 import sys
+from collections import namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import peridot_dcc_model as model
@@ -66,6 +67,10 @@ def split_address(address):
 
 NAME_KIND = {"RD": model.READ, "RDA": model.READ, "WR": model.WRITE, "WRA": model.WRITE,
              "WRM": model.MASKED, "WRMA": model.MASKED}
+
+# Faults in chosen half-lanes, bit 2h + l for half h and lane l: a stored difference, a DQ bit flipped on the
+# bus after the device formed its EDC, and an EDC pin bit flipped
+LaneFaults = namedtuple("LaneFaults", "device capture edc")
 
 
 class ChannelStimulus:
@@ -163,6 +168,10 @@ class ChannelStimulus:
             if fault == "device":
                 for flip in range(3):
                     data ^= 1 << rng.randrange(256)
+            if isinstance(fault, LaneFaults):
+                for half_lane in self.half_lanes(fault.device):
+                    beat = 8 * (half_lane // 2) + rng.randrange(8)
+                    data ^= 1 << (8 * (2 * beat + half_lane % 2) + rng.randrange(8))
         else:
             data = rng.getrandbits(256)
             if kind == model.WRITE:
@@ -179,6 +188,12 @@ class ChannelStimulus:
         if fault == "edc":
             half = rng.randrange(2)
             crc[half][rng.randrange(2)] ^= 1 << rng.randrange(8)
+        if isinstance(fault, LaneFaults):
+            for half_lane in self.half_lanes(fault.capture):
+                beat = 8 * (half_lane // 2) + rng.randrange(8)
+                dq_beats[beat] ^= 1 << (8 * (half_lane % 2) + rng.randrange(8))
+            for half_lane in self.half_lanes(fault.edc):
+                crc[half_lane // 2][half_lane % 2] ^= 1 << rng.randrange(8)
 
         for half in range(2):
             self.data[first + half] = (dq_beats[8 * half:8 * half + 8], dbi_beats[8 * half:8 * half + 8])
@@ -190,6 +205,10 @@ class ChannelStimulus:
         self.end_slot = max([self.end_slot] + list(data_slots) + list(edc_slots))
         if first % 2:
             self.half_window += 1
+
+    @staticmethod
+    def half_lanes(mask):
+        return [half_lane for half_lane in range(4) if (mask >> half_lane) & 1]
 
     # bus inversion as the device drives it
     def encode(self, data, dbi_enabled):
@@ -274,7 +293,7 @@ def scripted_checks(stim, layout):
     stim.idle(6)
     stim.burst("RD", first_bank, tracked, expect=model.CODE_READ_MATCH, edc_expected=False)
     stim.burst("RD", first_bank, tracked, fault="device", expect=model.CODE_READ_MISMATCH, edc_expected=False)
-    stim.burst("RD", first_bank, tracked, fault="capture", expect=model.CODE_READ_MISMATCH, edc_expected=True)
+    stim.burst("RD", first_bank, tracked, fault="capture", expect=model.CODE_READ_MATCH, edc_expected=True)
     stim.burst("RD", first_bank, tracked, fault="edc", expect=model.CODE_READ_MATCH, edc_expected=True)
 
     # writes with failed EDC
@@ -478,7 +497,23 @@ def protocol_errors(stim, layout):
     stim.quiet()
 
 
-def build_channel(channel, config, rng):
+# Reads with failed EDC half-lanes, each after a write of its own address
+def half_lane_reads(stim, layout):
+    bank = layout["inside"][0]
+    stim.open_row(bank, stim.rng.randrange(1 << 14))
+    cases = ((LaneFaults(device=0b0000, capture=0b0100, edc=0b0000), model.CODE_READ_MATCH),
+             (LaneFaults(device=0b1001, capture=0b0000, edc=0b1000), model.CODE_READ_MISMATCH),
+             (LaneFaults(device=0b0100, capture=0b0010, edc=0b0000), model.CODE_READ_MISMATCH),
+             (LaneFaults(device=0b0001, capture=0b1111, edc=0b0000), model.CODE_READ_UNTRACKED),
+             (LaneFaults(device=0b0000, capture=0b0000, edc=0b1111), model.CODE_READ_UNTRACKED))
+    for faults, code in cases:
+        column = stim.column()
+        stim.burst("WR", bank, column, expect=model.CODE_WRITE_STORED)
+        stim.burst("RD", bank, column, fault=faults, expect=code, edc_expected=True)
+    stim.quiet()
+
+
+def build_channel(channel, config, rng, lane_rng):
     layout = LAYOUTS[channel]
     stim = ChannelStimulus(config, rng)
     stim.idle(4)
@@ -487,6 +522,14 @@ def build_channel(channel, config, rng):
     random_traffic(stim, layout, 900)
     protocol_errors(stim, layout)
     random_traffic(stim, layout, 300)
+
+    # Channel B ends with the half-lane reads, drawn from a generator of their own, so that neither stream
+    # before them depends on these reads.
+    if channel == 1:
+        stream_rng = stim.rng
+        stim.rng = lane_rng
+        half_lane_reads(stim, layout)
+        stim.rng = stream_rng
     return stim
 
 
@@ -512,6 +555,10 @@ def check_channel(name, stim, channel, records):
     read_failures = [record for record in records
                      if model.unpack_record(record)["code"] in (1, 2, 3) and model.unpack_record(record)["edc_fail"]]
     assert read_failures, f"{name}: no read with an EDC failure"
+    for record in read_failures:
+        fields = model.unpack_record(record)
+        assert not fields["mismatch"] & ~model.compared_bytes(fields["edc_fail"]), \
+            f"{name}: record {record:016x} marks a byte of a failed half-lane"
     assert stim.half_window, f"{name}: no burst starts in slot 1"
     assert stim.config.crc_rl != stim.config.crc_wl, f"{name}: CRC latencies equal"
     assert stim.window_count < WINDOW_LIMIT, f"{name}: {stim.window_count} windows"
@@ -525,6 +572,7 @@ def header(seed):
 
 def generate(seed):
     rng = random.Random(seed)
+    lane_rng = random.Random(seed + 1)
     writes = register_writes()
     block = model.BlockModel()
     block.configure(writes)
@@ -534,7 +582,7 @@ def generate(seed):
     window_lists = []
     for channel in range(2):
         config = block.channels[channel].config
-        stim = build_channel(channel, config, rng)
+        stim = build_channel(channel, config, rng, lane_rng)
         stimuli.append(stim)
         window_lists.append(stim.windows(stim.window_count))
 

@@ -116,6 +116,16 @@ def byte_mismatch(first, second):
     return mask
 
 
+# Byte 2b + l of a read is compared only if EDC half-lane 2(b // 8) + l did not fail.
+def compared_bytes(edc_fail):
+    mask = 0
+    for beat in range(16):
+        for lane in range(2):
+            if not (edc_fail >> (2 * (beat // 8) + lane)) & 1:
+                mask |= 1 << (2 * beat + lane)
+    return mask
+
+
 # ---- Burst window ------------------------------------------------------------
 
 @dataclass(frozen=True)
@@ -632,8 +642,9 @@ class CoreChannel:
         if not entry.known:
             code = CODE_NOT_CHECKED
         elif entry.kind == READ:
-            if inside and self.valid[index] and self.tag[index] == tag:
-                mismatch = byte_mismatch(entry.data, self.data[index])
+            compared = compared_bytes(entry.edc_fail)
+            if inside and self.valid[index] and self.tag[index] == tag and compared:
+                mismatch = byte_mismatch(entry.data, self.data[index]) & compared
                 code = CODE_READ_MISMATCH if mismatch else CODE_READ_MATCH
             else:
                 code = CODE_READ_UNTRACKED

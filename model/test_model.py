@@ -304,12 +304,6 @@ class ShadowTest(unittest.TestCase):
         self.assertEqual(codes(core), [model.CODE_WRITE_STORED, model.CODE_WRITE_EDC_FAIL, model.CODE_READ_UNTRACKED])
         self.assertEqual(core.counters[model.COUNT_EDC_FAIL], 1)
 
-    def test_read_with_failed_edc_is_compared(self):
-        core = model.CoreChannel()
-        core.process(entry(model.WRITE, data=5))
-        record = model.unpack_record(core.process(entry(model.READ, data=5, edc_fail=0b0001)))
-        self.assertEqual((record["code"], record["edc_fail"]), (model.CODE_READ_MATCH, 1))
-
     def test_tag_differs(self):
         core = model.CoreChannel()
         core.process(entry(model.WRITE, bank=1, row=0x10, column=3, data=1))
@@ -435,6 +429,93 @@ class ShadowTest(unittest.TestCase):
         core = model.CoreChannel()
         core.process(last)
         self.assertEqual(core.counters[model.COUNT_DROPPED], 2)
+
+
+# ---- Reads with failed EDC half-lanes ----------------------------------------
+
+STORED = 0x0123456789ABCDEF_FEDCBA9876543210_0F1E2D3C4B5A6978_8796A5B4C3D2E1F0
+
+
+def flipped(data, *bytes_and_bits):
+    for byte, bit in bytes_and_bits:
+        data ^= 1 << (8 * byte + bit)
+    return data
+
+
+class HalfLaneTest(unittest.TestCase):
+    def read_after_write(self, data, edc_fail):
+        core = model.CoreChannel()
+        core.process(entry(model.WRITE, data=STORED))
+        record = model.unpack_record(core.process(entry(model.READ, data=data, edc_fail=edc_fail)))
+        counters = [core.dump()[index] & model.WORD_MASK for index in (0, 1, 2, 6)]
+        return record, counters, core
+
+    def test_compared_bytes(self):
+        self.assertEqual(model.compared_bytes(0b0000), 0xFFFFFFFF)
+        self.assertEqual(model.compared_bytes(0b0001), 0xFFFFAAAA)
+        self.assertEqual(model.compared_bytes(0b1000), 0x5555FFFF)
+        self.assertEqual(model.compared_bytes(0b0110), 0xAAAA5555)
+        self.assertEqual(model.compared_bytes(0b1111), 0)
+
+    # beat 11, lane 0 lies in half 1, lane 0
+    def test_transfer_error_in_one_half_lane(self):
+        record, counters, core = self.read_after_write(flipped(STORED, (22, 3)), 0b0100)
+        self.assertEqual((record["code"], record["edc_fail"], record["mismatch"]), (model.CODE_READ_MATCH, 0b0100, 0))
+        self.assertEqual(counters, [1, 0, 0, 1])
+
+    # beat 2, lane 0 passed; beat 9, lane 1 differs too but its half-lane failed at the EDC pin
+    def test_stored_difference_in_passing_half_lane(self):
+        record, counters, core = self.read_after_write(flipped(STORED, (4, 0), (19, 7)), 0b1000)
+        self.assertEqual((record["code"], record["edc_fail"], record["mismatch"]),
+                         (model.CODE_READ_MISMATCH, 0b1000, 1 << 4))
+        self.assertEqual(counters, [0, 1, 0, 1])
+
+    # transfer error at beat 5, lane 1 (half 0, lane 1) and stored difference at beat 14, lane 0
+    def test_transfer_error_and_stored_difference(self):
+        record, counters, core = self.read_after_write(flipped(STORED, (11, 2), (28, 5)), 0b0010)
+        self.assertEqual((record["code"], record["edc_fail"], record["mismatch"]),
+                         (model.CODE_READ_MISMATCH, 0b0010, 1 << 28))
+        self.assertEqual(counters, [0, 1, 0, 1])
+
+    def test_all_half_lanes_failed(self):
+        for data in (STORED, flipped(STORED, (0, 0), (13, 1), (18, 2), (31, 3))):
+            with self.subTest(differs=data != STORED):
+                record, counters, core = self.read_after_write(data, 0b1111)
+                self.assertEqual((record["code"], record["edc_fail"], record["mismatch"]),
+                                 (model.CODE_READ_UNTRACKED, 0b1111, 0))
+                self.assertEqual(counters, [0, 0, 1, 1])
+                core.process(entry(model.READ, data=STORED))
+                self.assertEqual(codes(core)[-1], model.CODE_READ_MATCH)
+
+    def test_unchecked_read_compared_in_full(self):
+        data = flipped(STORED, (1, 0), (6, 0), (20, 0), (31, 0))
+        record, counters, core = self.read_after_write(data, 0)
+        self.assertEqual((record["code"], record["mismatch"]), (model.CODE_READ_MISMATCH, 0x80100042))
+
+    def test_untracked_read_with_all_half_lanes_failed(self):
+        core = model.CoreChannel()
+        record = model.unpack_record(core.process(entry(model.READ, data=STORED, edc_fail=0b1111)))
+        self.assertEqual((record["code"], record["mismatch"]), (model.CODE_READ_UNTRACKED, 0))
+
+    # The faults pass through the bus, the CRC and the capture stage.
+    def test_faults_on_the_bus(self):
+        cases = ((make_vectors.LaneFaults(device=0b0000, capture=0b0100, edc=0b0000), model.CODE_READ_MATCH, 0b0100),
+                 (make_vectors.LaneFaults(device=0b1001, capture=0b0000, edc=0b1000), model.CODE_READ_MISMATCH, 0b1000),
+                 (make_vectors.LaneFaults(device=0b0100, capture=0b0010, edc=0b0000), model.CODE_READ_MISMATCH, 0b0010),
+                 (make_vectors.LaneFaults(device=0b0001, capture=0b1111, edc=0b0000), model.CODE_READ_UNTRACKED, 0b1111),
+                 (make_vectors.LaneFaults(device=0b0000, capture=0b0000, edc=0b1111), model.CODE_READ_UNTRACKED, 0b1111))
+        for faults, code, edc_fail in cases:
+            with self.subTest(faults=faults):
+                stim = stimulus(rl=5, wl=3, crc_rl=3, crc_wl=4)
+                stim.send("ACT", bank=1, row=7)
+                stim.burst("WR", 1, 4)
+                stim.idle(8)
+                stim.burst("RD", 1, 4, fault=faults)
+                channel, core = run_channel(stim)
+                record = model.unpack_record(core.records[-1])
+                self.assertEqual((record["code"], record["edc_fail"]), (code, edc_fail))
+                self.assertFalse(record["mismatch"] & ~model.compared_bytes(edc_fail))
+                self.assertEqual(bool(record["mismatch"]), code == model.CODE_READ_MISMATCH)
 
 
 # ---- Counters ----------------------------------------------------------------

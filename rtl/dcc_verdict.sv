@@ -56,22 +56,34 @@ module dcc_verdict
   endfunction
 
   logic [3:0]                   code;
+  logic [31:0]                  compared_mismatch;
   logic                         differs;
   logic                         edc_failed;
+  logic                         all_failed;
   logic [31:0]                  mismatch_field;
   logic [63:0]                  record_next;
   logic                         record_clk;
   logic [CORE_COUNTERS-1:0]     count_enable;
   logic                         snapshot_clk;
 
+  // Bytes compared: byte 2b + l of a read counts only if EDC half-lane 2h + l, with h = b / 8, did not fail,
+  // since a failed half-lane carried a transfer error and says nothing of the stored data (Interface
+  // Specification, Verdict record). A read with all four half-lanes failed compares nothing.
+  for (genvar beat = 0; beat < 16; beat++) begin : g_compared
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      assign compared_mismatch[2*beat + lane] = check_mismatch[2*beat + lane] & ~check_edc_fail[2*(beat/8) + lane];
+    end
+  end
+
   // Verdict code
-  assign differs    = |check_mismatch;
+  assign differs    = |compared_mismatch;
   assign edc_failed = |check_edc_fail;
+  assign all_failed = &check_edc_fail;
 
   always_comb begin
     case (check_kind)
       KIND_READ: begin
-        if (!check_tracked) begin
+        if (!check_tracked || all_failed) begin
           code = CODE_READ_MISS;
         end else if (differs) begin
           code = CODE_READ_DIFF;
@@ -98,7 +110,7 @@ module dcc_verdict
   end
 
   // Record
-  assign mismatch_field = check_tracked ? check_mismatch : '0;
+  assign mismatch_field = check_tracked ? compared_mismatch : '0;
   assign record_next    = {code, check_edc_fail, check_bank, check_row, check_column, mismatch_field};
 
   dcc_clock_gate u_record_gate (

@@ -108,3 +108,12 @@ reason = "Snapshots frozen by a synchronized request; the ring reads a byte only
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The verdict unit compares every byte of a read again, as in release 1.1
+[[fault]]
+patch = "tests/faults/edc_mask_removed.patch"
+fails = "bench"

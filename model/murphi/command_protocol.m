@@ -552,9 +552,10 @@ end;
 -- EDC results, in any order
 -- ============================================================================
 
--- A failed result matters only to a write, whose data is then not kept. A
--- read is compared whatever its EDC result, and a corrupted capture gives a
--- true mismatch, so the model gives reads no failed result.
+-- A failed result matters only to a write, whose data is then not kept. The
+-- result of a read only selects which of its bytes are compared and changes
+-- neither the shadow nor the order of bursts, so the model gives reads no
+-- failed result.
 
 ruleset i: entry_t do
   rule "EDC passed"
