@@ -57,7 +57,7 @@ early: $(BUILD_DIR)/6_dpl.odb
 
 # Every stage to the GDS is rebuilt where its inputs changed, then the command and the own checks all run, so
 # that one failure does not hide another.
-signoff: $(BUILD_DIR)/final.gds
+signoff: $(FINAL_DIR)/final.gds
 	status=0; \
 	signoff run $(CONFIG) -j $(CORES) || status=1; \
 	$(MAKE) -k $(FINAL_CHECKS) || status=1; \
@@ -82,21 +82,26 @@ cell-share: $(BUILD_DIR)/6_dpl.odb
 	$(PYROAD) $(SCRIPT_DIR)/cell_share.py $<
 
 # The same checks on the routed block's netlist and database
-FINAL_CHECKS := xsim-final scan-sim-final cell-share-final clock-report slack-report hold-report check-floorplan
+FINAL_CHECKS := xsim-final scan-sim-final cell-share-final clock-report slack-report hold-report check-floorplan-final
 
-xsim-final: $(BUILD_DIR)/final.gds
+xsim-final: $(FINAL_DIR)/final.gds
 	python3 $(SCRIPT_DIR)/xsim/xsim.py netlist --netlist $(VIEW_DIR)/$(TOP).v
 
-scan-sim-final: $(BUILD_DIR)/final.gds
+scan-sim-final: $(FINAL_DIR)/final.gds
 	python3 $(SCRIPT_DIR)/scan_sim/scan_sim.py --netlist $(VIEW_DIR)/$(TOP).v
 
-cell-share-final: $(BUILD_DIR)/final.gds
-	$(PYROAD) $(SCRIPT_DIR)/cell_share.py $(BUILD_DIR)/final.odb
+cell-share-final: $(FINAL_DIR)/final.gds
+	$(PYROAD) $(SCRIPT_DIR)/cell_share.py $(FINAL_DIR)/final.odb
+
+# The ECO keeps R7's floorplan and placement, so the floorplan check reads R7's databases.
+check-floorplan-final: release-1.1
+	FLOORPLAN_DB=$(START_DIR)/4_scan.odb PLACED_DB=$(START_DIR)/6_dpl.odb SETTINGS=$(FLOW_DIR)/flow.mk \
+	    $(PYROAD) $(SCRIPT_DIR)/check_floorplan.py
 
 # Picture of the routed block with its macros named by unit, for the README
 .PHONY: layout-picture
-layout-picture: $(BUILD_DIR)/final.gds
-	$(PYTHON_EXE) $(SCRIPT_DIR)/layout_image.py --label-macros $(BUILD_DIR)/final.def $(REPORT_DIR)/final_layout.png 900 $(LAYOUT_LEFS)
+layout-picture: $(FINAL_DIR)/final.gds
+	$(PYTHON_EXE) $(SCRIPT_DIR)/layout_image.py --label-macros $(FINAL_DIR)/final.def $(FINAL_REPORT_DIR)/final_layout.png 900 $(LAYOUT_LEFS)
 
 # =============================================================================
 # Landing checks

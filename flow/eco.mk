@@ -1,66 +1,115 @@
 # -----------------------------------------------------------------------------
-# eco.mk : ECO stage and route calibration on the routed block
+# eco.mk : release 1.1 rebuild, verdict patch and ECO stage
 # -----------------------------------------------------------------------------
 
 # =============================================================================
 # Settings
 # =============================================================================
 
-ECO_DIR                 ?= $(BUILD_DIR)/eco
-ECO_REPORT_DIR          := $(ECO_DIR)/reports
-ECO_THREADS             ?= 4
-ECO_LOAD_PINS           ?=
-ECO_RESIZE              ?=
-ECO_SETUP_MARGIN        ?= 2.0
-ECO_HOLD_MARGIN         ?= 2.0
+RELEASE_1_1_COMMIT      := c463154
+RELEASE_1_1_DIR         := build/release_1.1
+START_DIR               := $(RELEASE_1_1_DIR)/build/flow
+PATCH                   := $(FLOW_DIR)/eco_patch.tcl
+ECO_THREADS             ?= 8
+ECO_SETUP_MARGIN        ?= 5.0
+ECO_HOLD_MARGIN         ?= 5.0
 ECO_ROUTE_END_ITERATION ?= 16
-# Virtual memory cap of the ECO session in kB, so that a router that falls back to a full route stops early
-ECO_MEMORY_KB           ?= 12000000
+# Virtual memory cap of the ECO session in kB: the first pass of the block's detailed routing peaked at
+# 31.1 GB (run E6), and virtual memory runs a few GB above that.
+ECO_MEMORY_KB           ?= 40000000
+ECO_SETTINGS            := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_END_ITERATION) $(ECO_THREADS)
 CALIBRATION_DIR         := $(BUILD_DIR)/calibration
 CALIBRATION_CORNERS     := SS FF
 
-.PHONY: eco route-calibration
+.PHONY: release-1.1 patch eco eco-trial route-calibration
+
+# =============================================================================
+# Release 1.1, the start of the ECO
+# =============================================================================
+
+# Release 1.1's tree is extracted from its commit into a folder of its own and built there by its own
+# Makefile, at its own thread counts, up to the views of its routed block R7. Its content stamps decide
+# what it rebuilds, and a tree that no longer matches the commit is extracted again.
+RELEASE_1_1_SUMS := $(RELEASE_1_1_DIR).$(RELEASE_1_1_COMMIT).sha256
+
+release-1.1:
+	set -o pipefail; \
+	if ! (cd $(RELEASE_1_1_DIR) && sha256sum --quiet --strict -c $(CURDIR)/$(RELEASE_1_1_SUMS)) > /dev/null 2>&1; then \
+	    rm -f $(RELEASE_1_1_SUMS); mkdir -p $(RELEASE_1_1_DIR); \
+	    find $(RELEASE_1_1_DIR) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +; \
+	    git archive --format=tar $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR) || exit 1; \
+	    git archive --format=tar $(RELEASE_1_1_COMMIT) | tar -t | grep -v '/$$' \
+	        | (cd $(RELEASE_1_1_DIR) && xargs -d '\n' sha256sum) > $(RELEASE_1_1_SUMS) || exit 1; \
+	fi
+	cd $(RELEASE_1_1_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) views
+
+# =============================================================================
+# Verdict patch
+# =============================================================================
+
+# The committed patch must be the one that the generator writes from R7's netlist and the new synthesized
+# netlist, so the stage never runs on a stale patch.
+patch: $(BUILD_DIR)/1_synth.odb release-1.1
+	mkdir -p $(FINAL_REPORT_DIR)
+	python3 $(SCRIPT_DIR)/eco_patch.py --old $(START_DIR)/views/$(TOP).v --new $(BUILD_DIR)/1_synth.v \
+	    --lib-dir $(LIB_COPY_DIR) --out $(FINAL_DIR)/eco_patch.tcl
+	diff -q $(PATCH) $(FINAL_DIR)/eco_patch.tcl \
+	    || { echo "patch: $(PATCH) differs from the generated $(FINAL_DIR)/eco_patch.tcl"; exit 1; }
 
 # =============================================================================
 # ECO stage
 # =============================================================================
 
-# The stage runs only when asked for, on the routed database as it stands, and never rebuilds it.
-# It writes eco.odb, eco.def and eco.spef of its own and leaves final.odb as it is.
-eco: | $(LIB_COPY_DIR)/.done
-	test -f $(BUILD_DIR)/final.odb -a -f $(VIEW_DIR)/$(TOP)_ss.spef -a -f $(VIEW_DIR)/$(TOP)_ff.spef \
-	    -a -f $(REPORT_DIR)/8_route_drc.rpt \
-	    || { echo "eco: routed database, its parasitics or its route report missing in $(BUILD_DIR)"; exit 1; }
-	mkdir -p $(ECO_REPORT_DIR)
-	rm -f $(ECO_DIR)/eco.odb $(ECO_REPORT_DIR)/eco.txt
+ECO_INPUTS := $(START_DIR)/final.odb $(START_DIR)/views/$(TOP)_ss.spef $(START_DIR)/views/$(TOP)_ff.spef \
+              $(START_DIR)/reports/8_route_drc.rpt $(FLOW_DIR)/eco.tcl $(PATCH) $(FLOW_DIR)/platform.tcl \
+              $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(SCRIPT_DIR)/wire_shapes.tcl \
+              $(SDC_FILES)
+
+$(FINAL_DIR):
+	mkdir -p $@ $(FINAL_REPORT_DIR)
+
+$(eval $(call stamp,$(FINAL_DIR)/10_eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FINAL_DIR) patch))
+
+# The patch, repair on the patch alone, fill in the gaps and routing of the changed nets, on R7 as it stands.
+# ECO_TRIAL stops after global routing with the patch paths' slack and the wire counts.
+define eco_session
 	ulimit -v $(ECO_MEMORY_KB); \
-	IN=$(BUILD_DIR)/final.odb OUT=$(ECO_DIR)/eco.odb DEF=$(ECO_DIR)/eco.def SDC=$(FLOW_SDC) REPORT_DIR=$(ECO_REPORT_DIR) \
-	    SPEF_SS=$(VIEW_DIR)/$(TOP)_ss.spef SPEF_FF=$(VIEW_DIR)/$(TOP)_ff.spef ROUTE_THREADS=$(ECO_THREADS) \
-	    ROUTED_VIOLATIONS=$$(grep -c "violation type" $(REPORT_DIR)/8_route_drc.rpt) \
-	    ECO_LOAD_PINS='$(ECO_LOAD_PINS)' ECO_RESIZE='$(ECO_RESIZE)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-	    $(TIMED) eco $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	    || { rm -f $(ECO_DIR)/eco.odb; cat $(ECO_REPORT_DIR)/eco.txt; tail -5 $(ECO_DIR)/eco.log; exit 1; }
-	cat $(ECO_REPORT_DIR)/eco.txt
+	IN=$(START_DIR)/final.odb OUT=$(1) DEF=$(basename $(1)).def SDC=$(FLOW_SDC) REPORT_DIR=$(2) \
+	    SPEF_SS=$(START_DIR)/views/$(TOP)_ss.spef SPEF_FF=$(START_DIR)/views/$(TOP)_ff.spef \
+	    ROUTE_THREADS=$(ECO_THREADS) ROUTED_VIOLATIONS=$$(grep -c "violation type" $(START_DIR)/reports/8_route_drc.rpt) \
+	    ECO_PATCH=$(PATCH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_TRIAL=$(3) \
+	    $(FLOW_DIR)/timed.sh $(2)/times.txt eco $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(basename $(1)).log 2>&1 \
+	    || { rm -f $(1); cat $(2)/eco.txt; tail -5 $(basename $(1)).log; exit 1; }
+	cat $(2)/eco.txt $(2)/times.txt
+endef
+
+eco: $(FINAL_DIR)/final.odb
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/10_eco.sha
+	$(call eco_session,$@,$(FINAL_REPORT_DIR),0)
+
+eco-trial: patch | $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)/trial
+	$(call eco_session,$(FINAL_DIR)/trial/eco_trial.odb,$(FINAL_DIR)/trial,1)
 
 # =============================================================================
 # Route calibration
 # =============================================================================
 
-# Endpoint slack on the global-route estimate of final_groute.odb against the extracted slack of final.odb,
-# one corner a session, then the loss by path group.
+# Endpoint slack on the global-route estimate of R7's final_groute.odb against the extracted slack of its
+# final.odb, one corner a session, then the loss by path group.
 route-calibration: | $(LIB_COPY_DIR)/.done
-	test -f $(BUILD_DIR)/final_groute.odb -a -f $(BUILD_DIR)/final.odb -a -f $(VIEW_DIR)/$(TOP)_ss.spef \
-	    -a -f $(VIEW_DIR)/$(TOP)_ff.spef \
-	    || { echo "route-calibration: routed databases or parasitics missing in $(BUILD_DIR)"; exit 1; }
+	test -f $(START_DIR)/final_groute.odb -a -f $(START_DIR)/final.odb -a -f $(START_DIR)/views/$(TOP)_ss.spef \
+	    -a -f $(START_DIR)/views/$(TOP)_ff.spef \
+	    || { echo "route-calibration: routed databases or parasitics missing in $(START_DIR)"; exit 1; }
 	mkdir -p $(CALIBRATION_DIR) $(REPORT_DIR)
 	for corner in $(CALIBRATION_CORNERS); do \
-	    STEP=endpoints IN=$(BUILD_DIR)/final_groute.odb CORNER=$$corner PARASITICS=global SDC=$(FLOW_SDC) \
+	    STEP=endpoints IN=$(START_DIR)/final_groute.odb CORNER=$$corner PARASITICS=global SDC=$(FLOW_SDC) \
 	        OUT=$(CALIBRATION_DIR)/estimated_$$corner.tsv \
 	        $(OPENROAD) $(SCRIPT_DIR)/route_calibration.tcl > $(CALIBRATION_DIR)/estimated_$$corner.log 2>&1 \
 	        || { tail -5 $(CALIBRATION_DIR)/estimated_$$corner.log; exit 1; }; \
-	    STEP=endpoints IN=$(BUILD_DIR)/final.odb CORNER=$$corner SDC=$(FLOW_SDC) \
-	        PARASITICS=$(VIEW_DIR)/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef \
+	    STEP=endpoints IN=$(START_DIR)/final.odb CORNER=$$corner SDC=$(FLOW_SDC) \
+	        PARASITICS=$(START_DIR)/views/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef \
 	        OUT=$(CALIBRATION_DIR)/extracted_$$corner.tsv \
 	        $(OPENROAD) $(SCRIPT_DIR)/route_calibration.tcl > $(CALIBRATION_DIR)/extracted_$$corner.log 2>&1 \
 	        || { tail -5 $(CALIBRATION_DIR)/extracted_$$corner.log; exit 1; }; \

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : timing fixes on the routed block, rerouting changed nets
+# eco.tcl : functional patch and timing fixes on the routed block
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/platform.tcl
@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/hold_share.tcl
 set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 if {[file normalize $::env(OUT)] eq [file normalize $::env(IN)]} {
     error "the ECO database must not replace its input $::env(IN)"
@@ -26,7 +27,7 @@ puts $summary [format "routed:    worst setup slack %7.1f ps, worst hold slack %
 flush $summary
 
 # =============================================================================
-# Wire shapes
+# State before the edits
 # =============================================================================
 
 source scripts/wire_shapes.tcl
@@ -42,12 +43,6 @@ proc wire_signatures {block} {
     }
     return $signatures
 }
-
-set signatures_before [wire_signatures $block]
-
-# =============================================================================
-# Edits
-# =============================================================================
 
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -73,19 +68,136 @@ proc net_connections {block} {
     return $connections
 }
 
-# Fill comes out before the edits and goes back before detailed routing, since the decap cells carry M1
-# obstructions that the router must see. With every unchanged cell locked, the gaps and so the fill stay
-# as they were except around the edits (without edits, R4 was filled again cell for cell, run C1).
-remove_fillers
-global_route -start_incremental
-set before [cell_states $block]
+set signatures_before  [wire_signatures $block]
+set before             [cell_states $block]
 set connections_before [net_connections $block]
+global_route -start_incremental
+
+# =============================================================================
+# Functional patch
+# =============================================================================
+
+# The patch script (scripts/eco_patch.py) names every cell that it adds, connects or removes, as the
+# netlist writes them. The database escapes brackets inside hierarchical names.
+proc patch_find {kind name} {
+    set object [$::block find$kind $name]
+    if {$object eq "NULL"} {
+        set object [$::block find$kind [string map {[ \\[ ] \\]} $name]]
+    }
+    return $object
+}
+
+proc patch_net {name} {
+    set net [patch_find Net $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+    }
+    return $net
+}
+
+proc patch_iterm {inst_name pin} {
+    set inst [patch_find Inst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
+        error "patch: no pin $inst_name/$pin"
+    }
+    return $iterm
+}
+
+proc patch_add_cell {name master_name} {
+    set master [$::db findMaster $master_name]
+    if {$master eq "NULL" || [patch_find Inst $name] ne "NULL"} {
+        error "patch: no master $master_name, or $name exists"
+    }
+    odb::dbInst_create $::block $master $name
+    lappend ::patch_added $name
+}
+
+proc patch_connect {inst_name pin net_name} {
+    [patch_iterm $inst_name $pin] connect [patch_net $net_name]
+}
+
+proc patch_move_pin {inst_name pin net_name} {
+    set net [patch_find Net $net_name]
+    if {$net eq "NULL"} {
+        error "patch: no net $net_name for $inst_name/$pin"
+    }
+    set iterm [patch_iterm $inst_name $pin]
+    $iterm disconnect
+    $iterm connect $net
+    incr ::patch_moved
+}
+
+# A removed cell takes with it every net that is left with no pin.
+proc patch_remove_cell {name} {
+    set inst [patch_find Inst $name]
+    if {$inst eq "NULL"} {
+        error "patch: no cell $name to remove"
+    }
+    set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+            incr ::patch_nets_removed
+        }
+    }
+    lappend ::patch_removed $name
+}
+
+set patch_added {}
+set patch_removed {}
+set patch_moved 0
+set patch_nets_removed 0
+if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
+    source $::env(ECO_PATCH)
+}
+
+# New cells start at the mean of the placed cells that they connect to, taken twice over so that cells
+# fed only by other new cells follow them.
+for {set round 0} {$round < 3} {incr round} {
+    foreach name $patch_added {
+        set inst [$block findInst $name]
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst ne $inst && [$other_inst getPlacementStatus] ne "NONE"} {
+                    lassign [$other_inst getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs]} {
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                              [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+foreach name $patch_added {
+    if {[[$block findInst $name] getPlacementStatus] eq "NONE"} {
+        error "patch: cell $name connects to no placed cell"
+    }
+}
+if {[llength $patch_added] || [llength $patch_removed]} {
+    puts $summary "patch:     [llength $patch_added] cells added, [llength $patch_removed] removed,\
+                   $patch_moved endpoint pins moved, $patch_nets_removed nets removed"
+}
+
+# =============================================================================
+# Timing edits
+# =============================================================================
 
 # ECO_LOAD_PINS names pins that each get one delay buffer ahead of them, and a pin named twice gets two
 # in series. Names are patterns that must match one pin each ('?' stands for a bracket or '$' on the make
-# line). Without pins, the stage repairs setup and then hold with the given margins.
+# line). ECO_RESIZE names cells with the master that each takes, as instance:master pairs.
 set load_pins [expr {[info exists ::env(ECO_LOAD_PINS)] ? $::env(ECO_LOAD_PINS) : ""}]
-# ECO_RESIZE names cells with the master that each takes, as instance:master pairs.
 set resizes [expr {[info exists ::env(ECO_RESIZE)] ? $::env(ECO_RESIZE) : ""}]
 foreach pair $resizes {
     lassign [split $pair :] name master
@@ -97,46 +209,231 @@ foreach pair $resizes {
 if {[llength $resizes]} {
     puts $summary "resized:   [llength $resizes] cells"
 }
+set step 0
+foreach name $load_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "ECO pin $name matches [llength $pin] pins"
+    }
+    set buffer eco_hold_$step
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
+    incr step
+}
+if {$step} {
+    puts $summary "edits:     $step delay buffers on [llength [lsort -unique $load_pins]] pins"
+}
+
+# Repair reaches only the patch: every cell and net of the routed block is held, so that setup is mended
+# by sizing patch cells and hold by buffers on patch nets.
 set setup_margin_ps [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
 set hold_margin_ps  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
-if {[llength $load_pins]} {
-    set step 0
-    foreach name $load_pins {
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1} {
-            error "ECO pin $name matches [llength $pin] pins"
+if {[llength $patch_added]} {
+    set open_nets {}
+    foreach name $patch_added {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set open_nets [$net getName] 1
+            }
         }
-        set buffer eco_hold_$step
-        insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
-        incr step
     }
-    puts $summary "edits:     $step delay buffers on [llength [lsort -unique $load_pins]] pins"
-} else {
-    # Setup repair only sizes and swaps, since its buffering moves build their trees from global routes,
-    # which the routed database does not hold for every pin (RSZ-0074).
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $patch_added} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $open_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
     repair_timing -setup -setup_margin $setup_margin_ps -sequence sizeup,swap,vt_swap -verbose
     repair_timing -hold -hold_margin $hold_margin_ps -verbose
-    puts $summary "edits:     repair with $setup_margin_ps ps setup and $hold_margin_ps ps hold margin"
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+    puts $summary "repair:    patch only, $setup_margin_ps ps setup and $hold_margin_ps ps hold margin"
 }
 
 # =============================================================================
-# Legalization of new and resized cells
+# Room for new and resized cells
 # =============================================================================
 
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
+proc changed_insts {block before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# The routed block is filled from edge to edge, so each new or resized cell takes the nearest free stretch
+# of its row or a row near it, where only fill or the gap of a removed cell stands. Only the fill under it
+# comes out, and every other cell stays where it is.
+proc row_spaces {block} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set single {}
+    set tall {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER" || [$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getHeight] <= $row_height} {
+            dict lappend single [$box yMin] [list [$box xMin] [$box xMax]]
+        } else {
+            lappend tall [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+    set spaces {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set covering {}
+        if {[dict exists $single [$box yMin]]} {
+            foreach item [dict get $single [$box yMin]] {
+                lassign $item x_min x_max
+                if {$x_max > [$box xMin] && $x_min < [$box xMax]} {
+                    lappend covering $item
+                }
+            }
+        }
+        foreach item $tall {
+            lassign $item x_min x_max y_min y_max
+            if {$y_min < [$box yMax] && $y_max > [$box yMin] && $x_max > [$box xMin] && $x_min < [$box xMax]} {
+                lappend covering [list $x_min $x_max]
+            }
+        }
+        set free {}
+        set start [$box xMin]
+        foreach item [lsort -integer -index 0 $covering] {
+            lassign $item x_min x_max
+            if {$x_min > $start} {
+                lappend free [list $start $x_min]
+            }
+            set start [expr {max($start, $x_max)}]
+        }
+        if {$start < [$box xMax]} {
+            lappend free [list $start [$box xMax]]
+        }
+        lappend spaces [list $row [$box yMin] $free]
+    }
+    return $spaces
+}
+
+proc place_in_space {inst spaces_name fill_by_row} {
+    upvar $spaces_name spaces
+    lassign [$inst getLocation] target_x target_y
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    set index 0
+    foreach entry $spaces {
+        lassign $entry row y free
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        if {abs($y - $target_y) > 6 * [[$row getSite] getHeight]} {
+            incr index
+            continue
+        }
+        set space_index 0
+        foreach space $free {
+            lassign $space x_min x_max
+            set first [expr {$origin + (($x_min - $origin + $site - 1) / $site) * $site}]
+            set last [expr {$origin + (($x_max - $width - $origin) / $site) * $site}]
+            if {$last >= $first} {
+                set x [expr {$origin + (($target_x - $origin) / $site) * $site}]
+                set x [expr {min(max($x, $first), $last)}]
+                set cost [expr {abs($x - $target_x) + abs($y - $target_y)}]
+                if {![llength $best] || $cost < [lindex $best 0]} {
+                    set best [list $cost $index $space_index $x $y [$row getOrient]]
+                }
+            }
+            incr space_index
+        }
+        incr index
+    }
+    if {![llength $best]} {
+        error "no free space for [$inst getName] near ($target_x, $target_y)"
+    }
+    lassign $best cost index space_index x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lassign [lindex $spaces $index] row row_y free
+    lassign [lindex $free $space_index] x_min x_max
+    set pieces {}
+    if {$x > $x_min} {
+        lappend pieces [list $x_min $x]
+    }
+    if {$x + $width < $x_max} {
+        lappend pieces [list [expr {$x + $width}] $x_max]
+    }
+    lset spaces $index [list $row $row_y [lreplace $free $space_index $space_index {*}$pieces]]
+    set removed {}
+    if {[dict exists $fill_by_row $y]} {
+        foreach fill [dict get $fill_by_row $y] {
+            if {![dict exists $::fill_gone $fill]} {
+                set box [$fill getBBox]
+                if {[$box xMin] < $x + $width && [$box xMax] > $x} {
+                    lappend removed $fill
+                }
+            }
+        }
+    }
+    return $removed
+}
+
+set fill_by_row {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        dict lappend fill_by_row [[$inst getBBox] yMin] $inst
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+set moving [lmap inst [changed_insts $block $before] {expr {[dict exists $before [$inst getName]] && \
+    [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] ? [continue] : $inst}}]
+foreach inst $moving {
+    $inst setPlacementStatus NONE
 }
+set spaces [row_spaces $block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set fill_gone {}
+set fill_names {}
+set displacement 0.0
+foreach inst $moving {
+    lassign [$inst getLocation] x_before y_before
+    foreach fill [place_in_space $inst spaces $fill_by_row] {
+        lappend fill_names [$fill getName]
+        dict set fill_gone $fill 1
+        odb::dbInst_destroy $fill
+    }
+    lassign [$inst getLocation] x y
+    set displacement [expr {max($displacement, (abs($x - $x_before) + abs($y - $y_before)) / double($dbu))}]
+}
+puts $summary [format "placed:    %d new or resized cells in free row space, largest move %.1f um" \
+                   [llength $moving] $displacement]
+
+# =============================================================================
+# Fill
+# =============================================================================
+
+# New fill closes the gaps that removed cells, taken-out fill and legalization left.
+set fill_before [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? $inst : [continue]}}]]
+filler_placement $fill_masters
+global_connect
+set fill_after [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? $inst : [continue]}}]]
+check_placement -verbose -report_file_name $report_dir/eco_check_placement.txt
+puts $summary "fill:      [llength $fill_names] fill cells taken out around new or resized cells,\
+               [expr {$fill_after - $fill_before}] added in the gaps"
+set channel [open $report_dir/eco_fill_removed.txt w]
+puts $channel [join $fill_names \n]
+close $channel
 
 # =============================================================================
 # Changed nets
@@ -152,9 +449,8 @@ dict for {name pins} [net_connections $block] {
         dict set changed_nets $name [$block findNet $name]
     }
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+foreach inst [changed_insts $block $before] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
     }
     incr changed_cells
@@ -184,31 +480,55 @@ proc wired_net_count {block} {
 }
 
 puts $summary "changed:   $changed_cells cells new, resized or moved, [dict size $changed_nets] nets on them or with other pins"
+set channel [open $report_dir/eco_changed.txt w]
+foreach inst [changed_insts $block $before] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        puts $channel "cell [$inst getName] [[$inst getMaster] getName]"
+    }
+}
+foreach name $patch_removed {
+    puts $channel "removed $name"
+}
+foreach name [lsort [dict keys $changed_nets]] {
+    puts $channel "net $name"
+}
+close $channel
 flush $summary
 
 # =============================================================================
-# Fill and global routing of the changed nets
+# Global routing of the changed nets
 # =============================================================================
-
-filler_placement $fill_masters
-global_connect
-check_placement -verbose -report_file_name $report_dir/eco_check_placement.txt
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 set signal_nets [llength [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]]
 puts $summary "wired:     [wired_net_count $block] of $signal_nets signal nets keep their wires into detailed routing"
 flush $summary
 
+# A trial stops here with the patch paths' slack, on the routed parasitics of the nets that kept their wires
+# and on pin loads alone for the rest.
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+    set patch_nets [get_nets -quiet {u_ch?/u_verdict/eco_*}]
+    foreach delay {max min} {
+        report_checks -path_delay $delay -through $patch_nets -group_path_count 400 -endpoint_path_count 1 \
+            -format end > $report_dir/eco_trial_$delay.txt
+        report_checks -path_delay $delay -through $patch_nets -format full_clock_expanded -fields {slew cap} \
+            -digits 1 >> $report_dir/eco_trial_$delay.txt
+    }
+    write_hold_summary $report_dir/eco_hold.txt hold
+    write_db $::env(OUT)
+    close $summary
+    exit
+}
+
 # =============================================================================
 # Detailed routing of the unwired nets
 # =============================================================================
 
-# The router keeps the wires of every wired net in its first passes, but in a session of its own it finds
-# spacing faults that the route stage had accepted, at pin vias of clock nets with the tree's double-spacing
-# rule beside the rails, and from its fourth pass on rips up the nets around them. On a unit routed alone these
-# were 45 faults and 26 nets rerouted with no edit at all (run E5), and on the block E4 met 3,611 after its
-# first pass. The rules therefore come off the wired nets while the router runs and go back after it, so that
-# the kept wires are judged by the default rule. Routing stops after pass 16 (ECO_ROUTE_END_ITERATION).
+# The router keeps the wires of every wired net in its first three passes and routes only the unwired ones.
+# In a session of its own it finds spacing faults that the route stage had accepted, at pin vias of clock
+# nets with the tree's double-spacing rule beside the rails, and from its fourth pass on rips up the nets
+# around them (run E5). The rules therefore come off the wired nets while the router runs and go back
+# after it, so that the kept wires are judged by the default rule.
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
 set rules_off {}
 foreach net [$block getNets] {
@@ -261,9 +581,10 @@ dict for {name signature} $signatures_after {
         lappend disturbed $name
     }
 }
+set gone [llength [lmap name [dict keys $signatures_before] {expr {[dict exists $signatures_after $name] ? [continue] : $name}}]]
 puts $summary "wiring:    [dict size $signatures_after] signal nets, $kept with unchanged shapes, $added new,\
                $rerouted changed nets rerouted, [llength $disturbed] other nets with new shapes,\
-               [llength $unwired] left without wires"
+               [llength $unwired] left without wires, $gone removed"
 foreach name [lrange $disturbed 0 19] {
     puts $summary "  other net with new shapes: $name"
 }
@@ -289,7 +610,7 @@ close $summary
 write_hold_summary $report_dir/eco_hold.txt hold
 
 # The routed input may carry violations of its own, which the ECO is not asked to clear.
-if {[llength $unwired] || $violations > $::env(ROUTED_VIOLATIONS)} {
-    error "[llength $unwired] nets without wires and $violations routing violations after the ECO\
-           against $::env(ROUTED_VIOLATIONS) before"
+if {[llength $unwired] || [llength $disturbed] || $violations > $::env(ROUTED_VIOLATIONS)} {
+    error "[llength $unwired] nets without wires, [llength $disturbed] other nets with new shapes and\
+           $violations routing violations after the ECO against $::env(ROUTED_VIOLATIONS) before"
 }

@@ -11,6 +11,9 @@ FLOW_DIR          := flow
 SCRIPT_DIR        := scripts
 BUILD_DIR         ?= build/flow
 REPORT_DIR        := $(BUILD_DIR)/reports
+# The routed block of the release, its views and its reports
+FINAL_DIR         ?= build/eco
+FINAL_REPORT_DIR  := $(FINAL_DIR)/reports
 LIB_COPY_DIR      := $(BUILD_DIR)/lib
 THREADS           ?= 4
 ROUTE_THREADS     ?= 8
@@ -50,7 +53,7 @@ TIMED = $(FLOW_DIR)/timed.sh $(REPORT_DIR)/times.txt
 # A stamp changes only when the hash of its inputs and settings does, so a stage reruns on content, not dates.
 # The stage before it is brought up to date first, as an order-only prerequisite.
 define stamp
-$(BUILD_DIR)/$(1).sha: FORCE | $(REPORT_DIR) $(4)
+$(1).sha: FORCE | $(REPORT_DIR) $(4)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -61,14 +64,14 @@ FORCE:
 $(REPORT_DIR):
 	mkdir -p $@
 
-$(eval $(call stamp,1_synth,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/link.tcl $(FLOW_DIR)/synth_report.py,$(CLOCK_PERIOD_PS) $(SYNTH_VT),$(LIB_COPY_DIR)/.done))
-$(eval $(call stamp,2_floorplan,$(BUILD_DIR)/1_synth.v $(SCRIPT_DIR)/floorplan.py $(FLOW_DIR)/tapcell.tcl,$(MACRO_HALO) $(CORE_WIDTH) $(CORE_HEIGHT),$(BUILD_DIR)/1_synth.odb))
-$(eval $(call stamp,3_pdn,$(BUILD_DIR)/2_floorplan.odb $(SCRIPT_DIR)/pdn.tcl,,$(BUILD_DIR)/2_floorplan.odb))
-$(eval $(call stamp,4_scan,$(BUILD_DIR)/3_pdn.odb $(SCRIPT_DIR)/scan_swap.py,,$(BUILD_DIR)/3_pdn.odb))
-$(eval $(call stamp,5_gpl,$(BUILD_DIR)/4_scan.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES),$(PLACE_DENSITY),$(BUILD_DIR)/4_scan.odb))
-$(eval $(call stamp,5_stitch,$(BUILD_DIR)/5_gpl.odb $(SCRIPT_DIR)/scan_stitch.py,$(SCAN_CHAINS) $(LOCKUP_CELL),$(BUILD_DIR)/5_gpl.odb))
-$(eval $(call stamp,6_dpl,$(BUILD_DIR)/5_stitch.odb $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES) $(SCRIPT_DIR)/layout_image.py $(FLOW_DIR)/write_def.tcl,,$(BUILD_DIR)/5_stitch.odb))
-VIEW_DIR          := $(BUILD_DIR)/views
+$(eval $(call stamp,$(BUILD_DIR)/1_synth,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/link.tcl $(FLOW_DIR)/synth_report.py,$(CLOCK_PERIOD_PS) $(SYNTH_VT),$(LIB_COPY_DIR)/.done))
+$(eval $(call stamp,$(BUILD_DIR)/2_floorplan,$(BUILD_DIR)/1_synth.v $(SCRIPT_DIR)/floorplan.py $(FLOW_DIR)/tapcell.tcl,$(MACRO_HALO) $(CORE_WIDTH) $(CORE_HEIGHT),$(BUILD_DIR)/1_synth.odb))
+$(eval $(call stamp,$(BUILD_DIR)/3_pdn,$(BUILD_DIR)/2_floorplan.odb $(SCRIPT_DIR)/pdn.tcl,,$(BUILD_DIR)/2_floorplan.odb))
+$(eval $(call stamp,$(BUILD_DIR)/4_scan,$(BUILD_DIR)/3_pdn.odb $(SCRIPT_DIR)/scan_swap.py,,$(BUILD_DIR)/3_pdn.odb))
+$(eval $(call stamp,$(BUILD_DIR)/5_gpl,$(BUILD_DIR)/4_scan.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES),$(PLACE_DENSITY),$(BUILD_DIR)/4_scan.odb))
+$(eval $(call stamp,$(BUILD_DIR)/5_stitch,$(BUILD_DIR)/5_gpl.odb $(SCRIPT_DIR)/scan_stitch.py,$(SCAN_CHAINS) $(LOCKUP_CELL),$(BUILD_DIR)/5_gpl.odb))
+$(eval $(call stamp,$(BUILD_DIR)/6_dpl,$(BUILD_DIR)/5_stitch.odb $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES) $(SCRIPT_DIR)/layout_image.py $(FLOW_DIR)/write_def.tcl,,$(BUILD_DIR)/5_stitch.odb))
+VIEW_DIR          := $(FINAL_DIR)/views
 CORNERS           := SS TT FF
 MODES             := func shift
 CELL_GDS          := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -77,9 +80,9 @@ LAYOUT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                      $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-$(eval $(call stamp,7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS),$(BUILD_DIR)/6_dpl.odb))
-$(eval $(call stamp,8_route,$(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_cts.odb))
-$(eval $(call stamp,9_views,$(BUILD_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing_model.tcl $(SCRIPT_DIR)/gds_merge.py constraints/func.sdc constraints/shift.sdc,$(CORNERS),$(BUILD_DIR)/final.odb))
+$(eval $(call stamp,$(BUILD_DIR)/7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS),$(BUILD_DIR)/6_dpl.odb))
+$(eval $(call stamp,$(BUILD_DIR)/8_route,$(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_cts.odb))
+$(eval $(call stamp,$(FINAL_DIR)/9_views,$(FINAL_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing_model.tcl $(SCRIPT_DIR)/gds_merge.py constraints/func.sdc constraints/shift.sdc,$(CORNERS),$(FINAL_DIR)/final.odb))
 
 # =============================================================================
 # Run-time library copies
@@ -200,71 +203,71 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.sha
 # =============================================================================
 
 # Extraction, netlist and abstract in one session, then the Liberty view of each corner in a session of its own.
-views: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/9_views.sha
+views: $(FINAL_DIR)/final.gds
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/9_views.sha
 	mkdir -p $(VIEW_DIR)
-	IN=$(BUILD_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) \
-	    $(TIMED) views $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/9_views.log 2>&1 \
-	    || { tail -5 $(BUILD_DIR)/9_views.log; exit 1; }
+	IN=$(FINAL_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) \
+	    $(TIMED) views $(OPENROAD) $(FLOW_DIR)/views.tcl > $(FINAL_DIR)/9_views.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/9_views.log; exit 1; }
 	for corner in $(CORNERS); do \
-	    IN=$(BUILD_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) CORNER=$$corner SDC=constraints/func.sdc \
+	    IN=$(FINAL_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) CORNER=$$corner SDC=constraints/func.sdc \
 	        $(TIMED) timing_model_$$corner $(OPENROAD) $(FLOW_DIR)/timing_model.tcl \
-	        > $(BUILD_DIR)/9_timing_model_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/9_timing_model_$$corner.log; exit 1; }; \
+	        > $(FINAL_DIR)/9_timing_model_$$corner.log 2>&1 || { tail -5 $(FINAL_DIR)/9_timing_model_$$corner.log; exit 1; }; \
 	done
-	TOP=$(TOP) DEF=$(BUILD_DIR)/final.def OUT=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	TOP=$(TOP) DEF=$(FINAL_DIR)/final.def OUT=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    LEF_FILES="$(LAYOUT_LEFS)" GDS_FILES="$(CELL_GDS)" GDS_ALLOW_EMPTY='fake.*' \
-	    $(TIMED) gds_merge $(PYTHON_EXE) $(SCRIPT_DIR)/gds_merge.py > $(BUILD_DIR)/9_gds.log 2>&1 \
-	    || { rm -f $@; tail -5 $(BUILD_DIR)/9_gds.log; exit 1; }
-	grep -h "^GDS merge" $(BUILD_DIR)/9_gds.log
+	    $(TIMED) gds_merge $(PYTHON_EXE) $(SCRIPT_DIR)/gds_merge.py > $(FINAL_DIR)/9_gds.log 2>&1 \
+	    || { rm -f $@; tail -5 $(FINAL_DIR)/9_gds.log; exit 1; }
+	grep -h "^GDS merge" $(FINAL_DIR)/9_gds.log
 
 # =============================================================================
 # Routed database reports
 # =============================================================================
 
 # Every corner and mode is run before the verdict, so one failure does not hide another.
-clock-report: $(BUILD_DIR)/final.gds
+clock-report: $(FINAL_DIR)/final.gds
 	status=0; \
 	for corner in $(CORNERS); do \
-	    rm -f $(REPORT_DIR)/clock_$$corner.txt; \
-	    IN=$(BUILD_DIR)/final.odb CORNER=$$corner OUT=$(REPORT_DIR)/clock_$$corner.txt \
+	    rm -f $(FINAL_REPORT_DIR)/clock_$$corner.txt; \
+	    IN=$(FINAL_DIR)/final.odb CORNER=$$corner OUT=$(FINAL_REPORT_DIR)/clock_$$corner.txt \
 	        PARASITICS=$(VIEW_DIR)/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef \
-	        $(OPENROAD) $(SCRIPT_DIR)/clock_report.tcl > $(BUILD_DIR)/clock_report_$$corner.log 2>&1 || status=1; \
-	    test -s $(REPORT_DIR)/clock_$$corner.txt || { echo "clock_report $$corner: no report"; status=1; }; \
+	        $(OPENROAD) $(SCRIPT_DIR)/clock_report.tcl > $(FINAL_DIR)/clock_report_$$corner.log 2>&1 || status=1; \
+	    test -s $(FINAL_REPORT_DIR)/clock_$$corner.txt || { echo "clock_report $$corner: no report"; status=1; }; \
 	done; \
-	cat $(REPORT_DIR)/clock_*.txt > $(REPORT_DIR)/clock.txt; cat $(REPORT_DIR)/clock.txt; exit $$status
+	cat $(FINAL_REPORT_DIR)/clock_*.txt > $(FINAL_REPORT_DIR)/clock.txt; cat $(FINAL_REPORT_DIR)/clock.txt; exit $$status
 
-slack-report: $(BUILD_DIR)/final.gds
+slack-report: $(FINAL_DIR)/final.gds
 	for corner in $(CORNERS); do \
-	    IN=$(BUILD_DIR)/final.odb CORNER=$$corner MODE=func OUT=$(REPORT_DIR)/slack_func_$$corner.txt \
+	    IN=$(FINAL_DIR)/final.odb CORNER=$$corner MODE=func OUT=$(FINAL_REPORT_DIR)/slack_func_$$corner.txt \
 	        PARASITICS=$(VIEW_DIR)/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef \
-	        $(OPENROAD) $(SCRIPT_DIR)/slack_report.tcl > $(BUILD_DIR)/slack_report_$$corner.log 2>&1 || exit 1; \
+	        $(OPENROAD) $(SCRIPT_DIR)/slack_report.tcl > $(FINAL_DIR)/slack_report_$$corner.log 2>&1 || exit 1; \
 	done
-	cat $(REPORT_DIR)/slack_func_*.txt
+	cat $(FINAL_REPORT_DIR)/slack_func_*.txt
 
-hold-report: $(BUILD_DIR)/final.gds
+hold-report: $(FINAL_DIR)/final.gds
 	status=0; \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-	    rm -f $(REPORT_DIR)/hold_$${mode}_$$corner.txt; \
-	    IN=$(BUILD_DIR)/final.odb CORNER=$$corner MODE=$$mode OUT=$(REPORT_DIR)/hold_$${mode}_$$corner.txt \
+	    rm -f $(FINAL_REPORT_DIR)/hold_$${mode}_$$corner.txt; \
+	    IN=$(FINAL_DIR)/final.odb CORNER=$$corner MODE=$$mode OUT=$(FINAL_REPORT_DIR)/hold_$${mode}_$$corner.txt \
 	        PARASITICS=$(VIEW_DIR)/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef \
-	        $(OPENROAD) $(SCRIPT_DIR)/hold_report.tcl > $(BUILD_DIR)/hold_report_$${mode}_$$corner.log 2>&1 || status=1; \
-	    test -s $(REPORT_DIR)/hold_$${mode}_$$corner.txt || { echo "hold_report $$mode $$corner: no report"; status=1; }; \
+	        $(OPENROAD) $(SCRIPT_DIR)/hold_report.tcl > $(FINAL_DIR)/hold_report_$${mode}_$$corner.log 2>&1 || status=1; \
+	    test -s $(FINAL_REPORT_DIR)/hold_$${mode}_$$corner.txt || { echo "hold_report $$mode $$corner: no report"; status=1; }; \
 	done; done; \
-	cat $(REPORT_DIR)/hold_*_*.txt > $(REPORT_DIR)/hold.txt; cat $(REPORT_DIR)/hold.txt; exit $$status
+	cat $(FINAL_REPORT_DIR)/hold_*_*.txt > $(FINAL_REPORT_DIR)/hold.txt; cat $(FINAL_REPORT_DIR)/hold.txt; exit $$status
 
 # Core clock delays by gate, region and branch against the placement estimate. The database, corner and
 # parasitics can be set on the command line, for a global-route trial or PARASITICS=placement.
-DIAGNOSIS_DB         ?= $(BUILD_DIR)/final.odb
+DIAGNOSIS_DB         ?= $(FINAL_DIR)/final.odb
 DIAGNOSIS_CORNER     ?= SS
 DIAGNOSIS_PARASITICS ?= $(VIEW_DIR)/$(TOP)_$(shell echo $(DIAGNOSIS_CORNER) | tr A-Z a-z).spef
 
 .PHONY: clock-diagnosis
 clock-diagnosis:
-	rm -f $(REPORT_DIR)/core_clk_diagnosis.txt
+	rm -f $(FINAL_REPORT_DIR)/core_clk_diagnosis.txt
 	IN=$(DIAGNOSIS_DB) CORNER=$(DIAGNOSIS_CORNER) PARASITICS=$(DIAGNOSIS_PARASITICS) \
-	    OUT=$(REPORT_DIR)/core_clk_diagnosis.txt \
-	    $(OPENROAD) $(SCRIPT_DIR)/clock_diagnosis.tcl > $(BUILD_DIR)/clock_diagnosis.log 2>&1 \
-	    || { tail -5 $(BUILD_DIR)/clock_diagnosis.log; exit 1; }
+	    OUT=$(FINAL_REPORT_DIR)/core_clk_diagnosis.txt \
+	    $(OPENROAD) $(SCRIPT_DIR)/clock_diagnosis.tcl > $(FINAL_DIR)/clock_diagnosis.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/clock_diagnosis.log; exit 1; }
 
 # =============================================================================
 # Floorplan and scan targets

@@ -6,7 +6,7 @@ HANDOFF_DIR     ?= build/handoff
 HANDOFF_LIMITS  := signoff/$(TOP).limits.toml
 HANDOFF_PENDING := signoff/pending
 HANDOFF_SIGNOFF := build/signoff/$(TOP)/report.json
-HANDOFF_HOLD    := $(REPORT_DIR)/hold.txt
+HANDOFF_HOLD    := $(FINAL_REPORT_DIR)/hold.txt
 LOWER_CORNERS   := $(shell echo $(CORNERS) | tr A-Z a-z)
 # Stand-alone constraints of each mode and corner, with the port slack tables of the block's own constraints
 HANDOFF_SDC_DIR ?= $(VIEW_DIR)/sdc
@@ -20,7 +20,7 @@ HANDOFF_SDCS    := $(foreach mode,$(MODES),$(foreach corner,$(LOWER_CORNERS),$(m
 
 # Every view of the views stage is required. The reports join only when they are newer than the routed
 # database, so that a summary of an earlier layout never travels with this one.
-handoff: $(BUILD_DIR)/final.gds
+handoff: $(FINAL_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory handoff-sdc
@@ -29,31 +29,31 @@ handoff: $(BUILD_DIR)/final.gds
 	    test -s $$file || { echo "handoff: missing or empty $$file"; exit 1; }; \
 	    cp $$file $(HANDOFF_DIR)/ || exit 1; \
 	done
-	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FINAL_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(HANDOFF_LIMITS) $(HANDOFF_DIR)/
 	for pair in $(HANDOFF_PENDING):pending $(HANDOFF_SIGNOFF):signoff_report.json $(HANDOFF_HOLD):hold_report.txt; do \
 	    file=$${pair%%:*}; \
-	    if [ -s $$file ] && [ $$file -nt $(BUILD_DIR)/final.odb -o $$file = $(HANDOFF_PENDING) ]; then \
+	    if [ -s $$file ] && [ $$file -nt $(FINAL_DIR)/final.odb -o $$file = $(HANDOFF_PENDING) ]; then \
 	        cp $$file $(HANDOFF_DIR)/$${pair##*:}; \
 	    else \
-	        echo "handoff: $$file left out (absent, or older than $(BUILD_DIR)/final.odb)"; \
+	        echo "handoff: $$file left out (absent, or older than $(FINAL_DIR)/final.odb)"; \
 	    fi; \
 	done
 	commit=$$(git describe --always --dirty) && cd $(HANDOFF_DIR) && { \
 	    echo "# manifest.sha256 : hand-off set of $(TOP), written by make handoff (flow/handoff.mk)"; \
-	    echo "# from $(BUILD_DIR)/final.odb at commit $$commit"; \
+	    echo "# from $(FINAL_DIR)/final.odb at commit $$commit"; \
 	    sha256sum $$(ls | grep -vx manifest.sha256); \
 	} > manifest.sha256
-	$(MAKE) --no-print-directory handoff-check BUILD_DIR=$(BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-check FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # Each mode and corner in a session of its own, on the routed database and the corner's parasitics
-handoff-sdc: $(BUILD_DIR)/final.gds
+handoff-sdc: $(FINAL_DIR)/final.gds
 	rm -rf $(HANDOFF_SDC_DIR)
 	mkdir -p $(HANDOFF_SDC_DIR)
 	commit=$$(git describe --always --dirty) && \
 	for name in $(HANDOFF_SDCS); do \
 	    mode=$${name%_*}; corner=$${name#*_}; \
-	    IN=$(BUILD_DIR)/final.odb MODE=$$mode CORNER=$$(echo $$corner | tr a-z A-Z) SDC=constraints/$$mode.sdc \
+	    IN=$(FINAL_DIR)/final.odb MODE=$$mode CORNER=$$(echo $$corner | tr a-z A-Z) SDC=constraints/$$mode.sdc \
 	        PARASITICS=$(VIEW_DIR)/$(TOP)_$$corner.spef OUT=$(HANDOFF_SDC_DIR)/$$name.sdc \
 	        REFERENCE=$(HANDOFF_SDC_DIR)/$$name.slack COMMIT=$$commit \
 	        $(TIMED) handoff_sdc_$$name $(OPENROAD) $(SCRIPT_DIR)/handoff/write_sdc.tcl \
