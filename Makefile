@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/peridot_dcc.toml
 CORES   ?= 8
 
-.PHONY: all ci function model-test vectors-check early signoff model
+.PHONY: all ci function model-test vectors-check patch-test early signoff model
 all: place
 
 # =============================================================================
@@ -43,6 +43,13 @@ model-test:
 
 vectors-check:
 	PYTHONPYCACHEPREFIX=build/pycache python3 model/make_vectors.py --check
+
+# =============================================================================
+# Patch generator
+# =============================================================================
+
+patch-test: | $(LIB_COPY_DIR)/.done
+	PYTHONPYCACHEPREFIX=build/pycache python3 -m unittest discover -s tests/eco_patch -p 'test_*.py'
 
 # =============================================================================
 # Sign-off
@@ -107,4 +114,4 @@ layout-picture: $(FINAL_DIR)/final.gds
 # Landing checks
 # =============================================================================
 
-ci: model-test vectors-check function place check-floorplan early cell-share
+ci: model-test vectors-check patch-test function place check-floorplan early cell-share

@@ -250,8 +250,6 @@
 #   u_cha/u_verdict/_3364_                           AO21x1_ASAP7_75t_R
 #   u_cha/u_verdict/_3368_                           AND2x2_ASAP7_75t_R
 #   u_cha/u_verdict/_3369_                           AO21x1_ASAP7_75t_R
-#   u_cha/u_verdict/_3353_                           AND2x2_ASAP7_75t_R
-#   u_cha/u_verdict/_3363_                           INVx1_ASAP7_75t_R
 #   u_chb/u_verdict/_2327_                           AND2x2_ASAP7_75t_R
 #   u_chb/u_verdict/_2329_                           AND2x2_ASAP7_75t_R
 #   u_chb/u_verdict/_2330_                           AND2x2_ASAP7_75t_R
@@ -288,6 +286,8 @@
 #   u_chb/u_verdict/_3368_                           AND2x2_ASAP7_75t_R
 #   u_chb/u_verdict/_3369_                           AO21x1_ASAP7_75t_R
 #   u_chb/u_verdict/place5524                        BUFx2_ASAP7_75t_L
+#   u_cha/u_verdict/_3353_                           AND2x2_ASAP7_75t_R
+#   u_cha/u_verdict/_3363_                           INVx1_ASAP7_75t_R
 #   u_chb/u_verdict/_3353_                           AND2x2_ASAP7_75t_R
 #   u_chb/u_verdict/_3363_                           INVx1_ASAP7_75t_R
 # Pins moved: 74
@@ -716,43 +716,6 @@ patch_connect u_cha/u_verdict/eco_67 B {u_cha/check_tracked}
 patch_connect u_cha/u_verdict/eco_67 C {u_cha/check_mismatch[9]}
 patch_connect u_cha/u_verdict/eco_67 Y {u_cha/u_verdict/eco_67_y}
 patch_move_pin {u_cha/u_verdict/record[9]$_SDFF_PN0_} D {u_cha/u_verdict/eco_67_y}
-patch_remove_cell {u_cha/u_verdict/_2327_}
-patch_remove_cell {u_cha/u_verdict/_2329_}
-patch_remove_cell {u_cha/u_verdict/_2330_}
-patch_remove_cell {u_cha/u_verdict/_2331_}
-patch_remove_cell {u_cha/u_verdict/_2332_}
-patch_remove_cell {u_cha/u_verdict/_2333_}
-patch_remove_cell {u_cha/u_verdict/_2334_}
-patch_remove_cell {u_cha/u_verdict/_2335_}
-patch_remove_cell {u_cha/u_verdict/_2336_}
-patch_remove_cell {u_cha/u_verdict/_2337_}
-patch_remove_cell {u_cha/u_verdict/_2339_}
-patch_remove_cell {u_cha/u_verdict/_2340_}
-patch_remove_cell {u_cha/u_verdict/_2341_}
-patch_remove_cell {u_cha/u_verdict/_2342_}
-patch_remove_cell {u_cha/u_verdict/_2343_}
-patch_remove_cell {u_cha/u_verdict/_2344_}
-patch_remove_cell {u_cha/u_verdict/_2345_}
-patch_remove_cell {u_cha/u_verdict/_2346_}
-patch_remove_cell {u_cha/u_verdict/_2347_}
-patch_remove_cell {u_cha/u_verdict/_2348_}
-patch_remove_cell {u_cha/u_verdict/_2350_}
-patch_remove_cell {u_cha/u_verdict/_2351_}
-patch_remove_cell {u_cha/u_verdict/_2352_}
-patch_remove_cell {u_cha/u_verdict/_2353_}
-patch_remove_cell {u_cha/u_verdict/_2354_}
-patch_remove_cell {u_cha/u_verdict/_2355_}
-patch_remove_cell {u_cha/u_verdict/_2356_}
-patch_remove_cell {u_cha/u_verdict/_2357_}
-patch_remove_cell {u_cha/u_verdict/_2358_}
-patch_remove_cell {u_cha/u_verdict/_2359_}
-patch_remove_cell {u_cha/u_verdict/_2360_}
-patch_remove_cell {u_cha/u_verdict/_3354_}
-patch_remove_cell {u_cha/u_verdict/_3364_}
-patch_remove_cell {u_cha/u_verdict/_3368_}
-patch_remove_cell {u_cha/u_verdict/_3369_}
-patch_remove_cell {u_cha/u_verdict/_3353_}
-patch_remove_cell {u_cha/u_verdict/_3363_}
 # u_chb.u_verdict.g_counter[0].u_gate/ENA
 patch_add_cell u_chb/u_verdict/eco_5 AND4x1_ASAP7_75t_R
 patch_connect u_chb/u_verdict/eco_5 A {u_chb/check_edc_fail[2]}
@@ -1177,6 +1140,41 @@ patch_connect u_chb/u_verdict/eco_67 B {u_chb/check_tracked}
 patch_connect u_chb/u_verdict/eco_67 C {u_chb/check_mismatch[9]}
 patch_connect u_chb/u_verdict/eco_67 Y {u_chb/u_verdict/eco_67_y}
 patch_move_pin {u_chb/u_verdict/record[9]$_SDFF_PN0_} D {u_chb/u_verdict/eco_67_y}
+patch_remove_cell {u_cha/u_verdict/_2327_}
+patch_remove_cell {u_cha/u_verdict/_2329_}
+patch_remove_cell {u_cha/u_verdict/_2330_}
+patch_remove_cell {u_cha/u_verdict/_2331_}
+patch_remove_cell {u_cha/u_verdict/_2332_}
+patch_remove_cell {u_cha/u_verdict/_2333_}
+patch_remove_cell {u_cha/u_verdict/_2334_}
+patch_remove_cell {u_cha/u_verdict/_2335_}
+patch_remove_cell {u_cha/u_verdict/_2336_}
+patch_remove_cell {u_cha/u_verdict/_2337_}
+patch_remove_cell {u_cha/u_verdict/_2339_}
+patch_remove_cell {u_cha/u_verdict/_2340_}
+patch_remove_cell {u_cha/u_verdict/_2341_}
+patch_remove_cell {u_cha/u_verdict/_2342_}
+patch_remove_cell {u_cha/u_verdict/_2343_}
+patch_remove_cell {u_cha/u_verdict/_2344_}
+patch_remove_cell {u_cha/u_verdict/_2345_}
+patch_remove_cell {u_cha/u_verdict/_2346_}
+patch_remove_cell {u_cha/u_verdict/_2347_}
+patch_remove_cell {u_cha/u_verdict/_2348_}
+patch_remove_cell {u_cha/u_verdict/_2350_}
+patch_remove_cell {u_cha/u_verdict/_2351_}
+patch_remove_cell {u_cha/u_verdict/_2352_}
+patch_remove_cell {u_cha/u_verdict/_2353_}
+patch_remove_cell {u_cha/u_verdict/_2354_}
+patch_remove_cell {u_cha/u_verdict/_2355_}
+patch_remove_cell {u_cha/u_verdict/_2356_}
+patch_remove_cell {u_cha/u_verdict/_2357_}
+patch_remove_cell {u_cha/u_verdict/_2358_}
+patch_remove_cell {u_cha/u_verdict/_2359_}
+patch_remove_cell {u_cha/u_verdict/_2360_}
+patch_remove_cell {u_cha/u_verdict/_3354_}
+patch_remove_cell {u_cha/u_verdict/_3364_}
+patch_remove_cell {u_cha/u_verdict/_3368_}
+patch_remove_cell {u_cha/u_verdict/_3369_}
 patch_remove_cell {u_chb/u_verdict/_2327_}
 patch_remove_cell {u_chb/u_verdict/_2329_}
 patch_remove_cell {u_chb/u_verdict/_2330_}
@@ -1213,5 +1211,7 @@ patch_remove_cell {u_chb/u_verdict/_3364_}
 patch_remove_cell {u_chb/u_verdict/_3368_}
 patch_remove_cell {u_chb/u_verdict/_3369_}
 patch_remove_cell {u_chb/u_verdict/place5524}
+patch_remove_cell {u_cha/u_verdict/_3353_}
+patch_remove_cell {u_cha/u_verdict/_3363_}
 patch_remove_cell {u_chb/u_verdict/_3353_}
 patch_remove_cell {u_chb/u_verdict/_3363_}

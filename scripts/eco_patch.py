@@ -353,9 +353,11 @@ def endpoints(netlist, channel):
         if gate is None:
             sys.exit(f"eco_patch: no clock gate for counter {index} of {channel}")
         enable = netlist.pin_bit(gate, "ENA")
-        # Clones of a gate share its enable net, so every gate on that net is an endpoint.
+        # Clones of a gate (NAME_regionN) share its enable net and are endpoints with it. Another counter's
+        # gate on the same net is not, since its enable may stay as it is.
+        clone = re.compile(re.escape(gate) + r"(_region\d+)?$")
         gates = [(load[1], "ENA") for load in netlist.loads.get(enable, [])
-                 if load[0] == "cell" and load[2] == "ENA"]
+                 if load[0] == "cell" and load[2] == "ENA" and clone.match(load[1])]
         found[f"{prefix}g_counter[{index}].u_gate/ENA"] = gates
     return found
 
@@ -392,6 +394,16 @@ def main():
     added, removed, moved = [], [], []
     changed_endpoints = []
 
+    # Boundary nets of the old netlist by their common name, for registers that no old cone reads
+    old_boundary = {}
+    for bit, driver in old.driver.items():
+        key = boundary_key(old, driver)
+        if key is not None:
+            old_boundary.setdefault(key, bit)
+    loads = {bit: list(pins) for bit, pins in old.loads.items()}
+    candidates = set()
+    alive = set()
+
     for channel in CHANNELS:
         old_points = endpoints(old, channel)
         new_points = endpoints(new, channel)
@@ -412,8 +424,8 @@ def main():
             is_buffer = driver is not None and driver[0] == "cell" and \
                 old.cells[driver[1]]["type"].startswith(("BUF", "HB"))
             by_value.setdefault(simulator.evaluate(old, bit, old_memo), []).append((is_buffer, str(bit), bit))
-        for candidates in by_value.values():
-            candidates.sort()
+        for nets in by_value.values():
+            nets.sort()
 
         def match(bit):
             for _, _, candidate in by_value.get(simulator.evaluate(new, bit, new_memo), []):
@@ -433,7 +445,11 @@ def main():
                 return created[bit]
             driver = new.driver[bit]
             if driver[0] == "port" or new.is_boundary(driver[1]):
-                sys.exit(f"eco_patch: boundary net {new.net_name(bit)} of the new netlist has no match")
+                key = boundary_key(new, driver)
+                if key not in old_boundary:
+                    sys.exit(f"eco_patch: boundary net {new.net_name(bit)} of the new netlist has no match")
+                created[bit] = old.net_name(old_boundary[key])
+                return created[bit]
             cell = new.cells[driver[1]]
             instance = f"{channel}/u_verdict/eco_{counter[0]}"
             counter[0] += 1
@@ -467,32 +483,31 @@ def main():
                 lines.append(f"patch_move_pin {{{cell}}} {pin} {{{net}}}")
                 moved.append(f"{cell}/{pin}")
 
-        # Dead gates: old cells in the cones whose outputs no longer reach a load
-        loads = {bit: list(pins) for bit, pins in old.loads.items()}
         for cell, pin, _, bit in moves:
             loads[bit].remove(("cell", cell, pin))
-        candidates = set()
         for bit in old_cone:
             driver = old.driver.get(bit)
             if driver is not None and driver[0] == "cell" and not old.is_boundary(driver[1]):
                 candidates.add(driver[1])
-        alive_reused = {name for name in re.findall(r"\{([^}]*)\}", "\n".join(lines))}
-        changed = True
-        while changed:
-            changed = False
-            for cell in sorted(candidates):
-                outputs = [bits[0] for pin, bits in old.cells[cell]["connections"].items()
-                           if old.cells[cell]["port_directions"].get(pin) == "output"]
-                if any(loads.get(bit) or bit in old.ports or old.net_name(bit) in alive_reused
-                       for bit in outputs):
-                    continue
-                candidates.discard(cell)
-                removed.append((cell, old.cells[cell]["type"]))
-                lines.append(f"patch_remove_cell {{{cell}}}")
-                for pin, bits in old.cells[cell]["connections"].items():
-                    if old.cells[cell]["port_directions"].get(pin) == "input":
-                        loads[bits[0]].remove(("cell", cell, pin))
-                changed = True
+
+    # Dead gates: old cells in the cones whose outputs no longer reach a load, swept over both channels at
+    # once, since a gate may serve both
+    alive = set(re.findall(r"\{([^}]*)\}", "\n".join(lines)))
+    changed = True
+    while changed:
+        changed = False
+        for cell in sorted(candidates):
+            outputs = [bits[0] for pin, bits in old.cells[cell]["connections"].items()
+                       if old.cells[cell]["port_directions"].get(pin) == "output"]
+            if any(loads.get(bit) or bit in old.ports or old.net_name(bit) in alive for bit in outputs):
+                continue
+            candidates.discard(cell)
+            removed.append((cell, old.cells[cell]["type"]))
+            lines.append(f"patch_remove_cell {{{cell}}}")
+            for pin, bits in old.cells[cell]["connections"].items():
+                if old.cells[cell]["port_directions"].get(pin) == "input":
+                    loads[bits[0]].remove(("cell", cell, pin))
+            changed = True
 
     # =========================================================================
     # Script
