@@ -223,43 +223,6 @@ if {$step} {
     puts $summary "edits:     $step delay buffers on [llength [lsort -unique $load_pins]] pins"
 }
 
-# Repair reaches only the patch: every cell and net of the routed block is held, so that setup is mended
-# by sizing patch cells and hold by buffers on patch nets.
-set setup_margin_ps [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
-set hold_margin_ps  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
-if {[llength $patch_added]} {
-    set open_nets {}
-    foreach name $patch_added {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set open_nets [$net getName] 1
-            }
-        }
-    }
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getName] ni $patch_added} {
-            $inst setDoNotTouch 1
-            lappend held $inst
-        }
-    }
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && ![dict exists $open_nets [$net getName]]} {
-            $net setDoNotTouch 1
-            lappend held $net
-        }
-    }
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    repair_timing -setup -setup_margin $setup_margin_ps -sequence sizeup,swap,vt_swap -verbose
-    repair_timing -hold -hold_margin $hold_margin_ps -verbose
-    foreach object $held {
-        $object setDoNotTouch 0
-    }
-    puts $summary "repair:    patch only, $setup_margin_ps ps setup and $hold_margin_ps ps hold margin"
-}
-
 # =============================================================================
 # Room for new and resized cells
 # =============================================================================
@@ -390,34 +353,115 @@ proc place_in_space {inst spaces_name fill_by_row} {
     return $removed
 }
 
-set fill_by_row {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        dict lappend fill_by_row [[$inst getBBox] yMin] $inst
+# Cells that are new, or have changed since the last snapshot, take free row space, and the fill under them
+# comes out.
+proc place_new_cells {block states} {
+    set fill_by_row {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            dict lappend fill_by_row [[$inst getBBox] yMin] $inst
+        }
     }
+    set moving {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"
+            && (![dict exists $states $name] || [dict get $states $name] ne [cell_state $inst])} {
+            lappend moving $inst
+            $inst setPlacementStatus NONE
+        }
+    }
+    set spaces [row_spaces $block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set ::fill_gone {}
+    set displacement 0.0
+    foreach inst $moving {
+        lassign [$inst getLocation] x_before y_before
+        foreach fill [place_in_space $inst spaces $fill_by_row] {
+            lappend ::fill_names [$fill getName]
+            dict set ::fill_gone $fill 1
+            odb::dbInst_destroy $fill
+        }
+        lassign [$inst getLocation] x y
+        set displacement [expr {max($displacement, (abs($x - $x_before) + abs($y - $y_before)) / double($dbu))}]
+    }
+    return [format "%d cells in free row space, largest move %.1f um" [llength $moving] $displacement]
 }
-set moving [lmap inst [changed_insts $block $before] {expr {[dict exists $before [$inst getName]] && \
-    [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] ? [continue] : $inst}}]
-foreach inst $moving {
-    $inst setPlacementStatus NONE
-}
-set spaces [row_spaces $block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set fill_gone {}
+
 set fill_names {}
-set displacement 0.0
-foreach inst $moving {
-    lassign [$inst getLocation] x_before y_before
-    foreach fill [place_in_space $inst spaces $fill_by_row] {
-        lappend fill_names [$fill getName]
-        dict set fill_gone $fill 1
-        odb::dbInst_destroy $fill
+puts $summary "placed:    [place_new_cells $block $before]"
+set placed [cell_states $block]
+
+# Where the patch hangs four or more loads on a routed net (32 on check_tracked), those loads get a buffer
+# of their own, so that the net keeps its routed loads and gains one pin. Without it the net passes its
+# slew limit at SS (run S9), and the repair below cannot split a net whose loads it must not touch.
+set setup_margin_ps [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
+set hold_margin_ps  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
+if {[llength $patch_added]} {
+    set patch_cells {}
+    foreach name $patch_added {
+        dict set patch_cells $name 1
     }
-    lassign [$inst getLocation] x y
-    set displacement [expr {max($displacement, (abs($x - $x_before) + abs($y - $y_before)) / double($dbu))}]
+    set split_buffers 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || ![dict exists $connections_before [$net getName]]} {
+            continue
+        }
+        set patch_loads {}
+        set unit {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $patch_cells [[$iterm getInst] getName]]} {
+                lappend patch_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set unit [file dirname [[$iterm getInst] getName]]
+            }
+        }
+        if {[llength $patch_loads] >= 4} {
+            set buffer $unit/eco_split_$split_buffers
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $patch_loads -buffer_name $buffer \
+                -net_name ${buffer}_net
+            lappend patch_added $buffer
+            dict set patch_cells $buffer 1
+            incr split_buffers
+        }
+    }
+
+    # Repair reaches only the patch: every routed cell and every net that a new cell does not drive is held,
+    # so that setup is mended by sizing patch cells and hold by buffers on patch nets.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $patch_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {![$net isSpecial] && ($driver eq "NULL" || ![dict exists $patch_cells [[$driver getInst] getName]])} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+
+    # The patch nets have no parasitics of their own yet, so repair works on placement estimates, with slew
+    # kept 20% under its limit as at global routing.
+    estimate_parasitics -placement
+    set cells_before [llength [$block getInsts]]
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    set design_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    repair_timing -setup -setup_margin $setup_margin_ps -sequence sizeup,swap,vt_swap -verbose
+    set cells_before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_margin_ps -verbose
+    set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+    puts $summary "repair:    patch only, $split_buffers buffers for patch loads on routed nets,\
+                   $design_buffers for slew and load, $hold_buffers for hold,\
+                   $setup_margin_ps ps setup and $hold_margin_ps ps hold margin"
+    puts $summary "placed:    [place_new_cells $block $placed]"
 }
-puts $summary [format "placed:    %d new or resized cells in free row space, largest move %.1f um" \
-                   [llength $moving] $displacement]
 
 # =============================================================================
 # Fill
@@ -653,6 +697,7 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
         report_checks -path_delay $delay -through $patch_nets -format full_clock_expanded -fields {slew cap} \
             -digits 1 >> $report_dir/eco_trial_$delay.txt
     }
+    report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_trial_electrical.txt
     write_hold_summary $report_dir/eco_hold.txt hold
     write_db $::env(OUT)
     close $summary
@@ -666,23 +711,33 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 # The router keeps the wires of every wired net in its first three passes and routes only the unwired ones.
 # In a session of its own it finds spacing faults that the route stage had accepted, at pin vias of clock
 # nets with the tree's double-spacing rule beside the rails, and from its fourth pass on rips up the nets
-# around them (run E5). The rules therefore come off the wired nets while the router runs and go back
-# after it, so that the kept wires are judged by the default rule.
+# around them (run E5). The spacing of every non-default rule therefore falls to its layer's own while the
+# router runs and goes back after it, so that the kept wires are judged by the default rule. The nets keep
+# their rules: with a rule off its net, the router writes the kept wire back as a TAPER wire, which E9 did
+# to 825 clock nets. Routing stops after pass 16 (ECO_ROUTE_END_ITERATION).
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
-set rules_off {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-        dict set rules_off $net [$net getNonDefaultRule]
-        $net setNonDefaultRule NULL
+set spacings {}
+foreach rule [$block getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL" && [$layer_rule getSpacing] != [$layer getSpacing]} {
+            lappend spacings [list $layer_rule [$layer_rule getSpacing]]
+            $layer_rule setSpacing [$layer getSpacing]
+        }
     }
 }
-puts $summary "rules:     non-default rule off [dict size $rules_off] wired nets while routing"
+puts $summary "rules:     spacing of [llength $spacings] layer rules of [llength [$block getNonDefaultRules]]\
+               non-default rules at their layer's own while routing"
 flush $summary
 set_thread_count $::env(ROUTE_THREADS)
 set route_start [clock seconds]
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
-dict for {net rule} $rules_off {
-    $net setNonDefaultRule $rule
+foreach item $spacings {
+    lassign $item layer_rule spacing
+    $layer_rule setSpacing $spacing
 }
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
@@ -745,6 +800,7 @@ read_spef -corner ss $spef
 read_spef -corner ff $spef
 puts $summary [format "after ECO: worst setup slack %7.1f ps, worst hold slack %7.1f ps" \
                    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
 close $summary
 write_hold_summary $report_dir/eco_hold.txt hold
 

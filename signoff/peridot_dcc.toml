@@ -134,15 +134,16 @@ except = ["u_cha.u_verdict._2327_", "u_cha.u_verdict._2329_", "u_cha.u_verdict._
           "u_chb.u_verdict.place5524", "u_chb.u_verdict._3353_", "u_chb.u_verdict._3363_"]
 reason = "dead gates of the verdict logic of release 1.1, removed by the patch (Peridot-DCC Release 1.2, section 2)"
 
-# Goals from the patch (136 cells) and trial E7 (no hold buffer, 189 nets rerouted), with an allowance of
-# 8 hold buffers, two on each of the four shortest new paths per channel, and 10% more rerouted nets.
+# Goals from the patch (136 cells) and trial E10 (11 buffers that carry the patch's loads on routed nets, no
+# hold buffer, 201 nets rerouted), with an allowance of 8 hold buffers, two on each of the four shortest new
+# paths of a channel, and 10% more rerouted nets.
 [[goal]]
 figure = "cells_added"
-max    = 144
+max    = 155
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 208
+max    = 221
 
 # ------------------------------------------------------------------------------
 # Power
