@@ -732,6 +732,23 @@ foreach rule [$block getNonDefaultRules] {
 puts $summary "rules:     spacing of [llength $spacings] layer rules of [llength [$block getNonDefaultRules]]\
                non-default rules at their layer's own while routing"
 flush $summary
+
+# The router writes every net with a non-default rule back, and marks its pin vias with the rule where the
+# route stage had written them as TAPER (E11, 1,225 nets). Each such net's wire is therefore copied aside,
+# detached so that the router does not see it, and put back where the net's shapes came through unchanged.
+set kept_wires {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    set holder [odb::dbNet_create $block eco_holder_[$net getId]]
+    set copy [odb::dbWire_create $holder]
+    $copy append [$net getWire]
+    $copy detach
+    odb::dbNet_destroy $holder
+    dict set kept_wires $net [list $copy [wire_shapes $net]]
+}
+
 set_thread_count $::env(ROUTE_THREADS)
 set route_start [clock seconds]
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
@@ -739,6 +756,18 @@ foreach item $spacings {
     lassign $item layer_rule spacing
     $layer_rule setSpacing $spacing
 }
+set restored 0
+dict for {net item} $kept_wires {
+    lassign $item copy shapes
+    if {[$net getWire] ne "NULL" && [wire_shapes $net] eq $shapes} {
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+        incr restored
+    } else {
+        odb::dbWire_destroy $copy
+    }
+}
+puts $summary "restored:  $restored of [dict size $kept_wires] wires of nets with a non-default rule, as written by the route stage"
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
     set channel [open $report_dir/eco_drc.rpt]
