@@ -364,8 +364,74 @@ its state in release 1.1, and what covers it.
      - Cause found on a unit routed alone (E5): a fresh router session
        flags the tree's double-spacing nets at the rails and reroutes
        around them. With those rules off the wired nets, the unit's ECO
-       keeps every unchanged net. On the block (E6) the first pass held
-       at 4 violations and then stopped on a scan flop's SE pin without
-       an access point. Open.
-     - Peridot-DCC Runs, section 2.39.
+       keeps every unchanged net. The block's first pass then stopped on
+       a pin without an access point (E6, E8), because a new router
+       session reads a wire cut at a routing window edge as a pin
+       contact. Nets with such cut ends on their pins are routed again,
+       and the ECO of release 1.2 routed to 0 violations (E11), with 5
+       unchanged nets given new shapes.
+     - Peridot-DCC Runs, sections 2.39, 2.44 and 2.46.
 
+4. Release 1.2 review
+=====================
+
+The plan for release 1.2, a change of the record rule carried into R7 by
+ECO, was reviewed before the work began. Each finding below gives its
+case, its state and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - State
+     - Covered by
+   * - V1
+     - Changing the sources in place leaves release 1.1's sign-off
+       judging R7 against the new rule, with a bench that fails on R7 by
+       design and a synthesized netlist that the new synthesis
+       overwrites.
+     - serious
+     - Fixed. The sources and ``make signoff`` are release 1.2's.
+       ``make release-1.1`` extracts commit c463154 into
+       ``build/release_1.1`` and rebuilds R7 there with its own flow, and
+       the ECO, the views and the sign-off of 1.2 read ``build/eco``.
+     - Run S11, ``make signoff`` at the release commit.
+   * - V2
+     - A read whose four half-lanes all failed would be reported and
+       counted as a match, so a wrong CRC latency gives a clean report.
+     - serious
+     - Fixed. Such a read gets code 3 and counts in counter 2.
+     - Bench run ``test=errors``, cases with all four half-lanes failed
+       on the bus and on the EDC pins, each followed by a counter dump
+       (run B5).
+   * - V3
+     - A patch built from the cones of changed registers misses the
+       counter events, which reach the counters through clock gate
+       enables, so a dump disagrees with the records.
+     - serious
+     - Fixed. The patch endpoints are the record D pins and the counter
+       gates' enable nets, clones included. The enables of counters 0,
+       1 and 2 of both channels changed, and their clock-gating checks
+       are timed with the patch paths.
+     - Counter dumps after each new case, in the RTL and gate-level
+       runs, and the sign-off's equivalence check (runs B5 and S11).
+   * - V4
+     - Frozen placement, with setup mended by sizing that leaves cells
+       free and goals from the patch alone, leaves no room for the
+       repair the plan requires.
+     - serious
+     - Fixed. Every R7 cell is held, new cells take free row space, and
+       the goals come from the patch and trial E10 with a stated
+       allowance. E11 needed no hold buffer and no sizing, and 11
+       buffers carry the patch's loads on routed nets.
+     - The frozen figures of run S11 against their goals.
+   * - V5
+     - The ECO session's 12 GB memory cap is below the 30 GB that the
+       block's ECO route used.
+     - minor
+     - Fixed. The cap is 40 GB, and every stage logs its peak memory.
+       E9 peaked at 32.6 GB and E11 at 17.9 GB.
+     - Runs E9 and E11 (Peridot-DCC Runs, section 2.46).

@@ -14,7 +14,8 @@ protocol analyzer ASIC, once per probed GDDR6 device. The die is
 285.12 um x 159.84 um with the PHY pins on the south edge, and it contains
 22 SRAM macros of the platform. The ports and their behaviour are given in
 the Peridot-DCC Interface Specification, section 2. The block is signed
-off, and section 8 lists what stays open.
+off in release 1.1, and release 1.2 misses one goal of its own (section
+8).
 
 2. Deliverables
 ===============
@@ -261,7 +262,7 @@ of the block's own constraints for the read-back.
 collecting again. ``make handoff-check HANDOFF_DIR=folder`` runs them on a
 received copy, which must keep its ``manifest.sha256``. The constraint
 check compares with the slack tables that the writing sessions left in
-``build/flow/views/sdc`` (``HANDOFF_SDC_DIR``), so it needs the routed
+``build/eco/views/sdc`` (``HANDOFF_SDC_DIR``), so it needs the routed
 database's build. The port and constraint checks write their logs next to
 the folder (``build/handoff_ports.log``, ``build/handoff_sdc_func_ss.log``).
 Each check prints one line that starts with ``HANDOFF``, followed by PASS
@@ -270,10 +271,12 @@ or FAIL, and the constraint check one line for each file.
 8. Open items
 =============
 
-The block is signed off (run S8 on the routed database of R7, release
-1.1). The set's ``pending`` file holds one row, two surviving mutants that
-no legal use observes, and the runs are recorded in Peridot-DCC Runs. The
-following concern integration directly.
+Release 1.1 was signed off (run S8 on R7). Release 1.2 (run S11 on the
+ECO database) passes every check of the sign-off and misses one goal of
+the project's own, 353 nets rerouted against 221. The set's ``pending``
+file lists it, the two surviving mutants that no legal use observes, and
+the five nets that the ECO left with new wires. The runs are recorded in
+Peridot-DCC Runs. The following concern integration directly.
 
 - The hand-off constraints hold for the routed database that they were
   written from. A new layout needs new files from ``make handoff``.
@@ -305,21 +308,88 @@ functional operation. The scan flip-flops (SDFHx1) have only an inverted
 output, so a chain inverts where it passes an odd number of them, which the
 scan simulation of the routed netlist accounts for.
 
-The hold report of the routed database (``make hold-report``, run S8)
+The hold report of the routed database (``make hold-report``, run S11)
 gives the worst hold slack by mode and corner below, in ps, with the
 failing endpoints in parentheses.
 
 =====  =============  =============  ==============
 Mode   SS             TT             FF
 =====  =============  =============  ==============
-func   +15.3 (0)      +7.8 (0)       +1.6 (0)
-shift  +15.3 (0)      +7.8 (0)       +1.6 (0)
+func   +15.3 (0)      +7.8 (0)       +2.9 (0)
+shift  +15.3 (0)      +7.8 (0)       +2.9 (0)
 =====  =============  =============  ==============
 
-At FF the worst endpoint is ``u_cha/u_verdict/record[57]`` D, from
-``u_cha/u_shadow/check_edc_fail[1]`` inside core_clk, in both modes.
-Scan inputs stand at +2.3 ps, register to macro inputs at +10.2 ps and
-reset removal in shift at +15.9 ps (``u_core_reset/u_second`` RESETN),
-the sign-off's figure. Crossings carry no hold check in func, since each
-is bounded by ``set_max_delay`` and retimed by its synchronizer. Hold
-buffers take 5.12% of the standard-cell area (7,649 buffers).
+At FF the worst endpoint is a scan input,
+``u_chb/u_shadow/stage2_data[103]`` SI, at +2.9 ps in both modes. Paths
+inside one clock stand at +3.7 ps, register to macro inputs at +9.4 ps and
+reset removal in shift at +17.4 ps (``u_core_reset/u_second`` RESETN).
+The path from ``check_edc_fail[1]`` into ``record[57]``, R7's worst at
++1.6 ps, is no longer the worst. Its new slack was not read.
+Crossings carry no hold check in func, since each is bounded by
+``set_max_delay`` and retimed by its synchronizer. Hold buffers take
+5.11% of the standard-cell area (7,649 buffers), none of them added by
+the ECO.
+
+10. Release 1.2
+===============
+
+10.1 Record change
+------------------
+
+From release 1.2 a byte of a read is compared only if the EDC check of
+its half-lane passed or was not made (Peridot-DCC Interface
+Specification, sections 3.1, 3.2 and 5.4). A trace memory consumer that
+reads the records sees the changes below. Writes, masked writes,
+untracked reads, counter records, the record format, the latency and the
+throughput are those of release 1.1.
+
+=======================================  ===========================  ===========================
+Read with a failed EDC half-lane         Release 1.1                  Release 1.2
+=======================================  ===========================  ===========================
+Bytes differ only in failed half-lanes   code 2, their bits set       code 1, mismatch 0
+Bytes differ in a passing half-lane      code 2, every differing bit  code 2, passing bits only
+All four half-lanes failed               code 1 or 2                  code 3, counter 2
+=======================================  ===========================  ===========================
+
+A read with ``edc_fail`` 0, because EDC is disabled for reads or its
+result was unchecked, is compared in full as before. A consumer that
+counted code 2 records as storage faults no longer sees transfer errors
+among them, and a read that was never compared is no longer a match.
+Such reads show in counter 2 and in counter 6, which is unchanged.
+
+10.2 ECO
+--------
+
+Release 1.2 is R7, the routed block of release 1.1, with the verdict
+patch applied by the ECO stage (run E11, Peridot-DCC Runs, section 2.46).
+The ports, pins, outline, clock tree and the place of every R7 cell are
+unchanged, and the views of section 2 are written again from the ECO
+database. The patch is ``flow/eco_patch.tcl``, written by
+``scripts/eco_patch.py``, and the changes are listed below.
+
+===============================  ==========================================================
+Change                           Cells and nets
+===============================  ==========================================================
+Cells added                      147 in ``u_cha/u_verdict`` and ``u_chb/u_verdict``. The
+                                 patch's 136 (``eco_0`` to ``eco_67`` in each): 64 AND3x1,
+                                 12 each of OA21x2, AO22x1 and AO21x1, 6 OR4x1, 4 each of
+                                 OR3x1, NOR2x1, AOI21x1 and AO221x1, 2 each of NAND2x1,
+                                 INVx1, BUFx2, AO32x1, AND4x1 and AND2x2, and 2 more
+                                 AO221x1. The stage's 11 BUFx4 (``eco_split_0`` to
+                                 ``eco_split_10``), which carry the patch's loads on
+                                 routed nets such as ``check_tracked``
+Cells removed                    75 dead gates of the old compare and code logic: 66
+                                 AND2x2, 6 AO21x1, 2 INVx1 and 1 BUFx2
+Endpoints moved                  68 record D pins (mismatch bits 31:0 and code bits 61:60
+                                 of each channel) and 6 clock gate enables (counters 0,
+                                 1 and 2 of each channel)
+Nets                             147 new, 125 changed nets rerouted, among them 12 for
+                                 the router's cut wire ends, 5 other nets with new
+                                 shapes, 75 removed, 71,293 with unchanged wires
+Fill                             139 fill cells taken out under new cells, 207 added in
+                                 gaps
+===============================  ==========================================================
+
+No hold buffer and no sizing of a patch cell was needed. No register, port, clock, clock
+gate, memory or scan cell was added, removed or renamed, and the scan
+chains are those of release 1.1.

@@ -1,56 +1,61 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : contents and state of release 1.1
+.. release.rst : contents and state of release 1.2
 .. ----------------------------------------------------------------------------
 
 ==============================
-Peridot-DCC Release 1.1
+Peridot-DCC Release 1.2
 ==============================
 
 1. State
 ========
 
-Release 1.1 of ``peridot_dcc`` is the routed database of run R7, built by
-the flow at commit ``b1f2e95`` on the placement of release 1.0.1, with a
-new clock tree stage (run T12). ``make signoff`` on it at commit
-``c6b4911`` (run S8) ended in SIGNOFF PASS with every own check passing. Every figure below is from S8
-unless another run is named, and figures that rest on the typical-only
-SRAM views are estimates.
+Release 1.2 of ``peridot_dcc`` is R7, the routed block of release 1.1,
+with one change of the record rule carried in by ECO (run E12). From 1.2
+a byte of a read is compared only if the EDC check of its half-lane
+passed or was not made, and a tracked read whose four half-lanes all
+failed gets code 3 (Peridot-DCC Interface Specification, sections 3.1,
+3.2 and 5.4). ``make signoff`` at commit ``3b5c2ac`` (run S11) passed 30
+checks, among them the frozen comparison with R7, the equivalence with
+the new synthesized netlist, the comparison with the new RTL and the
+gate-level runs of the new bench, and failed one goal of the project's
+own: 353 nets rerouted against 221 (section 5). The release is therefore
+not signed off. Every figure below is from S11 unless another run is
+named, and figures that rest on the typical-only SRAM views are
+estimates.
 
-2. Changes since 1.0.1
-======================
+2. Changes since 1.1
+====================
 
-The RTL, the constraints, the floorplan and the placement are those of
-release 1.0.1, and the placed database was rebuilt byte for byte. The
-tree stage and everything after it were run again. The changes are
-listed below.
+The change and the way it was made are listed below.
 
 =================================  ===============================================
 Change                             Effect
 =================================  ===============================================
-Macro clock leaves                 BUFx4 or larger at every macro clock pin,
-                                   in place of leaves sized down to BUFx2
-Macro tap rounds                   each clock pin has its own target between 15
-                                   and 20 ps, set by its own data pins; the
-                                   rounds time their choices of tree net, delay
-                                   cells and leaf size, and the tree stage fails
-                                   on a pin clocked after its registers or
-                                   outside 10 to 25 ps
-Skew reports                       the tree stage writes the register spread and
-                                   the skew of each domain before and after the
-                                   taps, and the clock report gives every
-                                   macro's advance against its target
-Clone checks                       the clock gate clone script stops on an
-                                   unconnected gate input or a load that is not a
-                                   flip-flop or latch clock pin
-Shift constraints                  every session reads them through one
-                                   procedure, with the ``scan_en`` constant on
-                                   the scan flops' SE pins
-One make at a time                 a second ``make`` on a busy build folder
-                                   stops at once
-ECO routing                        the ECO stage takes the tree's non-default
-                                   rules off the wired nets while the router
-                                   runs (runs E5 and E6, still unproven on the
-                                   block)
+Record rule                        bytes of a failed EDC half-lane are not
+                                   compared, and a read with all four failed
+                                   gets code 3 and counts in counter 2
+Bench                              cases of a transfer error in one half-lane,
+                                   a stored difference in a passing half-lane,
+                                   both, and all four half-lanes failed, each
+                                   with a counter dump; they fail on the RTL of
+                                   1.1 (run B5)
+Release 1.1 build                  ``make release-1.1`` extracts commit
+                                   ``c463154`` and rebuilds R7 with its own flow
+Patch                              ``scripts/eco_patch.py`` compares the record D
+                                   pins and counter gate enables of both
+                                   netlists, proves each match with z3 and
+                                   writes ``flow/eco_patch.tcl``: 136 cells
+                                   added, 75 dead gates removed
+ECO stage                          every R7 cell held, new cells in free row
+                                   space, 11 buffers that carry the patch's
+                                   loads on routed nets, repair on the patch
+                                   alone, nets with cut wire ends on their
+                                   pins routed again (DRT-1231), non-default
+                                   rules kept with their spacing lowered while
+                                   routing
+Frozen sign-off                    ports, pins, pin order, outline, clock tree
+                                   and placement kept against R7, with goals on
+                                   cells added and nets rerouted
 =================================  ===============================================
 
 3. Contents
@@ -58,80 +63,83 @@ ECO routing                        the ECO stage takes the tree's non-default
 
 The repository holds the RTL, the benches, the reference and Murphi
 models, the constraints, the flow and the documents listed below.
-``make signoff`` rebuilds every stage from these files to the GDS and runs
-the sign-off and the own checks. ``make handoff`` then writes the
-constraints of each mode and corner, collects the views into
-``build/handoff`` and reads each one back. No built file is committed.
+``make signoff`` rebuilds R7 from release 1.1's commit where needed,
+applies the ECO, writes the views, and runs the sign-off and the own
+checks. ``make handoff`` then writes the constraints of each mode and
+corner, collects the views into ``build/handoff`` and reads each one back.
+No built file is committed.
 
 =========================  ===================================================
 Item                       Content
 =========================  ===================================================
-``rtl/``                   the frozen RTL (freeze at ``a475ace``)
+``rtl/``                   the RTL of release 1.2 (the freeze of ``a475ace``
+                           lifted for the record rule at ``1abdd8f``)
 ``tb/``, ``sim/``          the self-checking bench and its runs
 ``model/``                 reference model, its unit tests, Murphi models
 ``constraints/``           func, shift and the repair constraints
-``flow/``, ``scripts/``    synthesis to views, own checks, hand-off
+``flow/``, ``scripts/``    synthesis to views, patch and ECO, own checks,
+                           hand-off
+``tests/``                 vectors, the patch generator's unit tests, the
+                           fault that takes the mask out
 ``signoff/``               configuration, locked limits, pending list
 ``doc/``                   specification, interface, integration guide,
                            design review, models, this release
 ``runs/``                  the table of runs and their records
 =========================  ===================================================
 
-The hand-off set of run D2 is listed below with the size of each file
+The hand-off set of run D3 is listed below with the size of each file
 (Integration Guide, section 2).
 
 =====================================  ============
 File                                   Size
 =====================================  ============
-peridot_dcc.gds                        109.5 MB
+peridot_dcc.gds                        109.8 MB
 peridot_dcc.lef                        140 kB
 peridot_dcc.v                          13.7 MB
 peridot_dcc_ss.lib, _tt.lib, _ff.lib   585, 584, 584 kB
-peridot_dcc_ss.spef, _tt, _ff          120.3 MB each
+peridot_dcc_ss.spef, _tt, _ff          120.8 MB each
 func_ss.sdc, func_tt.sdc, func_ff.sdc  9.8 kB each
 shift_ss.sdc, shift_tt.sdc,            5.7 kB each
 shift_ff.sdc
 peridot_dcc.limits.toml                2.8 kB
 pending                                0.3 kB
 hold_report.txt                        10.8 kB
-signoff_report.json                    68.3 kB
+signoff_report.json                    70.4 kB
 manifest.sha256                        1.7 kB
 =====================================  ============
 
 4. Figures
 ==========
 
-The main figures of S8 are listed below beside those of S7 on R6,
-release 1.0.1.
+The figures of S10 are listed below beside those of S8 on R7, release
+1.1, for every figure that moved.
 
 =====================================  ===========================  ===========================
-Figure                                 S8 (R7)                      S7 (R6)
+Figure                                 S11 (release 1.2)            S8 (release 1.1)
 =====================================  ===========================  ===========================
-Setup, func, SS                        core +33.7, cha +34.3,       core +26.5, cha +76.4,
-                                       chb +62.9, ring +330.6 ps    chb +66.1, ring +342.9 ps
-Hold, func and shift, SS / TT / FF     +15.3 / +7.8 / +1.6 ps       +14.7 / +8.7 / +2.7 ps
-Removal, shift, SS / TT / FF           +49.1 / +30.3 / +15.9 ps     +65.8 / +41.8 / +24.1 ps
-Skew, SS (core, cha, chb, ring)        59.0, 37.2, 41.5, 27.1 ps    69.0, 38.0, 37.0, 28.8 ps
-Insertion, SS (core, cha, chb, ring)   327.5, 247.7, 237.1,         330.3, 248.4, 231.4,
-                                       246.0 ps                     246.3 ps
-Clock pin slew, registers, SS/TT/FF    46.4 / 42.1 / 40.2 ps        46.8 / 42.5 / 40.6 ps
-Clock pin slew, macros, SS/TT/FF       56.2 / 39.0 / 29.9 ps        103.7 / 70.5 / 52.5 ps
-Macro taps within 5 ps, routed SS      19 of 32, worst 16.3 ps      6 of 32, worst 32.8 ps
-Hold buffers                           5.12% (7,649)                5.63% (8,469)
-SLVT share                             11.0% of cells               10.8% of cells
-Wire, vias                             564,699 um, 745,697          564,496 um, 749,510
-Route violations, overflow             0, 0                         0, 0
-DRC, LVS                               pass                         pass
-Power, bench workload, estimate        227.2 mW (macros 183.1 mW)   227.3 mW (macros 183.1 mW)
-Static IR drop, VDD / VSS, estimates   2.01% / 1.61%                2.01% / 1.62%
+Setup, func, SS                        core +28.5, cha +34.3,       core +33.7, cha +34.3,
+                                       chb +62.9, ring +329.5 ps    chb +62.9, ring +330.6 ps
+Worst setup path, func, SS             check_mismatch[2] to the     out_desc[13] to
+                                       ENA of counter 0's gate      entry_valid[307]
+Hold, func and shift, SS / TT / FF     +15.3 / +7.8 / +2.9 ps       +15.3 / +7.8 / +1.6 ps
+Macro taps within 5 ps, routed SS      19 of 32, worst 17.3 ps      19 of 32, worst 16.3 ps
+Cells added, removed (frozen)          147, 75                      -
+Nets rerouted (frozen)                 353 (goal 221, missed)       -
+Placed cells                           69,022                       68,950
+Synthesized cells                      57,409                       57,373
+Wire, vias                             568,038 um, 748,342          562,194 um, 745,697
+Power, bench workload, estimate        227.2 mW                     227.2 mW
+Line and branch coverage               100% and 99.1%               99.7% and 98.7%
 =====================================  ===========================  ===========================
 
-Every mission target holds in S8. The cha_clk setup margin, the hold at
-FF and the reset removal in shift at FF are smaller than R6's, and the
-core_clk setup, the core_clk skew and the macro clock slew are better.
-The bench, coverage (99.7% of lines, 98.7% of branches) and mutants
-(29 of 30 and 19 of 20 caught) pass in S8. The die is 285.12 x
-159.84 um (45,574 um2).
+The clock trees are those of R7: skew at SS of 59.0, 37.2, 41.5 and
+27.1 ps and insertion of 327.6, 247.7, 237.1 and 246.0 ps for core, cha,
+chb and ring, and clock pin slew at SS of 46.4 ps at registers and
+56.2 ps at macros, as in S8. IR drop (VDD 2.01%, VSS 1.61%), DRC, LVS and
+the die of 285.12 x 159.84 um are unchanged. The mutants check catches
+29 of 30 and 19 of 20. The worst setup path is a patch path, through the
+masked compare and the 32-byte OR into the clock-gating check of counter
+0's gate, and it meets the period with 28.5 ps to spare.
 
 5. Open items
 =============
@@ -142,34 +150,38 @@ Each row of ``signoff/pending`` is listed below with its reason.
 Row                 Reason
 ==================  ==========================================================
 mutant-survivors    two surviving mutants that no legal use observes (run
-                    B4). The mutants check passes.
+                    B4, again in B5). The mutants check passes.
 ==================  ==========================================================
 
 The items below are not sign-off misses and stay open.
 
-- Six taps on the tree stage's own database lie 5.2 to 7.6 ps from
-  their target, every one within the 10 to 25 ps limits. On the routed
-  database at SS, 19 of 32 taps are within 5 ps and six pins lie outside
-  the limits, from 3.7 to 26.0 ps (clock report of S8). The taps are
-  tuned on placement estimates only.
-- The taps cost core_clk 10.3 ps of register spread in the tree stage,
-  and its registers spread 50.7 ps routed at SS, over their 40 ps share
-  of the skew budget, while the domain's skew of 59.0 ps meets 80 ps.
-- The ECO stage is not proven on the block (Peridot-DCC Runs, section
-  2.39).
-- The tree stage's tap report adds a wrong count line ("55 macro clock
-  pins, not 32") where other pins already fail, since it counts failing
-  pins twice. It cannot pass a bad tree, and it is mended with the next
-  tree run.
+- The nets-rerouted goal of 221 was set from trial E10, whose database
+  after global routing counts 201 nets. The routed count of S11 adds the
+  147 new and 75 removed nets to the 131 nets whose wires changed, so the
+  goal is missed at 353. It is listed in ``signoff/pending`` and was not
+  raised after the final run.
+- Five nets that the ECO did not change have new wires (E12), listed in
+  ``signoff/pending`` as ``eco-kept-wires``.
+- On the routed database at SS, 19 of 32 macro taps are within 5 ps of
+  their targets, and the clock report notes pins outside the 10 to 25 ps
+  limits. The core_clk registers spread 50.7 ps at SS, over their 40 ps
+  share, while the domain's skew of 59.0 ps meets 80 ps.
+- The tree stage's tap report counts failing pins twice. No tree stage
+  ran in this release.
+- The cha_clk setup margin lost from R6 to R7 lies in one rebuffered
+  select net of the channel A predictor (Peridot-DCC Runs, section 2.43),
+  and is not mended.
 
 6. Release check
 ================
 
-``make signoff`` (run S8) rebuilt the views of R7, ran the sign-off
-command with SIGNOFF PASS and 29 checks passed, the record check among
-them, and every own check passed: the four-state and scan simulations of
-the routed netlist, the cell share, the clock, slack and hold reports,
-and the floorplan check. ``make handoff`` (run D2) wrote the six constraint files, collected the
-19 files of the set and read each one back, with HANDOFF MANIFEST,
+``make signoff`` at commit ``3b5c2ac`` (run S11) rebuilt nothing of R7
+or the ECO, wrote the views, and ran the sign-off command and every own
+check. The command passed 30 checks and failed one goal, nets rerouted
+(353 against 221), now listed as pending. Every own check passed: the
+four-state and scan simulations of the routed netlist, the cell share,
+the clock, slack and hold reports and the floorplan check of R7's
+placement. ``make handoff`` (run D3) wrote the six constraint files, collected
+the 19 files of the set and read each one back, with HANDOFF MANIFEST,
 PORTS, GDS and SDC PASS for every constraint file, each within 0.001 ps
 of the block's own constraints at all 906 data ports.

@@ -13,83 +13,107 @@ at 100 MHz).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of run R7 (runs table). Channel A
-lies in the west half and channel B, mirrored, in the east. The tag
-macros (At, Bt) and data macros (Ad, Bd) of each channel's shadow stand
-flush north, and the FIFO macros (Af, Bf) in the middle band. Orange is
-M4, where most of the routing lies, and the red boxes are the soft
-placement blockages at the channel mouths.
+The picture shows the routed database of run E12 (runs table), R7 with
+the ECO of release 1.2. Channel A lies in the west half and channel B,
+mirrored, in the east. The tag macros (At, Bt) and data macros (Ad, Bd)
+of each channel's shadow stand flush north, and the FIFO macros (Af, Bf)
+in the middle band. Orange is M4, where most of the routing lies, and the
+red boxes are the soft placement blockages at the channel mouths.
 
 ## Status
 
-The design is **signed off**, and this is release 1.1. The routed
-database is that of run R7, built by the flow at commit `b1f2e95` on the
-placement of release 1.0.1 with a new clock tree stage (run T12): every
-macro clock pin is driven by a leaf of BUFx4 or larger, each clock pin
-has its own target advance, and the tree stage fails on a macro clocked
-outside 10 to 25 ps ahead of its registers. Run S8, `make signoff` on R7
-at commit `c6b4911`, ended in SIGNOFF PASS with all 29 checks that apply
-passed (lock, size, design, bench, coverage, mutants, goals, placement,
-macros, structure, grid, IR drop, equivalence, RTL comparison,
-crossings, corners, parasitics, routing, DRC, LVS, gate-level
-simulation, power, clocks, slack, electrical, SDC, constraints,
-exceptions and record), and every own check of the routed block passed.
-Setup, hold and reset removal meet at every corner in both modes, and
-every mission target that R6 met still holds. Against R6, R7 has less
-margin in cha_clk setup, hold at FF and reset removal in shift at FF
-(table below), and more in core_clk setup, core_clk skew and macro clock
-slew. `make handoff` wrote and read back the hand-off set of R7 (run D2,
-Peridot-DCC Release 1.1).
+This is release 1.2. It changes one rule of the verdict record: a byte
+of a read is compared only if the EDC check of its half-lane passed or
+was not made, and a tracked read whose four half-lanes all failed gets
+code 3 and counts in counter 2 (Interface Specification, sections 3.1,
+3.2 and 5.4). The change reaches the routed block of release 1.1, R7, as
+an ECO and not as a new implementation. `make signoff` builds R7 from
+release 1.1's commit `c463154` in `build/release_1.1`, synthesizes the
+new RTL with the same script, applies the committed patch
+(`flow/eco_patch.tcl`, written by `scripts/eco_patch.py`) in the ECO
+stage, and signs off `build/eco`. Run S11, `make signoff` at commit
+`3b5c2ac`, passed 30 checks of the `signoff` command, the equivalence
+with the new synthesized netlist, the comparison with the new RTL and the
+gate-level runs of the new bench among them, and every own check of the
+routed block; it ended in SIGNOFF FAIL on one goal of the project's own,
+so release 1.2 is **not signed off**. The frozen check keeps ports, pins, pin
+order, outline, clock tree and placement against R7, with 147 cells added
+(goal at most 155) and 353 nets rerouted against a goal of at most 221,
+which was set from a trial's count before the final run and is missed.
+`make handoff` (run D3, at 3b5c2ac) wrote the six constraint files, collected the 19 files of the hand-off set and read each one back, with every HANDOFF line passing.
 
-One row stays in `signoff/pending`, and it is not a sign-off miss:
+The bench cases of the new rule fail on the RTL of release 1.1 and pass
+on 1.2, and a fault patch that takes the mask out fails the bench (run
+B5). The ECO (run E12) adds 136 patch cells and 11 buffers that carry the
+patch's loads on routed nets, removes 75 dead gates, reroutes the changed
+nets and keeps the wires of every other net but five (below).
 
+Three rows stand in `signoff/pending`:
+
+- **peridot_dcc:goals:nets_rerouted**: 353 nets rerouted against the
+  goal of 221 (run S11). The goal came from trial E10's count on a
+  database after global routing, which leaves out the 147 new and 75
+  removed nets that the routed count takes in. This is the one sign-off
+  miss.
 - **mutant-survivors**: two mutants survive that no legal use observes
-  (run B4); the mutants check passes with 29 of 30 and 19 of 20 caught.
+  (runs B4 and B5); the mutants check passes with 29 of 30 and 19 of 20
+  caught.
+- **eco-kept-wires**: the router gave five nets that the ECO did not
+  change new shapes in its later passes (run E12), against the aim that
+  every other net keeps its wires.
 
-The block's ECO stage is still not proven on the routed block (runs E5
-and E6, design review L6).
+The cause of the router's stop on a pin without an access point
+(DRT-1231) in an ECO is found and mended (runs record 2.44), and the
+cha_clk setup margin that R7 lost against R6 is read (runs record 2.43).
+The tap report of the tree stage still counts failing pins twice; no
+tree stage ran in this release.
 
-**RTL freeze** is declared at commit `a475ace`, the last change to `rtl/`.
-The frozen outline is the die of 285.12 x 159.84 um (45,574 um2) around a
-core of 280.80 x 155.52 um (specification, section 8).
+**RTL freeze** was declared at commit `a475ace` and lifted for the record
+rule at `1abdd8f`, after the new bench cases had been shown to fail on
+the frozen RTL (`08a48f1`). The outline is the die of 285.12 x 159.84 um
+(45,574 um2) around a core of 280.80 x 155.52 um (specification, section
+8).
 
 ## Targets and results
 
-Each figure below is from the sign-off run S8 on R7 unless the run column
-names another, and the R6 column gives release 1.0.1's figure (run S7)
-where it differs.
+Each figure below is from the sign-off run S11 on the ECO database of
+release 1.2 unless the run column names another, and the 1.1 column gives
+release 1.1's figure on R7 (run S8) where it differs.
 
-| Target | Specification | Measured (R7) | R6 | Run |
+| Target | Specification | Measured (1.2) | 1.1 | Run |
 |---|---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +33.7, cha +34.3, chb +62.9, ring +330.6 ps; TT +173.5, FF +244.3 ps or more | SS core +26.5, cha +76.4, chb +66.1, ring +342.9 ps | S8 |
-| Hold, func, routed | 0 ps | SS +15.3, TT +7.8, FF +1.6 ps | SS +14.7, TT +8.7, FF +2.7 ps | S8 |
-| Hold, shift, routed | 0 ps | SS +15.3, TT +7.8, FF +1.6 ps | SS +14.7, TT +8.7, FF +2.7 ps | S8 |
-| Removal, shift, routed | 0 ps | SS +49.1, TT +30.3, FF +15.9 ps | SS +65.8, TT +41.8, FF +24.1 ps | S8 |
-| Setup, shift, routed | 10 ns | +1,402.5 ps or more | +1,409.1 ps or more | S8 |
-| DRC, LVS | clean | pass | pass | S8 |
-| Detailed route violations | 0 | 0 | 0 | R7 |
-| Global route overflow | 0 | 0 | 0 | R7 |
-| Skew within each domain, SS | 80 ps | core 59.0, cha 37.2, chb 41.5, ring 27.1 ps | core 69.0, cha 38.0, chb 37.0, ring 28.8 ps | S8 |
-| Insertion delay, SS | 350 ps | core 327.5, cha 247.7, chb 237.1, ring 246.0 ps | core 330.3, cha 248.4, chb 231.4, ring 246.3 ps | S8 |
-| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 46.4, TT 42.1, FF 40.2 ps | SS 46.8, TT 42.5, FF 40.6 ps | S8 |
-| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.2, TT 39.0, FF 29.9 ps | SS 103.7, TT 70.5, FF 52.5 ps | S8 |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +28.5 (a patch path into counter 0's gate enable), cha +34.3, chb +62.9, ring +329.5 ps; TT +173.4 ps or more | SS core +33.7, ring +330.6 ps | S11 |
+| Hold, func, routed | 0 ps | SS +15.3, TT +7.8, FF +2.9 ps | FF +1.6 ps | S11 |
+| Hold, shift, routed | 0 ps | SS +15.3, TT +7.8, FF +2.9 ps | FF +1.6 ps | S11 |
+| Removal, shift, routed | 0 ps | SS +49.1, TT +30.8, FF +17.4 ps | TT +30.3, FF +15.9 ps | S11 |
+| Setup, shift, routed | 10 ns | +1,402.5 ps or more | same | S11 |
+| DRC, LVS | clean | pass | pass | S11 |
+| Detailed route violations | 0 | 0 after the ECO | 0 | E12 |
+| Global route overflow | 0 | 0 | same | R7 |
+| Skew within each domain, SS | 80 ps | core 59.0, cha 37.2, chb 41.5, ring 27.1 ps | same | S11 |
+| Insertion delay, SS | 350 ps | core 327.6, cha 247.7, chb 237.1, ring 246.0 ps | core 327.5 ps | S11 |
+| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 46.4, TT 42.1, FF 40.2 ps | same | S11 |
+| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.2, TT 39.0, FF 29.9 ps | same | S11 |
 | Macro leaves | BUFx4 or larger | 20 BUFx4, 11 BUFx5, 1 BUFx12f | four BUFx2, six BUFx3 | T12 |
 | Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 12.4 to 22.2 ps, 26 of 32 within 5 ps | -14.1 to 40.8 ps, 6 of 32 | T12 |
-| Hold buffers | under 10% of standard-cell area | 5.12% (7,649 buffers) | 5.63% (8,469 buffers) | S8 |
-| SLVT share of cells | at most 35% | 11.0% | 10.8% | S8 |
-| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.61% (estimates) | VDD 2.01%, VSS 1.62% | S8 |
-| Power, bench workload | recorded | 227.2 mW, of which macros 183.1 mW (estimate) | 227.3 mW | S8 |
-| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | same | S8 |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | same | S8 |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | same | S8 |
-| Floorplan and scan check | all items | 15 of 15 pass | same | S8 |
-| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | same | S8 |
+| Hold buffers | under 10% of standard-cell area | 5.11% (7,649 buffers, none added by the ECO) | 5.12% | S11 |
+| SLVT share of cells | at most 35% | 11.0% | same | S11 |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.61% (estimates) | same | S11 |
+| Power, bench workload | recorded | 227.2 mW, of which macros 183.1 mW (estimate) | same | S11 |
+| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | same | S11 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | same | S11 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | same | S11 |
+| Floorplan and scan check | all items | 15 of 15 pass on R7's placement | same | S11 |
+| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | same | S11 |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | same | M1, B1 |
-| Line and branch coverage | 90% | 99.7% and 98.7% | same | S8 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same | S8 |
-| Synthesized cells | about 48,000 | 57,373 (LAT_REACH 32) | same | P4 |
+| Line and branch coverage | 90% | 100% and 99.1% | 99.7% and 98.7% | S11 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same | S11 |
+| Synthesized cells | about 48,000 | 57,409 | 57,373 | S11 |
 | Utilization at floorplan | 54 to 58% | 56.4% | same | P7 |
-| Die | 45,550 to 45,600 um2 | 45,574 um2 | same | S8 |
+| Die | 45,550 to 45,600 um2 | 45,574 um2 | same | S11 |
+| Frozen against R7 | ports, pins, pin order, outline, clock tree, placement | all kept; 147 cells added (goal 155), 75 removed | - | S11 |
+| Nets rerouted | at most 221 (own goal) | 353, missed (pending) | - | S11 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass | pass | S11 |
 
 Every figure names its record in `runs/runs.rst`. Figures that rest on the
 typical-only SRAM views are estimates, which includes every timing figure
@@ -101,7 +125,9 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off, which judges what the flow builds), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
 (`$PYTHON_EXE`), Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`. The Murphi models need `rumur` (Debian package) and run
+in `$FLOW_HOME`, `z3` for the patch generator's proofs and GNU `time`
+(`/usr/bin/time`) for the stages' peak memory. The ECO stage needs about
+33 GB of memory. The Murphi models need `rumur` (Debian package) and run
 outside CI.
 
 | Command | What it does |
@@ -113,16 +139,21 @@ outside CI.
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI) |
 | `make model-test` | the reference model's unit tests |
-| `make cts route views` | clock trees, routing and hand-off views |
-| `make signoff` | rebuilds to the GDS, then `signoff run` and every own check on the routed block |
+| `make cts route` | clock trees and routing of the current RTL, a full implementation that release 1.2 does not use |
+| `make release-1.1` | extracts release 1.1 (commit `c463154`) into `build/release_1.1` and rebuilds its routed block R7 there with its own flow |
+| `make patch` | writes the verdict patch from R7's netlist and the new synthesized netlist, and fails if `flow/eco_patch.tcl` differs from it |
+| `make eco-trial`, `make eco` | the ECO stage on R7: a trial that stops after global routing, and the full stage that writes `build/eco/final.odb` |
+| `make views` | hand-off views of `build/eco/final.odb` |
+| `make patch-test` | unit tests of the patch generator |
+| `make signoff` | rebuilds R7 and the ECO where their inputs changed, the views, then `signoff run` and every own check on the routed block |
 | `make handoff` | writes the constraints of each mode and corner, collects the hand-off views into `build/handoff` and reads each one back |
 | `make clock-diagnosis` | core_clk delays by gate, region and branch on the routed database |
 | `make layout-picture` | the routed picture with the macros named by unit |
-| `make eco`, `make route-calibration` | ECO on a routed database (not yet proven on the block, runs E5 and E6), and global-route against extracted slack by path group |
+| `make route-calibration` | global-route against extracted slack by path group, on R7 |
 
 The test command is `make ci`. The project's own checks on the routed
 block are `make xsim-final scan-sim-final cell-share-final clock-report
-slack-report hold-report check-floorplan`; each fails on a miss and stands under a pending key without
+slack-report hold-report check-floorplan-final`; each fails on a miss and stands under a pending key without
 a colon while it misses. The `signoff` command is the sign-off; no script
 of the project repeats its checks. The build folder `build/` may be a link to
 a scratch disk and is never committed. One `make` at a time may work in it:
@@ -138,5 +169,5 @@ folder (`build/make.pid`).
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `doc/models.rst`: the Murphi models and what they found.
 - `doc/integration.rst`: the hand-off views and what chip integration needs.
-- `doc/release.rst`: what release 1.1 contains and what stays open.
+- `doc/release.rst`: what release 1.2 contains and what stays open.
 - `runs/runs.rst`: the table of runs and their records.
