@@ -363,10 +363,8 @@ proc place_new_cells {block states} {
         }
     }
     set moving {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[[$inst getMaster] getType] ne "CORE_SPACER"
-            && (![dict exists $states $name] || [dict get $states $name] ne [cell_state $inst])} {
+    foreach inst [changed_insts $block $states] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
             lappend moving $inst
             $inst setPlacementStatus NONE
         }
@@ -545,146 +543,11 @@ flush $summary
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# =============================================================================
-# Wire ends cut at routing window edges
-# =============================================================================
-
-# The route stage cuts each wire where it crosses the edge of one of its routing windows (7 gcells) and
-# stores the cut end without extension, which a new router session reads as a pin contact. Where such an
-# end lies on a pin that reaches into the next first-pass window, the first pass takes the pin into that
-# window, finds none of its access points there and stops with DRT-1231 (runs E6 and E7). These nets are
-# routed again.
-# Routing windows of the router's first pass holding a coordinate, two where it lies on an edge
-proc first_pass_windows {coordinate origin width} {
-    set index [expr {($coordinate - $origin) / $width}]
-    if {($coordinate - $origin) % $width == 0 && $index > 0} {
-        return [list [expr {$index - 1}] $index]
-    }
-    return [list $index]
-}
-
-# Nets whose stored wire ends, without a via, on a gcell line over one of their pins, in a first-pass
-# routing window that does not hold the pin's preferred access point
-proc window_cut_nets {block} {
-    set grid [$block getGCellGrid]
-    set lines_x [$grid getGridX]
-    set lines_y [$grid getGridY]
-    set origin_x [lindex $lines_x 0]
-    set origin_y [lindex $lines_y 0]
-    set width_x [expr {7 * ([lindex $lines_x 1] - $origin_x)}]
-    set width_y [expr {7 * ([lindex $lines_y 1] - $origin_y)}]
-    set on_line {}
-    foreach x $lines_x {
-        dict set on_line x$x 1
-    }
-    foreach y $lines_y {
-        dict set on_line y$y 1
-    }
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set found {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-
-        # Wire ends on gcell lines that carry no via
-        set ends {}
-        set vias {}
-        $iterator begin [$net getWire]
-        while {[$iterator getNextPath $path]} {
-            set point [$path cget -point]
-            lappend ends [list [[$path cget -layer] getName] [$point getX] [$point getY]]
-            while {[$iterator getNextShape $path_shape]} {
-                set point [$path_shape cget -point]
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-                        dict set vias [list [$layer getName] [$point getX] [$point getY]] 1
-                    }
-                } else {
-                    lappend ends [list [[$shape getTechLayer] getName] [$point getX] [$point getY]]
-                }
-            }
-        }
-        set cuts {}
-        foreach end $ends {
-            lassign $end layer x y
-            if {![dict exists $vias $end] && ([dict exists $on_line x$x] || [dict exists $on_line y$y])} {
-                lappend cuts $end
-            }
-        }
-        if {[llength $cuts] == 0} {
-            continue
-        }
-
-        # Pins under those ends, and the windows of their preferred access points
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            # A pin inside one window cannot be taken into another
-            set columns [lsort -unique [concat [first_pass_windows [$box xMin] $origin_x $width_x] \
-                                           [first_pass_windows [$box xMax] $origin_x $width_x]]]
-            set rows [lsort -unique [concat [first_pass_windows [$box yMin] $origin_y $width_y] \
-                                        [first_pass_windows [$box yMax] $origin_y $width_y]]]
-            if {[llength $columns] == 1 && [llength $rows] == 1} {
-                continue
-            }
-            set layers {}
-            foreach mpin [[$iterm getMTerm] getMPins] {
-                foreach geometry [$mpin getGeometry] {
-                    if {[$geometry getTechLayer] ne "NULL"} {
-                        dict set layers [[$geometry getTechLayer] getName] 1
-                    }
-                }
-            }
-            lassign [[$iterm getInst] getLocation] inst_x inst_y
-            set access_windows {}
-            foreach access_point [$iterm getPrefAccessPoints] {
-                lassign [$access_point getPoint] x y
-                foreach column [first_pass_windows [expr {$inst_x + $x}] $origin_x $width_x] {
-                    foreach row [first_pass_windows [expr {$inst_y + $y}] $origin_y $width_y] {
-                        dict set access_windows "$column $row" 1
-                    }
-                }
-            }
-            foreach cut $cuts {
-                lassign $cut layer x y
-                if {![dict exists $layers $layer] || $x < [$box xMin] || $x > [$box xMax]
-                    || $y < [$box yMin] || $y > [$box yMax]} {
-                    continue
-                }
-                foreach column [first_pass_windows $x $origin_x $width_x] {
-                    foreach row [first_pass_windows $y $origin_y $width_y] {
-                        if {![dict exists $access_windows "$column $row"]} {
-                            dict set found [$net getName] "[$iterm getName] $layer ($x $y)"
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return $found
-}
-
-set window_cuts [window_cut_nets $block]
-dict for {name where} $window_cuts {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    dict set changed_nets $name $net
-}
-puts $summary "cut ends:  [dict size $window_cuts] nets with a wire cut on a pin at a routing window edge lose their wires"
-set channel [open $report_dir/eco_window_cuts.txt w]
-dict for {name where} $window_cuts {
-    puts $channel "$name $where"
-}
-close $channel
 set signal_nets [llength [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]]
 puts $summary "wired:     [wired_net_count $block] of $signal_nets signal nets keep their wires into detailed routing"
+puts $summary "count:     [llength [lmap name [dict keys $changed_nets] {expr {[dict exists $connections_before $name] ? [continue] : $name}}]] new nets,\
+               [llength [lmap name [dict keys $changed_nets] {expr {[dict exists $connections_before $name] ? $name : [continue]}}]]\
+               nets with other pins, $patch_nets_removed removed: the nets that the sign-off counts as rerouted"
 flush $summary
 
 # A trial stops here with the patch paths' slack, on the routed parasitics of the nets that kept their wires
@@ -705,69 +568,78 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 }
 
 # =============================================================================
-# Detailed routing of the unwired nets
+# Detailed routing of the changed nets, every other net held
 # =============================================================================
 
-# The router keeps the wires of every wired net in its first three passes and routes only the unwired ones.
-# In a session of its own it finds spacing faults that the route stage had accepted, at pin vias of clock
-# nets with the tree's double-spacing rule beside the rails, and from its fourth pass on rips up the nets
-# around them (run E5). The spacing of every non-default rule therefore falls to its layer's own while the
-# router runs and goes back after it, so that the kept wires are judged by the default rule. The nets keep
-# their rules: with a rule off its net, the router writes the kept wire back as a TAPER wire, which E9 did
-# to 825 clock nets. Routing stops after pass 16 (ECO_ROUTE_END_ITERATION).
+# In a router session of its own, the router rips up and routes again wired nets around its new wires and
+# around spacing faults that it finds among kept wires (5 to 7 nets that the ECO did not change, runs E9 to
+# E12), and reads a wire cut at a routing window edge as a pin contact (DRT-1231, runs E6 to E8). Every net
+# that keeps its wires is therefore held while the router runs: its wire is copied aside and detached, and
+# the same shapes stand in as special wires, which the router keeps as fixed metal and does not route. Its
+# stored guides go, since the router reads them for special nets as well and stops (DRT-0218), and so do the
+# stored access points, whose write-back after routing crashed with held nets. After routing, the special
+# wires go, the nets are signal nets again and each copy is attached to its net once more. Only the changed
+# nets are routed. Routing stops after pass 16 (ECO_ROUTE_END_ITERATION).
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
-set spacings {}
-foreach rule [$block getNonDefaultRules] {
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getType] ne "ROUTING"} {
-            continue
-        }
-        set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule ne "NULL" && [$layer_rule getSpacing] != [$layer getSpacing]} {
-            lappend spacings [list $layer_rule [$layer_rule getSpacing]]
-            $layer_rule setSpacing [$layer getSpacing]
-        }
-    }
-}
-puts $summary "rules:     spacing of [llength $spacings] layer rules of [llength [$block getNonDefaultRules]]\
-               non-default rules at their layer's own while routing"
-flush $summary
-
-# The router writes every net with a non-default rule back, and marks its pin vias with the rule where the
-# route stage had written them as TAPER (E11, 1,225 nets). Each such net's wire is therefore copied aside,
-# detached so that the router does not see it, and put back where the net's shapes came through unchanged.
-set kept_wires {}
+set held_wires {}
+set held_boxes 0
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed_nets [$net getName]]} {
         continue
     }
+    set wire [$net getWire]
     set holder [odb::dbNet_create $block eco_holder_[$net getId]]
     set copy [odb::dbWire_create $holder]
-    $copy append [$net getWire]
+    $copy append $wire
     $copy detach
     odb::dbNet_destroy $holder
-    dict set kept_wires $net [list $copy [wire_shapes $net]]
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set point [$path_shape cget -point]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $special_wire $via [$point getX] [$point getY] NONE
+            } else {
+                odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+            incr held_boxes
+        }
+    }
+    dict set held_wires $net $copy
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    $net clearGuides
 }
+foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+}
+puts $summary "held:      [dict size $held_wires] nets with their wires as $held_boxes special shapes while routing"
+flush $summary
 
 set_thread_count $::env(ROUTE_THREADS)
 set route_start [clock seconds]
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
-foreach item $spacings {
-    lassign $item layer_rule spacing
-    $layer_rule setSpacing $spacing
-}
-set restored 0
-dict for {net item} $kept_wires {
-    lassign $item copy shapes
-    if {[$net getWire] ne "NULL" && [wire_shapes $net] eq $shapes} {
-        odb::dbWire_destroy [$net getWire]
-        $copy attach $net
-        incr restored
-    } else {
-        odb::dbWire_destroy $copy
+dict for {net copy} $held_wires {
+    foreach special_wire [$net getSWires] {
+        odb::dbSWire_destroy $special_wire
     }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        error "the router wired the held net [$net getName]"
+    }
+    $copy attach $net
 }
-puts $summary "restored:  $restored of [dict size $kept_wires] wires of nets with a non-default rule, as written by the route stage"
+puts $summary "restored:  [dict size $held_wires] held nets with their own wires"
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
     set channel [open $report_dir/eco_drc.rpt]
@@ -833,9 +705,9 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_elect
 close $summary
 write_hold_summary $report_dir/eco_hold.txt hold
 
-# The routed input may carry violations of its own, which the ECO is not asked to clear. Other nets with
-# new shapes are listed above and counted by the sign-off's nets_rerouted goal.
-if {[llength $unwired] || $violations > $::env(ROUTED_VIOLATIONS)} {
-    error "[llength $unwired] nets without wires and $violations routing violations after the ECO\
-           against $::env(ROUTED_VIOLATIONS) before"
+# The routed input may carry violations of its own, which the ECO is not asked to clear. Every net that the
+# ECO did not change keeps its shapes.
+if {[llength $unwired] || [llength $disturbed] || $violations > $::env(ROUTED_VIOLATIONS)} {
+    error "[llength $unwired] nets without wires, [llength $disturbed] other nets with new shapes and\
+           $violations routing violations after the ECO against $::env(ROUTED_VIOLATIONS) before"
 }

@@ -134,16 +134,20 @@ except = ["u_cha.u_verdict._2327_", "u_cha.u_verdict._2329_", "u_cha.u_verdict._
           "u_chb.u_verdict.place5524", "u_chb.u_verdict._3353_", "u_chb.u_verdict._3363_"]
 reason = "dead gates of the verdict logic of release 1.1, removed by the patch (Peridot-DCC Release 1.2, section 2)"
 
-# Goals from the patch (136 cells) and trial E10 (11 buffers that carry the patch's loads on routed nets, no
-# hold buffer, 201 nets rerouted), with an allowance of 8 hold buffers, two on each of the four shortest new
-# paths of a channel, and 10% more rerouted nets.
+# Goals from the patch and trial E16, set before the final ECO run E17. Cells: the patch's 136, the trial's 11
+# buffers that carry the patch's loads on routed nets, no hold buffer, and an allowance of 8 hold buffers,
+# two on each of the four shortest new paths of a channel. Nets, as the sign-off counts them by name in the
+# start and final DEF: the trial's 147 new nets, 114 nets whose pins change and 75 removed nets (336), with
+# every other net held, and 16 more for the 8 hold buffers (a new net each, and the net that each splits).
+# The goal of 221 that S11 missed came from a count on a database after global routing, which left out the
+# new and removed nets; the patch alone gives 222 of those.
 [[goal]]
 figure = "cells_added"
 max    = 155
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 221
+max    = 352
 
 # ------------------------------------------------------------------------------
 # Power
