@@ -576,10 +576,16 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 # E12), and reads a wire cut at a routing window edge as a pin contact (DRT-1231, runs E6 to E8). Every net
 # that keeps its wires is therefore held while the router runs: its wire is copied aside and detached, and
 # the same shapes stand in as special wires, which the router keeps as fixed metal and does not route. Its
-# stored guides go, since the router reads them for special nets as well and stops (DRT-0218), and so do the
-# stored access points, whose write-back after routing crashed with held nets. After routing, the special
-# wires go, the nets are signal nets again and each copy is attached to its net once more. Only the changed
-# nets are routed. Routing stops after pass 16 (ECO_ROUTE_END_ITERATION).
+# stored guides are set aside too, since the router reads them for special nets as well and stops
+# (DRT-0218), and the stored access points go before each routing, since their write-back after routing
+# crashed with held nets. Only the changed nets are routed.
+#
+# A held wire can cross a new cell's pin where the router has its only access, and the router then cannot
+# clear the short (run E17: cha_counter_live[6] across the output of eco_1 in channel A). After a routing
+# that ends with violations, each held net named in one is released, with its own wire and guides back,
+# and routing runs again, so that the router may move that net alone. After the last routing, the special
+# wires go, the held nets are signal nets again and each copy is attached to its net once more. Routing
+# stops after pass 16 of each routing (ECO_ROUTE_END_ITERATION), and after 3 routings.
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
 set held_wires {}
 set held_boxes 0
@@ -615,21 +621,23 @@ foreach net [$block getNets] {
             incr held_boxes
         }
     }
-    dict set held_wires $net $copy
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set held_wires $net [list $copy $guides]
     odb::dbWire_destroy $wire
     $net setSpecial
     $net clearGuides
 }
-foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-}
 puts $summary "held:      [dict size $held_wires] nets with their wires as $held_boxes special shapes while routing"
 flush $summary
 
-set_thread_count $::env(ROUTE_THREADS)
-set route_start [clock seconds]
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
-dict for {net copy} $held_wires {
+# A held net becomes a signal net again with its own wire, and with its guides if it is to be routed.
+proc release_net {net item with_guides} {
+    lassign $item copy guides
     foreach special_wire [$net getSWires] {
         odb::dbSWire_destroy $special_wire
     }
@@ -638,14 +646,60 @@ dict for {net copy} $held_wires {
         error "the router wired the held net [$net getName]"
     }
     $copy attach $net
+    if {$with_guides} {
+        foreach item $guides {
+            lassign $item layer via_layer x_min y_min x_max y_max congested jumper to_term
+            set box [odb::Rect]
+            $box init $x_min $y_min $x_max $y_max
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $to_term
+        }
+    }
 }
-puts $summary "restored:  [dict size $held_wires] held nets with their own wires"
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-    set channel [open $report_dir/eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
+
+set_thread_count $::env(ROUTE_THREADS)
+set route_start [clock seconds]
+set released {}
+file delete {*}[glob -nocomplain $report_dir/eco_drc*.rpt]
+for {set routing 1} {$routing <= 3} {incr routing} {
+    foreach access_point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $access_point
+    }
+    set drc_report $report_dir/eco_drc_$routing.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
+    set violations 0
+    set blocking {}
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        set text [read $channel]
+        close $channel
+        set violations [regexp -all -line {^\s*violation type} $text]
+        foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [dict exists $held_wires $net] && ![dict exists $released $net]} {
+                dict set blocking $net 1
+            }
+        }
+        file copy -force $drc_report $report_dir/eco_drc.rpt
+    }
+    puts $summary "routing $routing: $violations violations, [dict size $blocking] held nets in them"
+    flush $summary
+    if {$violations == 0 || [dict size $blocking] == 0} {
+        break
+    }
+    foreach net [dict keys $blocking] {
+        release_net $net [dict get $held_wires $net] 1
+        dict unset held_wires $net
+        dict set released $net 1
+    }
 }
+dict for {net item} $held_wires {
+    release_net $net $item 0
+}
+puts $summary "restored:  [dict size $held_wires] held nets with their own wires,\
+               [dict size $released] released to the router: [lmap net [dict keys $released] {$net getName}]"
 puts $summary "route:     [expr {[clock seconds] - $route_start}] s, passes 0 to $end_iteration at most, $violations violations"
 global_connect
 
@@ -661,6 +715,7 @@ set kept 0
 set added 0
 set rerouted 0
 set disturbed {}
+set moved {}
 set unwired {}
 dict for {name signature} $signatures_after {
     if {[lindex $signature 0] == 0 && [dict exists $signatures_before $name]
@@ -672,13 +727,16 @@ dict for {name signature} $signatures_after {
         incr kept
     } elseif {[dict exists $changed_nets $name]} {
         incr rerouted
+    } elseif {[dict exists $released [$block findNet $name]]} {
+        lappend moved $name
     } else {
         lappend disturbed $name
     }
 }
 set gone [llength [lmap name [dict keys $signatures_before] {expr {[dict exists $signatures_after $name] ? [continue] : $name}}]]
 puts $summary "wiring:    [dict size $signatures_after] signal nets, $kept with unchanged shapes, $added new,\
-               $rerouted changed nets rerouted, [llength $disturbed] other nets with new shapes,\
+               $rerouted changed nets rerouted, [llength $moved] released nets rerouted,\
+               [llength $disturbed] other nets with new shapes,\
                [llength $unwired] left without wires, $gone removed"
 foreach name [lrange $disturbed 0 19] {
     puts $summary "  other net with new shapes: $name"
@@ -706,7 +764,7 @@ close $summary
 write_hold_summary $report_dir/eco_hold.txt hold
 
 # The routed input may carry violations of its own, which the ECO is not asked to clear. Every net that the
-# ECO did not change keeps its shapes.
+# ECO did not change or release keeps its shapes.
 if {[llength $unwired] || [llength $disturbed] || $violations > $::env(ROUTED_VIOLATIONS)} {
     error "[llength $unwired] nets without wires, [llength $disturbed] other nets with new shapes and\
            $violations routing violations after the ECO against $::env(ROUTED_VIOLATIONS) before"
