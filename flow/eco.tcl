@@ -573,21 +573,56 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 
 # In a router session of its own, the router rips up and routes again wired nets around its new wires and
 # around spacing faults that it finds among kept wires (5 to 7 nets that the ECO did not change, runs E9 to
-# E12), and reads a wire cut at a routing window edge as a pin contact (DRT-1231, runs E6 to E8). Every net
-# that keeps its wires is therefore held while the router runs: its wire is copied aside and detached, and
-# the same shapes stand in as special wires, which the router keeps as fixed metal and does not route. Its
-# stored guides are set aside too, since the router reads them for special nets as well and stops
-# (DRT-0218), and the stored access points go before each routing, since their write-back after routing
-# crashed with held nets. Only the changed nets are routed.
+# E12), and reads a wire cut at a routing window edge as a pin contact (DRT-1231, runs E6 to E8). Nets that
+# keep their wires are therefore held while the router runs: each one's wire is copied aside and detached,
+# and the same shapes stand in as special wires, which the router keeps as fixed metal and does not route.
+# Their stored guides go, since the router reads them for special nets as well and stops (DRT-0218), and
+# the stored access points go, since their write-back after routing crashed with held nets.
 #
 # A held wire can cross a new cell's pin where the router has its only access, and the router then cannot
-# clear the short (run E17: cha_counter_live[6] across the output of eco_1 in channel A). After a routing
-# that ends with violations, each held net named in one is released, with its own wire and guides back,
-# and routing runs again, so that the router may move that net alone. After the last routing, the special
-# wires go, the held nets are signal nets again and each copy is attached to its net once more. Routing
-# stops after pass 16 of each routing (ECO_ROUTE_END_ITERATION), and after 3 routings.
+# clear the short (run E17: cha_counter_live[6] across the output of eco_1 in channel A). A released net
+# with its copy attached again came out of the next routing without wires (E18). So the nets whose M1 or
+# M2 metal lies on or within 100 nm of a new or resized cell are not held: they keep their wires and guides
+# as signal nets, and the router may move them there as it must. After routing, the special wires go, the
+# held nets are signal nets again and each copy is attached to its net once more. Routing stops after pass
+# 16 (ECO_ROUTE_END_ITERATION).
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
+set bin 2000
+set near_new_cells {}
+foreach inst [changed_insts $block $before] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
+    lassign $area x_min y_min x_max y_max
+    for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
+        for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
+            dict lappend near_new_cells "$x $y" $area
+        }
+    }
+}
+
+proc near_new_cell {x_min y_min x_max y_max} {
+    global near_new_cells bin
+    for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
+        for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
+            if {![dict exists $near_new_cells "$x $y"]} {
+                continue
+            }
+            foreach area [dict get $near_new_cells "$x $y"] {
+                lassign $area area_x_min area_y_min area_x_max area_y_max
+                if {$x_min <= $area_x_max && $x_max >= $area_x_min && $y_min <= $area_y_max && $y_max >= $area_y_min} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 set held_wires {}
+set near_nets {}
 set held_boxes 0
 set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -597,12 +632,8 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    set holder [odb::dbNet_create $block eco_holder_[$net getId]]
-    set copy [odb::dbWire_create $holder]
-    $copy append $wire
-    $copy detach
-    odb::dbNet_destroy $holder
-    set special_wire [odb::dbSWire_create $net ROUTED]
+    set boxes {}
+    set near 0
     $iterator begin $wire
     while {[$iterator getNextPath $path]} {
         while {[$iterator getNextShape $path_shape]} {
@@ -613,31 +644,48 @@ foreach net [$block getNets] {
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                odb::dbSBox_create $special_wire $via [$point getX] [$point getY] NONE
+                lappend boxes [list $via [$point getX] [$point getY]]
+                set layer [[$via getBottomLayer] getName]
             } else {
-                odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
+                lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                set layer [[$shape getTechLayer] getName]
             }
-            incr held_boxes
+            if {$layer in {M1 M2} && [near_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                set near 1
+            }
         }
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    if {$near} {
+        dict set near_nets [$net getName] 1
+        continue
     }
-    dict set held_wires $net [list $copy $guides]
+    set holder [odb::dbNet_create $block eco_holder_[$net getId]]
+    set copy [odb::dbWire_create $holder]
+    $copy append $wire
+    $copy detach
+    odb::dbNet_destroy $holder
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    foreach item $boxes {
+        odb::dbSBox_create $special_wire {*}$item NONE
+    }
+    incr held_boxes [llength $boxes]
+    dict set held_wires $net $copy
     odb::dbWire_destroy $wire
     $net setSpecial
     $net clearGuides
 }
-puts $summary "held:      [dict size $held_wires] nets with their wires as $held_boxes special shapes while routing"
+foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+}
+puts $summary "held:      [dict size $held_wires] nets with their wires as $held_boxes special shapes while routing,\
+               [dict size $near_nets] nets with metal at new or resized cells left to the router"
 flush $summary
 
-# A held net becomes a signal net again with its own wire, and with its guides if it is to be routed.
-proc release_net {net item with_guides} {
-    lassign $item copy guides
+set_thread_count $::env(ROUTE_THREADS)
+set route_start [clock seconds]
+file delete {*}[glob -nocomplain $report_dir/eco_drc*.rpt]
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+dict for {net copy} $held_wires {
     foreach special_wire [$net getSWires] {
         odb::dbSWire_destroy $special_wire
     }
@@ -646,60 +694,14 @@ proc release_net {net item with_guides} {
         error "the router wired the held net [$net getName]"
     }
     $copy attach $net
-    if {$with_guides} {
-        foreach item $guides {
-            lassign $item layer via_layer x_min y_min x_max y_max congested jumper to_term
-            set box [odb::Rect]
-            $box init $x_min $y_min $x_max $y_max
-            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-            $guide setIsJumper $jumper
-            $guide setIsConnectedToTerm $to_term
-        }
-    }
 }
-
-set_thread_count $::env(ROUTE_THREADS)
-set route_start [clock seconds]
-set released {}
-file delete {*}[glob -nocomplain $report_dir/eco_drc*.rpt]
-for {set routing 1} {$routing <= 3} {incr routing} {
-    foreach access_point [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $access_point
-    }
-    set drc_report $report_dir/eco_drc_$routing.rpt
-    file delete $drc_report
-    detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
-    set violations 0
-    set blocking {}
-    if {[file exists $drc_report]} {
-        set channel [open $drc_report]
-        set text [read $channel]
-        close $channel
-        set violations [regexp -all -line {^\s*violation type} $text]
-        foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [dict exists $held_wires $net] && ![dict exists $released $net]} {
-                dict set blocking $net 1
-            }
-        }
-        file copy -force $drc_report $report_dir/eco_drc.rpt
-    }
-    puts $summary "routing $routing: $violations violations, [dict size $blocking] held nets in them"
-    flush $summary
-    if {$violations == 0 || [dict size $blocking] == 0} {
-        break
-    }
-    foreach net [dict keys $blocking] {
-        release_net $net [dict get $held_wires $net] 1
-        dict unset held_wires $net
-        dict set released $net 1
-    }
+puts $summary "restored:  [dict size $held_wires] held nets with their own wires"
+set violations 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set channel [open $report_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
 }
-dict for {net item} $held_wires {
-    release_net $net $item 0
-}
-puts $summary "restored:  [dict size $held_wires] held nets with their own wires,\
-               [dict size $released] released to the router: [lmap net [dict keys $released] {$net getName}]"
 puts $summary "route:     [expr {[clock seconds] - $route_start}] s, passes 0 to $end_iteration at most, $violations violations"
 global_connect
 
@@ -727,7 +729,7 @@ dict for {name signature} $signatures_after {
         incr kept
     } elseif {[dict exists $changed_nets $name]} {
         incr rerouted
-    } elseif {[dict exists $released [$block findNet $name]]} {
+    } elseif {[dict exists $near_nets $name]} {
         lappend moved $name
     } else {
         lappend disturbed $name
@@ -735,9 +737,12 @@ dict for {name signature} $signatures_after {
 }
 set gone [llength [lmap name [dict keys $signatures_before] {expr {[dict exists $signatures_after $name] ? [continue] : $name}}]]
 puts $summary "wiring:    [dict size $signatures_after] signal nets, $kept with unchanged shapes, $added new,\
-               $rerouted changed nets rerouted, [llength $moved] released nets rerouted,\
+               $rerouted changed nets rerouted, [llength $moved] nets at new cells rerouted,\
                [llength $disturbed] other nets with new shapes,\
                [llength $unwired] left without wires, $gone removed"
+foreach name $moved {
+    puts $summary "  net at new cells rerouted: $name"
+}
 foreach name [lrange $disturbed 0 19] {
     puts $summary "  other net with new shapes: $name"
 }
@@ -764,7 +769,7 @@ close $summary
 write_hold_summary $report_dir/eco_hold.txt hold
 
 # The routed input may carry violations of its own, which the ECO is not asked to clear. Every net that the
-# ECO did not change or release keeps its shapes.
+# ECO did not change keeps its shapes, unless its metal lies at a new cell.
 if {[llength $unwired] || [llength $disturbed] || $violations > $::env(ROUTED_VIOLATIONS)} {
     error "[llength $unwired] nets without wires, [llength $disturbed] other nets with new shapes and\
            $violations routing violations after the ECO against $::env(ROUTED_VIOLATIONS) before"
