@@ -582,8 +582,9 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 # A held wire can cross a new cell's pin where the router has its only access, and the router then cannot
 # clear the short (run E17: cha_counter_live[6] across the output of eco_1 in channel A). A released net
 # with its copy attached again came out of the next routing without wires (E18). So the nets whose M1 or
-# M2 metal lies on or within 100 nm of a new or resized cell are not held: they keep their wires and guides
-# as signal nets, and the router may move them there as it must. After routing, the special wires go, the
+# M2 metal lies within 50 nm of a signal pin of a new or resized cell are not held: they keep their wires
+# and guides as signal nets, and the router may move them as it must. With every net whose metal lay within
+# 100 nm of such a cell left so (147 nets), the router moved 14 of them, two clock nets among them (E19). After routing, the special wires go, the
 # held nets are signal nets again and each copy is attached to its net once more. Routing stops after pass
 # 16 (ECO_ROUTE_END_ITERATION).
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
@@ -593,12 +594,17 @@ foreach inst [changed_insts $block $before] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
     }
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
-    lassign $area x_min y_min x_max y_max
-    for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
-        for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
-            dict lappend near_new_cells "$x $y" $area
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set area [list [expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]]
+        lassign $area x_min y_min x_max y_max
+        for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
+            for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
+                dict lappend near_new_cells "$x $y" $area
+            }
         }
     }
 }
@@ -678,7 +684,7 @@ foreach access_point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $access_point
 }
 puts $summary "held:      [dict size $held_wires] nets with their wires as $held_boxes special shapes while routing,\
-               [dict size $near_nets] nets with metal at new or resized cells left to the router"
+               [dict size $near_nets] nets with metal at pins of new or resized cells left to the router"
 flush $summary
 
 set_thread_count $::env(ROUTE_THREADS)
