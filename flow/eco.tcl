@@ -584,7 +584,8 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 # with its copy attached again came out of the next routing without wires (E18). So the nets whose M1 or
 # M2 metal lies within 50 nm of a signal pin of a new or resized cell are not held: they keep their wires
 # and guides as signal nets, and the router may move them as it must. With every net whose metal lay within
-# 100 nm of such a cell left so (147 nets), the router moved 14 of them, two clock nets among them (E19). After routing, the special wires go, the
+# 100 nm of such a cell left so (147 nets), the router moved 14 of them, and with 50 nm (82 nets) it moved
+# 8, two clock nets among them both times (E19, E20). Clock nets are therefore held in any case. After routing, the special wires go, the
 # held nets are signal nets again and each copy is attached to its net once more. Routing stops after pass
 # 16 (ECO_ROUTE_END_ITERATION).
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
@@ -661,7 +662,7 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$near} {
+    if {$near && [$net getSigType] ne "CLOCK"} {
         dict set near_nets [$net getName] 1
         continue
     }
