@@ -630,6 +630,7 @@ proc near_new_cell {x_min y_min x_max y_max} {
 
 set held_wires {}
 set near_nets {}
+set near_copies {}
 set held_boxes 0
 set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -664,6 +665,12 @@ foreach net [$block getNets] {
     }
     if {$near && [$net getSigType] ne "CLOCK"} {
         dict set near_nets [$net getName] 1
+        set holder [odb::dbNet_create $block eco_holder_[$net getId]]
+        set copy [odb::dbWire_create $holder]
+        $copy append $wire
+        $copy detach
+        odb::dbNet_destroy $holder
+        dict set near_copies $net [list $copy [wire_shapes $net]]
         continue
     }
     set holder [odb::dbNet_create $block eco_holder_[$net getId]]
@@ -702,7 +709,21 @@ dict for {net copy} $held_wires {
     }
     $copy attach $net
 }
-puts $summary "restored:  [dict size $held_wires] held nets with their own wires"
+# The router writes a net that it loads again in its own order, and adds patches, even where its shapes
+# stay the same (12 of the 82 nets left to it in E20). Such a net gets its copy back.
+set near_restored 0
+dict for {net item} $near_copies {
+    lassign $item copy shapes
+    if {[$net getWire] ne "NULL" && [wire_shapes $net] eq $shapes} {
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+        incr near_restored
+    } else {
+        odb::dbWire_destroy $copy
+    }
+}
+puts $summary "restored:  [dict size $held_wires] held nets with their own wires, $near_restored of the\
+               [dict size $near_copies] nets left to the router with their shapes unchanged"
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
     set channel [open $report_dir/eco_drc.rpt]
@@ -747,6 +768,8 @@ puts $summary "wiring:    [dict size $signatures_after] signal nets, $kept with 
                $rerouted changed nets rerouted, [llength $moved] nets at new cells rerouted,\
                [llength $disturbed] other nets with new shapes,\
                [llength $unwired] left without wires, $gone removed"
+puts $summary "rerouted:  [expr {$added + $rerouted + [llength $moved] + [llength $disturbed] + $gone}] nets new,\
+               rerouted or removed, as the sign-off counts them"
 foreach name $moved {
     puts $summary "  net at new cells rerouted: $name"
 }
