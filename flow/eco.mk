@@ -14,10 +14,10 @@ ECO_THREADS             ?= 8
 ECO_SETUP_MARGIN        ?= 5.0
 ECO_HOLD_MARGIN         ?= 5.0
 ECO_ROUTE_END_ITERATION ?= 16
-# Virtual memory cap of the ECO session in kB, about twice its measured need: the stage up to global routing
-# peaked at 3.6 GB (trial E16) and routing with every other net held at 7.4 GB (study E15), where routing
-# that kept other nets open to the router had taken 31.1 GB (E6) and 17.9 GB (E12).
-ECO_MEMORY_KB           ?= 20000000
+# Virtual memory cap of the ECO session in kB: with every wired net open to the router, the first pass of
+# the block's detailed routing peaked at 31.1 GB (run E6) and the stage at 17.9 GB since the rules keep
+# their nets (E12); virtual memory runs a few GB above that.
+ECO_MEMORY_KB           ?= 40000000
 ECO_SETTINGS            := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_END_ITERATION) $(ECO_THREADS)
 CALIBRATION_DIR         := $(BUILD_DIR)/calibration
 CALIBRATION_CORNERS     := SS FF

@@ -568,80 +568,154 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 }
 
 # =============================================================================
-# Detailed routing of the changed nets, every other net held
+# Detailed routing of the changed nets
 # =============================================================================
 
-# In a router session of its own, the router rips up and routes again wired nets around its new wires and
-# around spacing faults that it finds among kept wires (5 to 7 nets that the ECO did not change, runs E9 to
-# E12), and reads a wire cut at a routing window edge as a pin contact (DRT-1231, runs E6 to E8). Nets that
-# keep their wires are therefore held while the router runs: each one's wire is copied aside and detached,
-# and the same shapes stand in as special wires, which the router keeps as fixed metal and does not route.
-# Their stored guides go, since the router reads them for special nets as well and stops (DRT-0218), and
-# the stored access points go, since their write-back after routing crashed with held nets.
+# Holding every unchanged net as special wires of its own shapes (runs E17 to E22) left the router blind to
+# part of the rules against that metal: on E22, sign-off S12's routing check found 30 corner-spacing,
+# end-of-line and spacing faults between routed and held nets, and its DRC 14, where the router had reported
+# none. Every wired net is therefore open to the router again, as in E12, and only the nets below are held.
 #
-# A held wire can cross a new cell's pin where the router has its only access, and the router then cannot
-# clear the short (run E17: cha_counter_live[6] across the output of eco_1 in channel A). A released net
-# with its copy attached again came out of the next routing without wires (E18). So the nets whose M1 or
-# M2 metal lies within 50 nm of a signal pin of a new or resized cell are not held: they keep their wires
-# and guides as signal nets, and the router may move them as it must. With every net whose metal lay within
-# 100 nm of such a cell left so (147 nets), the router moved 14 of them, and with 50 nm (82 nets) it moved
-# 8, two clock nets among them both times (E19, E20). Clock nets are therefore held in any case. After routing, the special wires go, the
-# held nets are signal nets again and each copy is attached to its net once more. Routing stops after pass
-# 16 (ECO_ROUTE_END_ITERATION).
-set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
-set bin 2000
-set near_new_cells {}
-foreach inst [changed_insts $block $before] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        continue
+# The route stage cuts each wire where it crosses the edge of one of its routing windows (7 gcells) and
+# stores the cut end without extension, which a new router session reads as a pin contact. Where such an
+# end lies on a pin that reaches into the next first-pass window, the first pass takes the pin into that
+# window, finds none of its access points there and stops with DRT-1231 (runs E6 to E8). Such a net is held
+# while the router runs: its wire is copied aside and detached, the same shapes stand in as special wires,
+# which the router keeps as fixed metal and does not route, and its stored guides are set aside, since the
+# router reads them for special nets as well and stops (DRT-0218). The stored access points go, since their
+# write-back after routing crashed with held nets (E14). After routing, each held net is a signal net again
+# with its copy attached.
+# Routing windows of the router's first pass holding a coordinate, two where it lies on an edge
+proc first_pass_windows {coordinate origin width} {
+    set index [expr {($coordinate - $origin) / $width}]
+    if {($coordinate - $origin) % $width == 0 && $index > 0} {
+        return [list [expr {$index - 1}] $index]
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set box [$iterm getBBox]
-        set area [list [expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]]
-        lassign $area x_min y_min x_max y_max
-        for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
-            for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
-                dict lappend near_new_cells "$x $y" $area
-            }
-        }
-    }
+    return [list $index]
 }
 
-proc near_new_cell {x_min y_min x_max y_max} {
-    global near_new_cells bin
-    for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
-        for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
-            if {![dict exists $near_new_cells "$x $y"]} {
+# Nets whose stored wire ends, without a via, on a gcell line over one of their pins, in a first-pass
+# routing window that does not hold the pin's preferred access point
+proc window_cut_nets {block} {
+    set grid [$block getGCellGrid]
+    set lines_x [$grid getGridX]
+    set lines_y [$grid getGridY]
+    set origin_x [lindex $lines_x 0]
+    set origin_y [lindex $lines_y 0]
+    set width_x [expr {7 * ([lindex $lines_x 1] - $origin_x)}]
+    set width_y [expr {7 * ([lindex $lines_y 1] - $origin_y)}]
+    set on_line {}
+    foreach x $lines_x {
+        dict set on_line x$x 1
+    }
+    foreach y $lines_y {
+        dict set on_line y$y 1
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+
+        # Wire ends on gcell lines that carry no via
+        set ends {}
+        set vias {}
+        $iterator begin [$net getWire]
+        while {[$iterator getNextPath $path]} {
+            set point [$path cget -point]
+            lappend ends [list [[$path cget -layer] getName] [$point getX] [$point getY]]
+            while {[$iterator getNextShape $path_shape]} {
+                set point [$path_shape cget -point]
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                        dict set vias [list [$layer getName] [$point getX] [$point getY]] 1
+                    }
+                } else {
+                    lappend ends [list [[$shape getTechLayer] getName] [$point getX] [$point getY]]
+                }
+            }
+        }
+        set cuts {}
+        foreach end $ends {
+            lassign $end layer x y
+            if {![dict exists $vias $end] && ([dict exists $on_line x$x] || [dict exists $on_line y$y])} {
+                lappend cuts $end
+            }
+        }
+        if {[llength $cuts] == 0} {
+            continue
+        }
+
+        # Pins under those ends, and the windows of their preferred access points
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            # A pin inside one window cannot be taken into another
+            set columns [lsort -unique [concat [first_pass_windows [$box xMin] $origin_x $width_x] \
+                                           [first_pass_windows [$box xMax] $origin_x $width_x]]]
+            set rows [lsort -unique [concat [first_pass_windows [$box yMin] $origin_y $width_y] \
+                                        [first_pass_windows [$box yMax] $origin_y $width_y]]]
+            if {[llength $columns] == 1 && [llength $rows] == 1} {
                 continue
             }
-            foreach area [dict get $near_new_cells "$x $y"] {
-                lassign $area area_x_min area_y_min area_x_max area_y_max
-                if {$x_min <= $area_x_max && $x_max >= $area_x_min && $y_min <= $area_y_max && $y_max >= $area_y_min} {
-                    return 1
+            set layers {}
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[$geometry getTechLayer] ne "NULL"} {
+                        dict set layers [[$geometry getTechLayer] getName] 1
+                    }
+                }
+            }
+            lassign [[$iterm getInst] getLocation] inst_x inst_y
+            set access_windows {}
+            foreach access_point [$iterm getPrefAccessPoints] {
+                lassign [$access_point getPoint] x y
+                foreach column [first_pass_windows [expr {$inst_x + $x}] $origin_x $width_x] {
+                    foreach row [first_pass_windows [expr {$inst_y + $y}] $origin_y $width_y] {
+                        dict set access_windows "$column $row" 1
+                    }
+                }
+            }
+            foreach cut $cuts {
+                lassign $cut layer x y
+                if {![dict exists $layers $layer] || $x < [$box xMin] || $x > [$box xMax]
+                    || $y < [$box yMin] || $y > [$box yMax]} {
+                    continue
+                }
+                foreach column [first_pass_windows $x $origin_x $width_x] {
+                    foreach row [first_pass_windows $y $origin_y $width_y] {
+                        if {![dict exists $access_windows "$column $row"]} {
+                            dict set found [$net getName] "[$iterm getName] $layer ($x $y)"
+                        }
+                    }
                 }
             }
         }
     }
-    return 0
+    return $found
 }
 
+set window_cuts [window_cut_nets $block]
 set held_wires {}
-set near_nets {}
-set near_copies {}
-set held_boxes 0
 set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed_nets [$net getName]]} {
-        continue
-    }
+dict for {name where} $window_cuts {
+    set net [$block findNet $name]
     set wire [$net getWire]
-    set boxes {}
-    set near 0
+    set holder [odb::dbNet_create $block eco_holder_[$net getId]]
+    set copy [odb::dbWire_create $holder]
+    $copy append $wire
+    $copy detach
+    odb::dbNet_destroy $holder
+    set special_wire [odb::dbSWire_create $net ROUTED]
     $iterator begin $wire
     while {[$iterator getNextPath $path]} {
         while {[$iterator getNextShape $path_shape]} {
@@ -652,37 +726,13 @@ foreach net [$block getNets] {
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                lappend boxes [list $via [$point getX] [$point getY]]
-                set layer [[$via getBottomLayer] getName]
+                odb::dbSBox_create $special_wire $via [$point getX] [$point getY] NONE
             } else {
-                lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                set layer [[$shape getTechLayer] getName]
-            }
-            if {$layer in {M1 M2} && [near_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                set near 1
+                odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
             }
         }
     }
-    if {$near && [$net getSigType] ne "CLOCK"} {
-        dict set near_nets [$net getName] 1
-        set holder [odb::dbNet_create $block eco_holder_[$net getId]]
-        set copy [odb::dbWire_create $holder]
-        $copy append $wire
-        $copy detach
-        odb::dbNet_destroy $holder
-        dict set near_copies $net [list $copy [wire_shapes $net]]
-        continue
-    }
-    set holder [odb::dbNet_create $block eco_holder_[$net getId]]
-    set copy [odb::dbWire_create $holder]
-    $copy append $wire
-    $copy detach
-    odb::dbNet_destroy $holder
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    foreach item $boxes {
-        odb::dbSBox_create $special_wire {*}$item NONE
-    }
-    incr held_boxes [llength $boxes]
     dict set held_wires $net $copy
     odb::dbWire_destroy $wire
     $net setSpecial
@@ -691,14 +741,64 @@ foreach net [$block getNets] {
 foreach access_point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $access_point
 }
-puts $summary "held:      [dict size $held_wires] nets with their wires as $held_boxes special shapes while routing,\
-               [dict size $near_nets] nets with metal at pins of new or resized cells left to the router"
+puts $summary "cut ends:  [dict size $window_cuts] nets with a wire cut on a pin at a routing window edge held while routing"
+set channel [open $report_dir/eco_window_cuts.txt w]
+dict for {name where} $window_cuts {
+    puts $channel "$name $where"
+}
+close $channel
+
+# The router keeps the wires of every wired net in its first three passes and routes only the unwired ones.
+# In a session of its own it finds spacing faults that the route stage had accepted, at pin vias of clock
+# nets with the tree's double-spacing rule beside the rails, and from its fourth pass on rips up the nets
+# around them (run E5). The spacing of every non-default rule therefore falls to its layer's own while the
+# router runs and goes back after it, so that the kept wires are judged by the default rule. The nets keep
+# their rules: with a rule off its net, the router writes the kept wire back as a TAPER wire, which E9 did
+# to 825 clock nets. Routing stops after pass 16 (ECO_ROUTE_END_ITERATION).
+set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 16}]
+set spacings {}
+foreach rule [$block getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL" && [$layer_rule getSpacing] != [$layer getSpacing]} {
+            lappend spacings [list $layer_rule [$layer_rule getSpacing]]
+            $layer_rule setSpacing [$layer getSpacing]
+        }
+    }
+}
+puts $summary "rules:     spacing of [llength $spacings] layer rules of [llength [$block getNonDefaultRules]]\
+               non-default rules at their layer's own while routing"
+
+# The router writes back nets that it did not need to change in another text: each net with a non-default
+# rule with its rule on pin vias that the route stage had written as TAPER (E11, 1,225 nets), and nets that
+# it loads again in its own order, with patches added, where their shapes stay the same (E20, 12 nets).
+# Each wired net is therefore copied aside, detached so that the router does not see the copy, and gets its
+# copy back where its shapes came through unchanged.
+set kept_wires {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set holder [odb::dbNet_create $block eco_holder_[$net getId]]
+    set copy [odb::dbWire_create $holder]
+    $copy append [$net getWire]
+    $copy detach
+    odb::dbNet_destroy $holder
+    dict set kept_wires $net [list $copy [wire_shapes $net]]
+}
 flush $summary
 
 set_thread_count $::env(ROUTE_THREADS)
 set route_start [clock seconds]
 file delete {*}[glob -nocomplain $report_dir/eco_drc*.rpt]
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+foreach item $spacings {
+    lassign $item layer_rule spacing
+    $layer_rule setSpacing $spacing
+}
 dict for {net copy} $held_wires {
     foreach special_wire [$net getSWires] {
         odb::dbSWire_destroy $special_wire
@@ -709,21 +809,19 @@ dict for {net copy} $held_wires {
     }
     $copy attach $net
 }
-# The router writes a net that it loads again in its own order, and adds patches, even where its shapes
-# stay the same (12 of the 82 nets left to it in E20). Such a net gets its copy back.
-set near_restored 0
-dict for {net item} $near_copies {
+set restored 0
+dict for {net item} $kept_wires {
     lassign $item copy shapes
     if {[$net getWire] ne "NULL" && [wire_shapes $net] eq $shapes} {
         odb::dbWire_destroy [$net getWire]
         $copy attach $net
-        incr near_restored
+        incr restored
     } else {
         odb::dbWire_destroy $copy
     }
 }
-puts $summary "restored:  [dict size $held_wires] held nets with their own wires, $near_restored of the\
-               [dict size $near_copies] nets left to the router with their shapes unchanged"
+puts $summary "restored:  [dict size $held_wires] held nets with their own wires, $restored of [dict size $kept_wires]\
+               wired nets with their shapes unchanged"
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
     set channel [open $report_dir/eco_drc.rpt]
@@ -745,7 +843,6 @@ set kept 0
 set added 0
 set rerouted 0
 set disturbed {}
-set moved {}
 set unwired {}
 dict for {name signature} $signatures_after {
     if {[lindex $signature 0] == 0 && [dict exists $signatures_before $name]
@@ -757,23 +854,17 @@ dict for {name signature} $signatures_after {
         incr kept
     } elseif {[dict exists $changed_nets $name]} {
         incr rerouted
-    } elseif {[dict exists $near_nets $name]} {
-        lappend moved $name
     } else {
         lappend disturbed $name
     }
 }
 set gone [llength [lmap name [dict keys $signatures_before] {expr {[dict exists $signatures_after $name] ? [continue] : $name}}]]
 puts $summary "wiring:    [dict size $signatures_after] signal nets, $kept with unchanged shapes, $added new,\
-               $rerouted changed nets rerouted, [llength $moved] nets at new cells rerouted,\
-               [llength $disturbed] other nets with new shapes,\
+               $rerouted changed nets rerouted, [llength $disturbed] other nets with new shapes,\
                [llength $unwired] left without wires, $gone removed"
-puts $summary "rerouted:  [expr {$added + $rerouted + [llength $moved] + [llength $disturbed] + $gone}] nets new,\
+puts $summary "rerouted:  [expr {$added + $rerouted + [llength $disturbed] + $gone}] nets new,\
                rerouted or removed, as the sign-off counts them"
-foreach name $moved {
-    puts $summary "  net at new cells rerouted: $name"
-}
-foreach name [lrange $disturbed 0 19] {
+foreach name $disturbed {
     puts $summary "  other net with new shapes: $name"
 }
 foreach name [lrange $unwired 0 19] {
@@ -798,9 +889,9 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_elect
 close $summary
 write_hold_summary $report_dir/eco_hold.txt hold
 
-# The routed input may carry violations of its own, which the ECO is not asked to clear. Every net that the
-# ECO did not change keeps its shapes, unless its metal lies at a new cell.
-if {[llength $unwired] || [llength $disturbed] || $violations > $::env(ROUTED_VIOLATIONS)} {
-    error "[llength $unwired] nets without wires, [llength $disturbed] other nets with new shapes and\
-           $violations routing violations after the ECO against $::env(ROUTED_VIOLATIONS) before"
+# The routed input may carry violations of its own, which the ECO is not asked to clear. Other nets with
+# new shapes are listed above and counted by the sign-off's nets_rerouted goal.
+if {[llength $unwired] || $violations > $::env(ROUTED_VIOLATIONS)} {
+    error "[llength $unwired] nets without wires and $violations routing violations after the ECO\
+           against $::env(ROUTED_VIOLATIONS) before"
 }
