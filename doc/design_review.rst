@@ -367,10 +367,14 @@ its state in release 1.1, and what covers it.
        keeps every unchanged net. The block's first pass then stopped on
        a pin without an access point (E6, E8), because a new router
        session reads a wire cut at a routing window edge as a pin
-       contact. Nets with such cut ends on their pins are routed again,
-       and the ECO of release 1.2 routed to 0 violations (E11), with 5
+       contact. Nets with such cut ends on their pins were routed again,
+       and the ECO routed to 0 violations (E11), with 5 unchanged nets
+       given new shapes. Holding every unchanged net as fixed metal kept
+       their wires (E22) but let the router break corner-spacing and
+       end-of-line rules against that metal (S12). The final stage holds
+       only the nets with cut ends: E23 routed to 0 violations with 8
        unchanged nets given new shapes.
-     - Peridot-DCC Runs, sections 2.39, 2.44 and 2.46.
+     - Peridot-DCC Runs, sections 2.39, 2.44, 2.46, 2.48 and 2.49.
 
 4. Release 1.2 review
 =====================
@@ -423,15 +427,22 @@ case, its state and what covers it.
        free and goals from the patch alone, leaves no room for the
        repair the plan requires.
      - serious
-     - Fixed. Every R7 cell is held, new cells take free row space, and
-       the goals come from the patch and trial E10 with a stated
-       allowance. E11 needed no hold buffer and no sizing, and 11
-       buffers carry the patch's loads on routed nets.
-     - The frozen figures of run S11 against their goals.
+     - Fixed. Every R7 cell is held and new cells take free row space.
+       The goals come from the patch and trial E16 with a stated
+       allowance, set before E17 and kept for the final run E23; the
+       earlier nets goal of 221, from a count that left out new and
+       removed nets, was missed by S11 and replaced. E23 needed no hold buffer and no sizing, 11
+       buffers carry the patch's loads on routed nets, and the router
+       gave 8 unchanged nets new shapes.
+     - The frozen figures of run S13 against their goals (Peridot-DCC
+       Runs, sections 2.48 to 2.50).
    * - V5
      - The ECO session's 12 GB memory cap is below the 30 GB that the
        block's ECO route used.
      - minor
      - Fixed. The cap is 40 GB, and every stage logs its peak memory.
-       E9 peaked at 32.6 GB and E11 at 17.9 GB.
-     - Runs E9 and E11 (Peridot-DCC Runs, section 2.46).
+       E9 peaked at 32.6 GB, E11 at 17.9 GB and the final run E23 at
+       18.3 GB. While the stage held every unchanged net (E17 to E22) it
+       peaked at 11.8 GB under a cap of 20 GB.
+     - Runs E9, E11, E22 and E23 (Peridot-DCC Runs, sections 2.46,
+       2.48 and 2.49).

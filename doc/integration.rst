@@ -271,11 +271,10 @@ or FAIL, and the constraint check one line for each file.
 8. Open items
 =============
 
-Release 1.1 was signed off (run S8 on R7). Release 1.2 (run S11 on the
-ECO database) passes every check of the sign-off and misses one goal of
-the project's own, 353 nets rerouted against 221. The set's ``pending``
-file lists it, the two surviving mutants that no legal use observes, and
-the five nets that the ECO left with new wires. The runs are recorded in
+Release 1.1 was signed off (run S8 on R7), and so is release 1.2 (run
+S14 on the ECO database, SIGNOFF PASS). The set's ``pending`` file lists
+the two surviving mutants that no legal use observes and the eight nets
+that the ECO left with new wires. The runs are recorded in
 Peridot-DCC Runs. The following concern integration directly.
 
 - The hand-off constraints hold for the routed database that they were
@@ -308,7 +307,7 @@ functional operation. The scan flip-flops (SDFHx1) have only an inverted
 output, so a chain inverts where it passes an odd number of them, which the
 scan simulation of the routed netlist accounts for.
 
-The hold report of the routed database (``make hold-report``, run S11)
+The hold report of the routed database (``make hold-report``, run S14)
 gives the worst hold slack by mode and corner below, in ps, with the
 failing endpoints in parentheses.
 
@@ -361,7 +360,7 @@ Such reads show in counter 2 and in counter 6, which is unchanged.
 --------
 
 Release 1.2 is R7, the routed block of release 1.1, with the verdict
-patch applied by the ECO stage (run E11, Peridot-DCC Runs, section 2.46).
+patch applied by the ECO stage (run E23, Peridot-DCC Runs, section 2.49).
 The ports, pins, outline, clock tree and the place of every R7 cell are
 unchanged, and the views of section 2 are written again from the ECO
 database. The patch is ``flow/eco_patch.tcl``, written by
@@ -383,9 +382,14 @@ Cells removed                    75 dead gates of the old compare and code logic
 Endpoints moved                  68 record D pins (mismatch bits 31:0 and code bits 61:60
                                  of each channel) and 6 clock gate enables (counters 0,
                                  1 and 2 of each channel)
-Nets                             147 new, 125 changed nets rerouted, among them 12 for
-                                 the router's cut wire ends, 5 other nets with new
-                                 shapes, 75 removed, 71,293 with unchanged wires
+Nets                             147 new and 114 whose pins changed, routed by the
+                                 ECO, and 75 removed; 8 more given new shapes by the
+                                 router (``cha_counter_snapshot[96]``,
+                                 ``u_regs/net4993``, ``u_regs/_0214_``,
+                                 ``u_merge/net5499``, ``u_chb/u_verdict/_0037_``,
+                                 ``net5519``, ``net11711``,
+                                 ``scan_en_tree_425_net9025``); the wires of the other
+                                 71,301 nets are unchanged
 Fill                             139 fill cells taken out under new cells, 207 added in
                                  gaps
 ===============================  ==========================================================

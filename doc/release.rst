@@ -10,16 +10,15 @@ Peridot-DCC Release 1.2
 ========
 
 Release 1.2 of ``peridot_dcc`` is R7, the routed block of release 1.1,
-with one change of the record rule carried in by ECO (run E12). From 1.2
+with one change of the record rule carried in by ECO (run E23). From 1.2
 a byte of a read is compared only if the EDC check of its half-lane
 passed or was not made, and a tracked read whose four half-lanes all
 failed gets code 3 (Peridot-DCC Interface Specification, sections 3.1,
-3.2 and 5.4). ``make signoff`` at commit ``3b5c2ac`` (run S11) passed 30
-checks, among them the frozen comparison with R7, the equivalence with
-the new synthesized netlist, the comparison with the new RTL and the
-gate-level runs of the new bench, and failed one goal of the project's
-own: 353 nets rerouted against 221 (section 5). The release is therefore
-not signed off. Every figure below is from S11 unless another run is
+3.2 and 5.4). ``make signoff`` at commit ``cbf1031`` (run S14) ended in
+SIGNOFF PASS with 31 checks, among them the frozen comparison with R7,
+the equivalence with the new synthesized netlist, the comparison with
+the new RTL and the gate-level runs of the new bench, and every own
+check passed. Every figure below is from S14 unless another run is
 named, and figures that rest on the typical-only SRAM views are
 estimates.
 
@@ -50,9 +49,10 @@ ECO stage                          every R7 cell held, new cells in free row
                                    space, 11 buffers that carry the patch's
                                    loads on routed nets, repair on the patch
                                    alone, nets with cut wire ends on their
-                                   pins routed again (DRT-1231), non-default
-                                   rules kept with their spacing lowered while
-                                   routing
+                                   pins held while the router runs (DRT-1231),
+                                   non-default rules kept with their spacing
+                                   lowered while routing, and every kept wire
+                                   given back where its shapes are unchanged
 Frozen sign-off                    ports, pins, pin order, outline, clock tree
                                    and placement kept against R7, with goals on
                                    cells added and nets rerouted
@@ -87,7 +87,7 @@ Item                       Content
 ``runs/``                  the table of runs and their records
 =========================  ===================================================
 
-The hand-off set of run D3 is listed below with the size of each file
+The hand-off set of run D4 is listed below with the size of each file
 (Integration Guide, section 2).
 
 =====================================  ============
@@ -102,7 +102,7 @@ func_ss.sdc, func_tt.sdc, func_ff.sdc  9.8 kB each
 shift_ss.sdc, shift_tt.sdc,            5.7 kB each
 shift_ff.sdc
 peridot_dcc.limits.toml                2.8 kB
-pending                                0.3 kB
+pending                                0.8 kB
 hold_report.txt                        10.8 kB
 signoff_report.json                    70.4 kB
 manifest.sha256                        1.7 kB
@@ -111,35 +111,36 @@ manifest.sha256                        1.7 kB
 4. Figures
 ==========
 
-The figures of S10 are listed below beside those of S8 on R7, release
+The figures of S14 are listed below beside those of S8 on R7, release
 1.1, for every figure that moved.
 
 =====================================  ===========================  ===========================
-Figure                                 S11 (release 1.2)            S8 (release 1.1)
+Figure                                 S14 (release 1.2)            S8 (release 1.1)
 =====================================  ===========================  ===========================
-Setup, func, SS                        core +28.5, cha +34.3,       core +33.7, cha +34.3,
-                                       chb +62.9, ring +329.5 ps    chb +62.9, ring +330.6 ps
+Setup, func, SS                        core +29.1, cha +34.3,       core +33.7, cha +34.3,
+                                       chb +62.9, ring +329.6 ps    chb +62.9, ring +330.6 ps
 Worst setup path, func, SS             check_mismatch[2] to the     out_desc[13] to
                                        ENA of counter 0's gate      entry_valid[307]
 Hold, func and shift, SS / TT / FF     +15.3 / +7.8 / +2.9 ps       +15.3 / +7.8 / +1.6 ps
 Macro taps within 5 ps, routed SS      19 of 32, worst 17.3 ps      19 of 32, worst 16.3 ps
 Cells added, removed (frozen)          147, 75                      -
-Nets rerouted (frozen)                 353 (goal 221, missed)       -
+Nets rerouted (frozen)                 344 (goal 352)               -
 Placed cells                           69,022                       68,950
 Synthesized cells                      57,409                       57,373
-Wire, vias                             568,038 um, 748,342          562,194 um, 745,697
+Wire, vias                             568,039 um, 748,404          562,194 um, 745,697
 Power, bench workload, estimate        227.2 mW                     227.2 mW
 Line and branch coverage               100% and 99.1%               99.7% and 98.7%
 =====================================  ===========================  ===========================
 
-The clock trees are those of R7: skew at SS of 59.0, 37.2, 41.5 and
+The clock trees are those of R7: skew at SS of 58.9, 37.2, 41.5 and
 27.1 ps and insertion of 327.6, 247.7, 237.1 and 246.0 ps for core, cha,
 chb and ring, and clock pin slew at SS of 46.4 ps at registers and
-56.2 ps at macros, as in S8. IR drop (VDD 2.01%, VSS 1.61%), DRC, LVS and
+56.2 ps at macros, as in S8 but for the core skew (59.0 ps in S8; its
+cause was not read). IR drop (VDD 2.01%, VSS 1.61%), DRC, LVS and
 the die of 285.12 x 159.84 um are unchanged. The mutants check catches
 29 of 30 and 19 of 20. The worst setup path is a patch path, through the
 masked compare and the 32-byte OR into the clock-gating check of counter
-0's gate, and it meets the period with 28.5 ps to spare.
+0's gate, and it meets the period with 29.1 ps to spare.
 
 5. Open items
 =============
@@ -151,21 +152,26 @@ Row                 Reason
 ==================  ==========================================================
 mutant-survivors    two surviving mutants that no legal use observes (run
                     B4, again in B5). The mutants check passes.
+eco-kept-wires      eight nets that the ECO did not change have new wires
+                    (E23), against the aim that every other net keeps its
+                    wires. No check of the sign-off fails on it.
 ==================  ==========================================================
 
 The items below are not sign-off misses and stay open.
 
-- The nets-rerouted goal of 221 was set from trial E10, whose database
-  after global routing counts 201 nets. The routed count of S11 adds the
-  147 new and 75 removed nets to the 131 nets whose wires changed, so the
-  goal is missed at 353. It is listed in ``signoff/pending`` and was not
-  raised after the final run.
-- Five nets that the ECO did not change have new wires (E12), listed in
-  ``signoff/pending`` as ``eco-kept-wires``.
+- Holding every net that the ECO did not change as fixed metal kept
+  all their wires (E22), but the router then broke corner-spacing and
+  end-of-line rules against that metal (S12), so the final stage holds
+  only the nets with cut wire ends.
+- The nets-rerouted goal was set again after S11 missed the goal of 221,
+  which had left out the new and removed nets (the patch alone has 222
+  of those). The goal of 352 comes from trial E16's count of 336 and an
+  allowance of 16, set before the final runs (Peridot-DCC Runs, section
+  2.48).
 - On the routed database at SS, 19 of 32 macro taps are within 5 ps of
   their targets, and the clock report notes pins outside the 10 to 25 ps
   limits. The core_clk registers spread 50.7 ps at SS, over their 40 ps
-  share, while the domain's skew of 59.0 ps meets 80 ps.
+  share, while the domain's skew of 58.9 ps meets 80 ps.
 - The tree stage's tap report counts failing pins twice. No tree stage
   ran in this release.
 - The cha_clk setup margin lost from R6 to R7 lies in one rebuffered
@@ -175,13 +181,14 @@ The items below are not sign-off misses and stay open.
 6. Release check
 ================
 
-``make signoff`` at commit ``3b5c2ac`` (run S11) rebuilt nothing of R7
-or the ECO, wrote the views, and ran the sign-off command and every own
-check. The command passed 30 checks and failed one goal, nets rerouted
-(353 against 221), now listed as pending. Every own check passed: the
-four-state and scan simulations of the routed netlist, the cell share,
-the clock, slack and hold reports and the floorplan check of R7's
-placement. ``make handoff`` (run D3) wrote the six constraint files, collected
-the 19 files of the set and read each one back, with HANDOFF MANIFEST,
-PORTS, GDS and SDC PASS for every constraint file, each within 0.001 ps
-of the block's own constraints at all 906 data ports.
+``make signoff`` at commit ``cbf1031`` (run S14) rebuilt nothing of R7
+or the ECO (E23), wrote nothing new of the views, and ran the sign-off
+command and every own check. The command ended in SIGNOFF PASS with 31
+checks passed, and antenna, rebuilt and levels not applicable. Every own
+check passed: the four-state and scan simulations of the routed netlist,
+the cell share, the clock, slack and hold reports and the floorplan
+check of R7's placement. ``make handoff`` (run
+D4) wrote the six constraint files, collected the 19 files of the set and
+read each one back, with HANDOFF MANIFEST, PORTS, GDS and SDC PASS for
+every constraint file, each within 0.001 ps of the block's own
+constraints at all 906 data ports.

@@ -13,7 +13,7 @@ at 100 MHz).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of run E12 (runs table), R7 with
+The picture shows the routed database of run E23 (runs table), R7 with
 the ECO of release 1.2. Channel A lies in the west half and channel B,
 mirrored, in the east. The tag macros (At, Bt) and data macros (Ad, Bd)
 of each channel's shadow stand flush north, and the FIFO macros (Af, Bf)
@@ -31,36 +31,39 @@ an ECO and not as a new implementation. `make signoff` builds R7 from
 release 1.1's commit `c463154` in `build/release_1.1`, synthesizes the
 new RTL with the same script, applies the committed patch
 (`flow/eco_patch.tcl`, written by `scripts/eco_patch.py`) in the ECO
-stage, and signs off `build/eco`. Run S11, `make signoff` at commit
-`3b5c2ac`, passed 30 checks of the `signoff` command, the equivalence
-with the new synthesized netlist, the comparison with the new RTL and the
-gate-level runs of the new bench among them, and every own check of the
-routed block; it ended in SIGNOFF FAIL on one goal of the project's own,
-so release 1.2 is **not signed off**. The frozen check keeps ports, pins, pin
+stage, and signs off `build/eco`. Run S14, `make signoff` at commit `cbf1031`,
+ended in **SIGNOFF PASS** with 31 checks of the `signoff` command, the
+equivalence with the new synthesized netlist, the comparison with the new
+RTL and the gate-level runs of the new bench among them, and every own
+check of the routed block passed. The frozen check keeps ports, pins, pin
 order, outline, clock tree and placement against R7, with 147 cells added
-(goal at most 155) and 353 nets rerouted against a goal of at most 221,
-which was set from a trial's count before the final run and is missed.
-`make handoff` (run D3, at 3b5c2ac) wrote the six constraint files, collected the 19 files of the hand-off set and read each one back, with every HANDOFF line passing.
+(goal at most 155) and 344 nets rerouted (goal at most 352). `make handoff` (run D4, at `cbf1031`) wrote the six constraint files,
+collected the 19 files of the hand-off set and read each one back, with
+every HANDOFF line passing.
 
 The bench cases of the new rule fail on the RTL of release 1.1 and pass
 on 1.2, and a fault patch that takes the mask out fails the bench (run
-B5). The ECO (run E12) adds 136 patch cells and 11 buffers that carry the
-patch's loads on routed nets, removes 75 dead gates, reroutes the changed
-nets and keeps the wires of every other net but five (below).
+B5). The ECO (run E23) adds 136 patch cells and 11 buffers that carry the
+patch's loads on routed nets, removes 75 dead gates, routes the 147 new
+and 114 changed nets, and keeps the wires of every other net but eight
+(below).
 
-Three rows stand in `signoff/pending`:
+Two rows stand in `signoff/pending`:
 
-- **peridot_dcc:goals:nets_rerouted**: 353 nets rerouted against the
-  goal of 221 (run S11). The goal came from trial E10's count on a
-  database after global routing, which leaves out the 147 new and 75
-  removed nets that the routed count takes in. This is the one sign-off
-  miss.
 - **mutant-survivors**: two mutants survive that no legal use observes
   (runs B4 and B5); the mutants check passes with 29 of 30 and 19 of 20
   caught.
-- **eco-kept-wires**: the router gave five nets that the ECO did not
-  change new shapes in its later passes (run E12), against the aim that
-  every other net keeps its wires.
+- **eco-kept-wires**: the router gave 8 of the 71,309 nets that the ECO
+  did not change new shapes in its later passes (run E23), against the
+  aim that every other net keeps its wires. Holding every such net as
+  fixed metal kept them all (run E22), but the router then broke
+  corner-spacing and end-of-line rules against that metal, which the
+  sign-off's routing and DRC checks found (run S12).
+
+The nets-rerouted goal of 221, which run S11 missed at 353, had been set
+from a count that left out the new and removed nets; the patch alone has
+222 of those. The goal was set again from trial E16's count of 336 and
+an allowance of 16 (352) before the final runs, and E23 has 344.
 
 The cause of the router's stop on a pin without an access point
 (DRT-1231) in an ECO is found and mended (runs record 2.44), and the
@@ -76,44 +79,44 @@ the frozen RTL (`08a48f1`). The outline is the die of 285.12 x 159.84 um
 
 ## Targets and results
 
-Each figure below is from the sign-off run S11 on the ECO database of
+Each figure below is from the sign-off run S14 on the ECO database of
 release 1.2 unless the run column names another, and the 1.1 column gives
 release 1.1's figure on R7 (run S8) where it differs.
 
 | Target | Specification | Measured (1.2) | 1.1 | Run |
 |---|---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +28.5 (a patch path into counter 0's gate enable), cha +34.3, chb +62.9, ring +329.5 ps; TT +173.4 ps or more | SS core +33.7, ring +330.6 ps | S11 |
-| Hold, func, routed | 0 ps | SS +15.3, TT +7.8, FF +2.9 ps | FF +1.6 ps | S11 |
-| Hold, shift, routed | 0 ps | SS +15.3, TT +7.8, FF +2.9 ps | FF +1.6 ps | S11 |
-| Removal, shift, routed | 0 ps | SS +49.1, TT +30.8, FF +17.4 ps | TT +30.3, FF +15.9 ps | S11 |
-| Setup, shift, routed | 10 ns | +1,402.5 ps or more | same | S11 |
-| DRC, LVS | clean | pass | pass | S11 |
-| Detailed route violations | 0 | 0 after the ECO | 0 | E12 |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +29.1 (a patch path into counter 0's gate enable), cha +34.3, chb +62.9, ring +329.6 ps; TT +173.2 ps or more | SS core +33.7, ring +330.6 ps | S14 |
+| Hold, func, routed | 0 ps | SS +15.3, TT +7.8, FF +2.9 ps | FF +1.6 ps | S14 |
+| Hold, shift, routed | 0 ps | SS +15.3, TT +7.8, FF +2.9 ps | FF +1.6 ps | S14 |
+| Removal, shift, routed | 0 ps | SS +49.1, TT +30.7, FF +16.2 ps | TT +30.3, FF +15.9 ps | S14 |
+| Setup, shift, routed | 10 ns | +1,402.5 ps or more | same | S14 |
+| DRC, LVS | clean | pass | pass | S14 |
+| Detailed route violations | 0 | 0 after the ECO | 0 | E23 |
 | Global route overflow | 0 | 0 | same | R7 |
-| Skew within each domain, SS | 80 ps | core 59.0, cha 37.2, chb 41.5, ring 27.1 ps | same | S11 |
-| Insertion delay, SS | 350 ps | core 327.6, cha 247.7, chb 237.1, ring 246.0 ps | core 327.5 ps | S11 |
-| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 46.4, TT 42.1, FF 40.2 ps | same | S11 |
-| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.2, TT 39.0, FF 29.9 ps | same | S11 |
+| Skew within each domain, SS | 80 ps | core 58.9, cha 37.2, chb 41.5, ring 27.1 ps | core 59.0 ps | S14 |
+| Insertion delay, SS | 350 ps | core 327.6, cha 247.7, chb 237.1, ring 246.0 ps | core 327.5 ps | S14 |
+| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 46.4, TT 42.1, FF 40.2 ps | same | S14 |
+| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.2, TT 39.0, FF 29.9 ps | same | S14 |
 | Macro leaves | BUFx4 or larger | 20 BUFx4, 11 BUFx5, 1 BUFx12f | four BUFx2, six BUFx3 | T12 |
 | Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 12.4 to 22.2 ps, 26 of 32 within 5 ps | -14.1 to 40.8 ps, 6 of 32 | T12 |
-| Hold buffers | under 10% of standard-cell area | 5.11% (7,649 buffers, none added by the ECO) | 5.12% | S11 |
-| SLVT share of cells | at most 35% | 11.0% | same | S11 |
-| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.61% (estimates) | same | S11 |
-| Power, bench workload | recorded | 227.2 mW, of which macros 183.1 mW (estimate) | same | S11 |
-| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | same | S11 |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | same | S11 |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | same | S11 |
-| Floorplan and scan check | all items | 15 of 15 pass on R7's placement | same | S11 |
-| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | same | S11 |
+| Hold buffers | under 10% of standard-cell area | 5.11% (7,649 buffers, none added by the ECO) | 5.12% | S14 |
+| SLVT share of cells | at most 35% | 11.0% | same | S14 |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.61% (estimates) | same | S14 |
+| Power, bench workload | recorded | 227.2 mW, of which macros 183.1 mW (estimate) | same | S14 |
+| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | same | S14 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | same | S14 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | same | S14 |
+| Floorplan and scan check | all items | 15 of 15 pass on R7's placement | same | S14 |
+| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | same | S14 |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | same | M1, B1 |
-| Line and branch coverage | 90% | 100% and 99.1% | 99.7% and 98.7% | S11 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same | S11 |
-| Synthesized cells | about 48,000 | 57,409 | 57,373 | S11 |
+| Line and branch coverage | 90% | 100% and 99.1% | 99.7% and 98.7% | S14 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same | S14 |
+| Synthesized cells | about 48,000 | 57,409 | 57,373 | S14 |
 | Utilization at floorplan | 54 to 58% | 56.4% | same | P7 |
-| Die | 45,550 to 45,600 um2 | 45,574 um2 | same | S11 |
-| Frozen against R7 | ports, pins, pin order, outline, clock tree, placement | all kept; 147 cells added (goal 155), 75 removed | - | S11 |
-| Nets rerouted | at most 221 (own goal) | 353, missed (pending) | - | S11 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass | pass | S11 |
+| Die | 45,550 to 45,600 um2 | 45,574 um2 | same | S14 |
+| Frozen against R7 | ports, pins, pin order, outline, clock tree, placement | all kept; 147 cells added (goal 155), 75 removed | - | S14 |
+| Nets rerouted | at most 352 (own goal) | 344 | - | S14 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass | pass | S14 |
 
 Every figure names its record in `runs/runs.rst`. Figures that rest on the
 typical-only SRAM views are estimates, which includes every timing figure
@@ -127,7 +130,7 @@ project's sign-off, which judges what the flow builds), OpenROAD, Yosys with
 (`$PYTHON_EXE`), Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME`, `z3` for the patch generator's proofs and GNU `time`
 (`/usr/bin/time`) for the stages' peak memory. The ECO stage needs about
-33 GB of memory. The Murphi models need `rumur` (Debian package) and run
+19 GB of memory (run E23). The Murphi models need `rumur` (Debian package) and run
 outside CI.
 
 | Command | What it does |
