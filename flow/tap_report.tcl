@@ -13,8 +13,11 @@ estimate_parasitics -placement
 
 set window 5.0
 lassign [macro_advance_table $macro_names] rows faults
-if {[llength $rows] + [llength $faults] != 32} {
-    lappend faults "[expr {[llength $rows] + [llength $faults]}] macro clock pins, not 32"
+# The pins are counted on their own: a pin outside its limits has a row and a fault, so adding the two
+# counted it twice.
+set pin_count [llength [macro_clock_pins $macro_names]]
+if {$pin_count != 32} {
+    lappend faults "$pin_count macro clock pins, not 32"
 }
 set report [open $::env(REPORT_DIR)/7_macro_taps.txt w]
 write_macro_advance_table $report $rows $window
