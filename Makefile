@@ -3,8 +3,20 @@
 # -----------------------------------------------------------------------------
 
 SHELL   := /bin/bash
-CONFIG  := signoff/peridot_dcc.toml
 CORES   ?= 8
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+# OUTLINE selects the outline's figures, build folder, sign-off configuration and the rule that makes its
+# routed database: standard, release 1.3's (the default), or compact, the derivative of release 1.4.
+OUTLINE ?= standard
+ifeq ($(wildcard flow/outline/$(OUTLINE).mk),)
+$(error OUTLINE=$(OUTLINE) has no flow/outline/$(OUTLINE).mk; the outlines are standard and compact)
+endif
+include flow/outline/$(OUTLINE).mk
+CONFIG  := signoff/$(CONFIG_NAME).toml
 
 .PHONY: all ci function model-test vectors-check patch-test early signoff model
 all: place
@@ -14,10 +26,11 @@ all: place
 # =============================================================================
 
 # Two invocations in one build folder race on the stage stamps, so a second one stops at once. The lock holds
-# the top make's process id, and a lock whose process has ended is taken over.
+# the top make's process id, and a lock whose process has ended is taken over. Each outline has a build folder
+# and a lock of its own.
 ifeq ($(MAKELEVEL),0)
-MAKE_LOCK   := build/make.pid
-LOCK_HOLDER := $(shell mkdir -p build; \
+MAKE_LOCK   := $(BUILD_ROOT)/make.pid
+LOCK_HOLDER := $(shell mkdir -p $(BUILD_ROOT); \
     for attempt in 1 2; do \
         if (set -C; echo $$PPID > $(MAKE_LOCK)) 2> /dev/null; then exit 0; fi; \
         holder=$$(cat $(MAKE_LOCK) 2> /dev/null); \
@@ -25,12 +38,15 @@ LOCK_HOLDER := $(shell mkdir -p build; \
         rm -f $(MAKE_LOCK); \
     done; echo unknown)
 ifneq ($(LOCK_HOLDER),)
-$(error build is in use by make process $(LOCK_HOLDER), so this make stops; run it again when that one has ended)
+$(error $(BUILD_ROOT) is in use by make process $(LOCK_HOLDER), so this make stops; run it again when that one has ended)
 endif
 endif
 
 include flow/flow.mk
+# The patch, release 1.1's rebuild and the ECO make release 1.3's routed block alone.
+ifeq ($(ROUTED_BY),eco)
 include flow/eco.mk
+endif
 include flow/handoff.mk
 -include model/Makefile.murphi
 
@@ -60,7 +76,11 @@ function:
 	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(BUILD_DIR)/6_dpl.odb
-	signoff run $(CONFIG) -j $(CORES) --early $(BUILD_DIR)/6_dpl.odb --out build/signoff/early
+	signoff run $(CONFIG) -j $(CORES) --early $(BUILD_DIR)/6_dpl.odb --out build/signoff/early_$(CONFIG_NAME)
+
+# The same on the floorplan with taps and grid, before placement
+early-floorplan: $(BUILD_DIR)/3_pdn.odb
+	signoff run $(CONFIG) -j $(CORES) --early $(BUILD_DIR)/3_pdn.odb --out build/signoff/early_floorplan_$(CONFIG_NAME)
 
 # Every stage to the GDS is rebuilt where its inputs changed, then the command and the own checks all run, so
 # that one failure does not hide another. SIGNOFF_ARGS=--record renews runs/signoff.csv on a release run.
@@ -101,10 +121,17 @@ scan-sim-final: $(FINAL_DIR)/final.gds
 cell-share-final: $(FINAL_DIR)/final.gds
 	$(PYROAD) $(SCRIPT_DIR)/cell_share.py $(FINAL_DIR)/final.odb
 
-# The ECO keeps R7's floorplan and placement, so the floorplan check reads R7's databases.
+# The ECO keeps R7's floorplan and placement, so release 1.3's floorplan check reads R7's databases; the
+# derivative's reads its own.
+ifeq ($(ROUTED_BY),eco)
 check-floorplan-final: release-1.1
 	FLOORPLAN_DB=$(START_DIR)/4_scan.odb PLACED_DB=$(START_DIR)/6_dpl.odb SETTINGS=$(FLOW_DIR)/flow.mk \
 	    $(PYROAD) $(SCRIPT_DIR)/check_floorplan.py
+else
+check-floorplan-final: $(BUILD_DIR)/6_dpl.odb
+	FLOORPLAN_DB=$(BUILD_DIR)/4_scan.odb PLACED_DB=$(BUILD_DIR)/6_dpl.odb SETTINGS=$(FLOW_DIR)/flow.mk \
+	    $(PYROAD) $(SCRIPT_DIR)/check_floorplan.py
+endif
 
 # Picture of the routed block with its macros named by unit, for the README
 .PHONY: layout-picture

@@ -9,10 +9,9 @@
 TOP               := peridot_dcc
 FLOW_DIR          := flow
 SCRIPT_DIR        := scripts
-BUILD_DIR         ?= build/flow
+# BUILD_DIR, FINAL_DIR (the routed block, its views and its reports) and the outline's figures come from
+# flow/outline/$(OUTLINE).mk.
 REPORT_DIR        := $(BUILD_DIR)/reports
-# The routed block of the release, its views and its reports
-FINAL_DIR         ?= build/eco
 FINAL_REPORT_DIR  := $(FINAL_DIR)/reports
 LIB_COPY_DIR      := $(BUILD_DIR)/lib
 THREADS           ?= 4
@@ -24,7 +23,6 @@ CLOCK_BALANCE_ROUNDS ?= 4
 CLOCK_PERIOD_PS   := 941
 SYNTH_VT          ?= LVT RVT SLVT
 MACRO_HALO        := 2
-PLACE_DENSITY     ?= 0.62
 MAX_ROUTING_LAYER := M7
 TOP_SUPPLY_LAYER  := M9
 SCAN_CHAINS       := 16
@@ -49,6 +47,9 @@ MACRO_VIEW_SOURCES := $(SCRIPT_DIR)/macro_views.py $(foreach master,$(MACRO_MAST
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PYROAD   := openroad -python -exit -threads $(THREADS)
 export FLOW_DIR LIB_COPY_DIR SYNTH_VT MAX_ROUTING_LAYER
+# The outline's figures, for the floorplan, the power grid and the floorplan check
+OUTLINE_FIGURES   := CORE_WIDTH CORE_HEIGHT CORE_MARGIN FIFO_DATA_GAP PHY_PIN_SPAN GRID_PITCHES UTILIZATION_BAND DIE_AREA_BAND
+export $(OUTLINE_FIGURES)
 
 # Each stage appends its wall time in seconds.
 TIMED = $(FLOW_DIR)/timed.sh $(REPORT_DIR)/times.txt
@@ -65,15 +66,15 @@ $(1).sha: FORCE | $(REPORT_DIR) $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place cts route views clock-report slack-report hold-report setup-group-report check-floorplan
+.PHONY: FORCE synth floorplan pdn scan place cts groute route views clock-report slack-report hold-report setup-group-report check-floorplan
 FORCE:
 
 $(REPORT_DIR):
 	mkdir -p $@
 
 $(eval $(call stamp,$(BUILD_DIR)/1_synth,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/link.tcl $(FLOW_DIR)/synth_report.py $(MACRO_VIEWS),$(CLOCK_PERIOD_PS) $(SYNTH_VT),$(LIB_COPY_DIR)/.done $(MACRO_VIEWS)))
-$(eval $(call stamp,$(BUILD_DIR)/2_floorplan,$(BUILD_DIR)/1_synth.v $(SCRIPT_DIR)/floorplan.py $(FLOW_DIR)/tapcell.tcl,$(MACRO_HALO) $(CORE_WIDTH) $(CORE_HEIGHT),$(BUILD_DIR)/1_synth.odb))
-$(eval $(call stamp,$(BUILD_DIR)/3_pdn,$(BUILD_DIR)/2_floorplan.odb $(SCRIPT_DIR)/pdn.tcl,,$(BUILD_DIR)/2_floorplan.odb))
+$(eval $(call stamp,$(BUILD_DIR)/2_floorplan,$(BUILD_DIR)/1_synth.v $(SCRIPT_DIR)/floorplan.py $(FLOW_DIR)/tapcell.tcl,$(MACRO_HALO) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(FIFO_DATA_GAP) $(PHY_PIN_SPAN),$(BUILD_DIR)/1_synth.odb))
+$(eval $(call stamp,$(BUILD_DIR)/3_pdn,$(BUILD_DIR)/2_floorplan.odb $(SCRIPT_DIR)/pdn.tcl,$(GRID_PITCHES),$(BUILD_DIR)/2_floorplan.odb))
 $(eval $(call stamp,$(BUILD_DIR)/4_scan,$(BUILD_DIR)/3_pdn.odb $(SCRIPT_DIR)/scan_swap.py,,$(BUILD_DIR)/3_pdn.odb))
 $(eval $(call stamp,$(BUILD_DIR)/5_gpl,$(BUILD_DIR)/4_scan.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES) $(MACRO_VIEWS),$(PLACE_DENSITY),$(BUILD_DIR)/4_scan.odb))
 $(eval $(call stamp,$(BUILD_DIR)/5_stitch,$(BUILD_DIR)/5_gpl.odb $(SCRIPT_DIR)/scan_stitch.py,$(SCAN_CHAINS) $(LOCKUP_CELL),$(BUILD_DIR)/5_gpl.odb))
@@ -88,7 +89,8 @@ LAYOUT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 $(eval $(call stamp,$(BUILD_DIR)/7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS),$(BUILD_DIR)/6_dpl.odb))
-$(eval $(call stamp,$(BUILD_DIR)/8_route,$(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_cts.odb))
+$(eval $(call stamp,$(BUILD_DIR)/8_groute,$(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_cts.odb))
+$(eval $(call stamp,$(BUILD_DIR)/8_route,$(BUILD_DIR)/final_groute.odb $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/platform.tcl,$(MAX_ROUTING_LAYER),$(BUILD_DIR)/final_groute.odb))
 $(eval $(call stamp,$(FINAL_DIR)/9_views,$(FINAL_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing_model.tcl $(SCRIPT_DIR)/gds_merge.py constraints/func.sdc constraints/shift.sdc $(MACRO_VIEWS),$(CORNERS),$(FINAL_DIR)/final.odb))
 
 # =============================================================================
@@ -220,21 +222,30 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.sha
 	    $(TIMED) tap_report $(OPENROAD) $(FLOW_DIR)/tap_report.tcl > $(BUILD_DIR)/7_tap_report.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/7_tap_report.log; mv $@ $(BUILD_DIR)/7_cts_failed.odb; exit 1; }
 
-# Global route with the functional repair, the shift hold repair on the same estimate, then detailed routing.
-# The database keeps the name that sign-off reads, and the DEF feeds the GDS merge.
-route: $(BUILD_DIR)/final.odb
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.sha
+# Global route with the functional repair and the shift hold repair on the same estimate, where ideas are
+# judged; then detailed routing. The database keeps the name that sign-off reads, and the DEF feeds the GDS
+# merge.
+groute: $(BUILD_DIR)/final_groute.odb
+$(BUILD_DIR)/final_groute.odb: $(BUILD_DIR)/8_groute.sha
 	IN=$(BUILD_DIR)/7_cts.odb OUT=$(BUILD_DIR)/8_groute_func.odb SDC=$(FLOW_SDC) REPORT_DIR=$(REPORT_DIR) \
 	    $(TIMED) groute_func $(OPENROAD) $(FLOW_DIR)/route.tcl > $(BUILD_DIR)/8_groute_func.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/8_groute_func.log; exit 1; }
 	IN=$(BUILD_DIR)/8_groute_func.odb OUT=$(BUILD_DIR)/final_groute.odb SDC=constraints/shift.sdc REPORT_DIR=$(REPORT_DIR) \
 	    $(TIMED) groute_shift $(OPENROAD) $(FLOW_DIR)/route_shift.tcl > $(BUILD_DIR)/8_groute_shift.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/8_groute_shift.log; exit 1; }
+	$(PYROAD) $(SCRIPT_DIR)/region_report.py $@ $(REPORT_DIR)/8_regions.txt \
+	    > $(BUILD_DIR)/8_regions.log 2>&1 || { tail -5 $(BUILD_DIR)/8_regions.log; exit 1; }
+	{ cat $(REPORT_DIR)/8_route.txt; grep -h "GRT-0096\|^Total \|^M[1-9] " $(BUILD_DIR)/8_groute_func.log | head -12; } \
+	    > $(REPORT_DIR)/8_groute.txt
+	cat $(REPORT_DIR)/8_groute.txt $(REPORT_DIR)/8_regions.txt
+
+route: $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.sha
+	cp $(REPORT_DIR)/8_groute.txt $(REPORT_DIR)/8_route.txt
 	IN=$(BUILD_DIR)/final_groute.odb OUT=$@ DEF=$(BUILD_DIR)/final.def REPORT_DIR=$(REPORT_DIR) \
 	    ROUTE_THREADS=$(ROUTE_THREADS) \
 	    $(TIMED) route $(OPENROAD) $(FLOW_DIR)/route_detail.tcl > $(BUILD_DIR)/8_route.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/8_route.log; exit 1; }
-	grep -h "GRT-0096\|^Total \|^M[1-9] " $(BUILD_DIR)/8_groute_func.log | head -12 >> $(REPORT_DIR)/8_route.txt
 	cat $(REPORT_DIR)/8_route.txt
 
 # =============================================================================
@@ -283,6 +294,15 @@ slack-report: $(FINAL_DIR)/final.gds
 	done
 	cat $(FINAL_REPORT_DIR)/slack_func_*.txt
 
+# Slack by clock on the global-route estimate of final_groute.odb at SS, for comparing outlines at global
+# route beside the stage's congestion and region density (8_groute.txt, 8_regions.txt)
+.PHONY: groute-report
+groute-report: $(BUILD_DIR)/final_groute.odb
+	IN=$< CORNER=SS MODE=func OUT=$(REPORT_DIR)/8_groute_slack_SS.txt PARASITICS=global \
+	    $(OPENROAD) $(SCRIPT_DIR)/slack_report.tcl > $(BUILD_DIR)/8_groute_slack_SS.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/8_groute_slack_SS.log; exit 1; }
+	cat $(REPORT_DIR)/8_groute.txt $(REPORT_DIR)/8_regions.txt $(REPORT_DIR)/8_groute_slack_SS.txt
+
 # Slack by path group for one check ($(1): hold or setup), every mode and corner, then the reports together.
 # Setup by the same groups serves a re-timing of the routed block beside its hold report; setup is judged
 # by the sign-off.
@@ -325,3 +345,25 @@ clock-diagnosis:
 check-floorplan: $(BUILD_DIR)/6_dpl.odb
 	FLOORPLAN_DB=$(BUILD_DIR)/4_scan.odb PLACED_DB=$(BUILD_DIR)/6_dpl.odb SETTINGS=$(FLOW_DIR)/flow.mk \
 	    $(PYROAD) $(SCRIPT_DIR)/check_floorplan.py
+
+# The outline, macro, keep-out, pin and layer items on the floorplan with taps and grid, before placement
+.PHONY: check-floorplan-early check-floorplan-ceiling
+check-floorplan-early: $(BUILD_DIR)/3_pdn.odb
+	FLOORPLAN_DB=$(BUILD_DIR)/3_pdn.odb PLACED_DB=$(BUILD_DIR)/3_pdn.odb SCAN_CHAINS_STITCHED=0 \
+	    SETTINGS=$(FLOW_DIR)/flow.mk $(PYROAD) $(SCRIPT_DIR)/check_floorplan.py
+
+# The same check on a copy of the floorplan whose die is one site row pitch (2.16 um) wider must fail on the
+# die area, which for the compact outline lies over its 39,700 um2 ceiling.
+CEILING_DIR := $(BUILD_DIR)/ceiling
+check-floorplan-ceiling: $(BUILD_DIR)/3_pdn.odb
+	rm -rf $(CEILING_DIR) && mkdir -p $(CEILING_DIR)
+	IN=$(BUILD_DIR)/3_pdn.odb OUT=$(CEILING_DIR)/wide.odb GROW_UM=2.16 $(PYROAD) tests/cases/grow_die.py \
+	    > $(CEILING_DIR)/grow_die.log 2>&1 || { tail -5 $(CEILING_DIR)/grow_die.log; exit 1; }
+	FLOORPLAN_DB=$(CEILING_DIR)/wide.odb PLACED_DB=$(CEILING_DIR)/wide.odb SCAN_CHAINS_STITCHED=0 \
+	    SETTINGS=$(FLOW_DIR)/flow.mk $(PYROAD) $(SCRIPT_DIR)/check_floorplan.py > $(CEILING_DIR)/check.log 2>&1; \
+	    status=$$?; grep "die area\|items failed" $(CEILING_DIR)/check.log; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL  die area" $(CEILING_DIR)/check.log; then \
+	        echo "check-floorplan-ceiling: the check fails on the wider die, as it must"; \
+	    else \
+	        echo "check-floorplan-ceiling: the check did not fail on the die area of the wider die"; exit 1; \
+	    fi

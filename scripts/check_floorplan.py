@@ -8,12 +8,26 @@ import sys
 
 import odb
 
-UTILIZATION      = (54.0, 58.0)
+# The outline's figures, from flow/outline/$(OUTLINE).mk: its core and margin, its utilization band in percent,
+# its die area band in um2 and channel A's PHY pin span
+def figure(name, count):
+    words = os.environ.get(name, "").split()
+    if len(words) != count:
+        print(f"check_floorplan: {name} must hold {count} number(s), not '{os.environ.get(name, '')}'")
+        sys.exit(1)
+    return tuple(float(word) for word in words)
+
+
+(CORE_WIDTH,)    = figure("CORE_WIDTH", 1)
+(CORE_HEIGHT,)   = figure("CORE_HEIGHT", 1)
+(CORE_MARGIN,)   = figure("CORE_MARGIN", 1)
+UTILIZATION      = figure("UTILIZATION_BAND", 2)
+DIE_AREA_UM2     = figure("DIE_AREA_BAND", 2)
+PHY_PIN_SPAN_UM  = figure("PHY_PIN_SPAN", 2)
+DIE_UM           = (0.0, 0.0, CORE_WIDTH + 2 * CORE_MARGIN, CORE_HEIGHT + 2 * CORE_MARGIN)
+CORE_UM          = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + CORE_WIDTH, CORE_MARGIN + CORE_HEIGHT)
 ASPECT           = (1.8, 0.1)
-DIE_UM           = (0.0, 0.0, 285.12, 159.84)
-CORE_UM          = (2.16, 2.16, 282.96, 157.68)
 MACRO_HALO_UM    = 2.0
-PHY_PIN_SPAN_UM  = (10.0, 125.0)
 ORIENTATIONS     = {"R0", "MY"}
 SIGNAL_TOP       = "M7"
 SUPPLY_TOP       = "M9"
@@ -75,9 +89,17 @@ floorplan = load(os.environ.get("FLOORPLAN_DB"))
 if floorplan:
     block = floorplan.getChip().getBlock()
     outline_item("die", block.getDieArea(), DIE_UM)
+    die_area = block.getDieArea().dx() * block.getDieArea().dy() / 1e6
+    item("die area", DIE_AREA_UM2[0] <= die_area <= DIE_AREA_UM2[1],
+         f"{die_area:.1f} um2 (band {DIE_AREA_UM2[0]:.0f} to {DIE_AREA_UM2[1]:.0f} um2)")
     core = block.getCoreArea()
     outline_item("core", core, CORE_UM)
-    used = sum(area_um2(inst.getMaster()) for inst in block.getInsts())
+    # Flip-flops count at their scan twin's size, as in the Specification, section 8, so that a floorplan from
+    # before the scan swap gives the same figure.
+    def scan_size(master):
+        found = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master.getName())
+        return floorplan.findMaster(f"SDFHx{found[1]}_ASAP7_75t_{found[2]}") if found else master
+    used = sum(area_um2(scan_size(inst.getMaster())) for inst in block.getInsts())
     utilization = 100.0 * used / (core.dx() * core.dy() / 1e6)
     item("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
          f"{utilization:.1f}% of the core (band {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}%)")
@@ -246,7 +268,8 @@ if block:
                     if not span[0] <= x <= span[1]:
                         phy_outside.append(f"{name} at {x:.1f}")
     item("pin sides", not misplaced, "every port on its plan edge" if not misplaced else "; ".join(misplaced[:6]))
-    item("PHY pin span", not phy_outside, "channel A within 10 to 125 um, channel B mirrored"
+    item("PHY pin span", not phy_outside,
+         f"channel A within {PHY_PIN_SPAN_UM[0]:.0f} to {PHY_PIN_SPAN_UM[1]:.0f} um, channel B mirrored"
          if not phy_outside else "; ".join(phy_outside[:6]))
 
 # =============================================================================
@@ -314,7 +337,12 @@ def chain_length(bterm):
     return None
 
 
-if block:
+# Before placement the chains are not stitched yet: a run on the floorplan (SCAN_CHAINS_STITCHED=0) says so and
+# judges no chain.
+stitched = os.environ.get("SCAN_CHAINS_STITCHED", "1") != "0"
+if block and not stitched:
+    print("not run: scan chains, since the database is from before the stitch (SCAN_CHAINS_STITCHED=0)")
+if block and stitched:
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     starts = [block.findBTerm(f"scan_in[{index}]") for index in range(int(values.get("SCAN_CHAINS", 16)))]
     chains = [chain_length(bterm) if bterm else None for bterm in starts]

@@ -10,19 +10,33 @@ import sys
 import odb
 import openroad
 
-# Outline fixed at RTL freeze
-CORE_WIDTH         = 280.80
-CORE_HEIGHT        = 155.52
-CORE_MARGIN        = 2.16
+# The outline's figures, from flow/outline/$(OUTLINE).mk: the core, its margin to the die, the gap between the
+# FIFO rows and the north macros, and channel A's PHY pin span from the west die edge
+def figure(name, count=1):
+    words = os.environ.get(name, "").split()
+    if len(words) != count:
+        print(f"floorplan: {name} must hold {count} number(s), not '{os.environ.get(name, '')}'")
+        sys.exit(1)
+    values = tuple(float(word) for word in words)
+    return values if count > 1 else values[0]
+
+
+CORE_WIDTH         = figure("CORE_WIDTH")
+CORE_HEIGHT        = figure("CORE_HEIGHT")
+CORE_MARGIN        = figure("CORE_MARGIN")
+FIFO_DATA_GAP      = figure("FIFO_DATA_GAP")
+PHY_PIN_SPAN       = figure("PHY_PIN_SPAN", 2)
 
 MACRO_HALO         = 2.0
 PIN_CHANNEL        = 8.0
 DATA_CHANNEL       = 12.0
-FIFO_DATA_GAP      = 6.0
 CENTRE_GAP         = 2.0
 MOUTH_DEPTH        = 6.0
-PHY_PIN_SPAN       = (10.0, 125.0)
 TAP_DISTANCE       = 25.0
+
+if FIFO_DATA_GAP < 2 * MACRO_HALO:
+    print(f"floorplan: FIFO_DATA_GAP {FIFO_DATA_GAP} um is under the two macro halos ({2 * MACRO_HALO} um)")
+    sys.exit(1)
 
 # Stacked tag macros keep one M4 pitch apart, because the upper macro's lowest pin lies 48 nm
 # above its edge and needs the 72 nm wide-metal spacing from the lower macro's M4 obstruction.
@@ -104,7 +118,7 @@ print(f"  scan replacement growth       {scan_growth:10.1f} um2")
 print(f"  taps, estimated               {tap_area:10.1f} um2")
 print(f"  macros ({len(macros):2d})                   {macro_area:10.1f} um2")
 print(f"  placed total                  {placed_area:10.1f} um2")
-print(f"  core, fixed at RTL freeze     {core_area:10.1f} um2")
+print(f"  core, fixed for the outline   {core_area:10.1f} um2")
 print(f"  core {core_width:.3f} x {core_height:.3f} um, aspect {core_width / core_height:.2f}, "
       f"utilization {placed_area / core_area:.1%}")
 

@@ -20,15 +20,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# Strap pitches of M5 and M6, then of M7 to M9, from the outline's figures (flow/outline/*.mk)
+if {[llength $::env(GRID_PITCHES)] != 2} {
+    error "GRID_PITCHES must hold two pitches, not '$::env(GRID_PITCHES)'"
+}
+lassign $::env(GRID_PITCHES) lower_pitch upper_pitch
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $lower_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $lower_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $upper_pitch -offset 1.0
 # M8 and M9 sit above the signal layers, so their pitch is halved at no routing cost. At 21.6 um the FIFO row
 # dropped 3.33% on VDD, at 10.8 um 2.01% (trial I1 on route R3).
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch $upper_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch $upper_pitch -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

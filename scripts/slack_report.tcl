@@ -17,9 +17,19 @@ define_corners [string tolower $corner]
 foreach lib [concat [corner_libs $corner] [macro_libs $corner]] {
     read_liberty $lib
 }
-read_spef $::env(PARASITICS)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# PARASITICS=global times a global-route database on the router's estimate, with the flow's wire settings, so
+# that outlines are compared at global route; otherwise it is the extracted file of the routed block.
+if {$::env(PARASITICS) eq "global"} {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+    read_sdc constraints/$mode.sdc
+    estimate_parasitics -global_routing
+} else {
+    read_spef $::env(PARASITICS)
+    read_sdc constraints/$mode.sdc
+}
 
 proc clock_slack {clock side} {
     # By capture clock, so that a path from another domain counts where it lands

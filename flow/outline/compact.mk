@@ -1,0 +1,32 @@
+# -----------------------------------------------------------------------------
+# compact.mk : figures of the compact derivative's outline (make OUTLINE=compact)
+# -----------------------------------------------------------------------------
+
+# 65% starting utilization at an aspect of 1.8 (Specification, section 8.2). The derivative is a new
+# implementation in a build folder of its own: the route stage makes its routed database, its floorplan check
+# reads its own floorplan and placement, and none of its targets reaches release 1.1's tree or the ECO.
+
+CONFIG_NAME       := peridot_dcc_compact
+BUILD_ROOT        := build/compact
+BUILD_DIR         ?= build/compact/flow
+FINAL_DIR         ?= $(BUILD_DIR)
+ROUTED_BY         := route
+
+# Core and bands, um; the die adds CORE_MARGIN on every side
+CORE_WIDTH        := 260.928
+CORE_HEIGHT       := 144.720
+CORE_MARGIN       := 2.16
+FIFO_DATA_GAP     := 4.0
+# Channel A's PHY pins from the west die edge, channel B's mirrored from the east edge
+PHY_PIN_SPAN      := 10.0 125.0
+# Power grid strap pitches, um: M5 and M6, then M7 to M9
+GRID_PITCHES      := 5.4 10.8
+PLACE_DENSITY     ?= 0.70
+
+# Floorplan check: utilization band in percent and die area band in um2 (the limits of the outline)
+UTILIZATION_BAND  := 65 67
+DIE_AREA_BAND     := 0 39700
+
+# Threads of every stage; the derivative's runs repeat at this count, and its records were made at it
+THREADS           ?= 8
+ROUTE_THREADS     ?= 8

@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# standard.mk : figures of release 1.3's outline (make OUTLINE=standard, the default)
+# -----------------------------------------------------------------------------
+
+# The outline was fixed at RTL freeze at 56% starting utilization (Specification, section 8). Release 1.3's
+# routed database is made by the ECO on release 1.1's routed block R7 (flow/eco.mk), and its floorplan check
+# reads R7's floorplan and placement. The route stage of this outline (make route) serves as a baseline.
+
+CONFIG_NAME       := peridot_dcc
+BUILD_ROOT        := build
+BUILD_DIR         ?= build/flow
+FINAL_DIR         ?= build/eco
+ROUTED_BY         := eco
+
+# Core and bands, um; the die adds CORE_MARGIN on every side
+CORE_WIDTH        := 280.800
+CORE_HEIGHT       := 155.520
+CORE_MARGIN       := 2.16
+FIFO_DATA_GAP     := 6.0
+# Channel A's PHY pins from the west die edge, channel B's mirrored from the east edge
+PHY_PIN_SPAN      := 10.0 125.0
+# Power grid strap pitches, um: M5 and M6, then M7 to M9
+GRID_PITCHES      := 5.4 10.8
+PLACE_DENSITY     ?= 0.62
+
+# Floorplan check: utilization band in percent and die area band in um2 (the limits of the outline)
+UTILIZATION_BAND  := 54 58
+DIE_AREA_BAND     := 45550 45600
