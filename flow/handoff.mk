@@ -2,10 +2,12 @@
 # handoff.mk : hand-off set of the routed block and its read-back
 # -----------------------------------------------------------------------------
 
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_LIMITS  := signoff/$(TOP).limits.toml
+# Each outline's set, limits and sign-off report are taken by its configuration's name, so that neither set
+# overwrites or borrows from the other.
+HANDOFF_DIR     ?= build/handoff/$(CONFIG_NAME)
+HANDOFF_LIMITS  := signoff/$(CONFIG_NAME).limits.toml
 HANDOFF_PENDING := signoff/pending
-HANDOFF_SIGNOFF := build/signoff/$(TOP)/report.json
+HANDOFF_SIGNOFF := build/signoff/$(CONFIG_NAME)/report.json
 HANDOFF_HOLD    := $(FINAL_REPORT_DIR)/hold.txt
 LOWER_CORNERS   := $(shell echo $(CORNERS) | tr A-Z a-z)
 # Stand-alone constraints of each mode and corner, with the port slack tables of the block's own constraints
@@ -41,7 +43,7 @@ handoff: $(FINAL_DIR)/final.gds
 	    fi; \
 	done
 	commit=$$(git describe --always --dirty) && cd $(HANDOFF_DIR) && { \
-	    echo "# manifest.sha256 : hand-off set of $(TOP), written by make handoff (flow/handoff.mk)"; \
+	    echo "# manifest.sha256 : hand-off set of $(TOP) for $(CONFIG_NAME), written by make handoff (flow/handoff.mk)"; \
 	    echo "# from $(FINAL_DIR)/final.odb at commit $$commit"; \
 	    sha256sum $$(ls | grep -vx manifest.sha256); \
 	} > manifest.sha256

@@ -445,10 +445,16 @@ puts $report [format "%-6s %-6s %-18s %9.1f %8d %9d %7d %8.1f" $mode $corner "al
 if {$scan_line ne ""} {
     puts $report $scan_line
 }
-puts $report [format "hold buffers %d, %.1f um2 of %.1f um2 standard-cell area, %.2f%% (limit %.0f%%)" \
-                  [llength $hold_buffers] $hold_area $cell_area $share $hold_share_limit]
-if {$share > $hold_share_limit} {
-    lappend failures [format "hold buffers take %.2f%% of standard-cell area" $share]
+# The hold-buffer share is judged by the hold report alone; the setup report gives it for reading.
+if {$check eq "hold"} {
+    puts $report [format "hold buffers %d, %.1f um2 of %.1f um2 standard-cell area, %.2f%% (limit %.0f%%)" \
+                      [llength $hold_buffers] $hold_area $cell_area $share $hold_share_limit]
+    if {$share > $hold_share_limit} {
+        lappend failures [format "hold buffers take %.2f%% of standard-cell area" $share]
+    }
+} else {
+    puts $report [format "hold buffers %d, %.1f um2 of %.1f um2 standard-cell area, %.2f%% (not judged here)" \
+                      [llength $hold_buffers] $hold_area $cell_area $share]
 }
 foreach failure $failures {
     puts $report "FAIL $failure"
