@@ -9,6 +9,9 @@
 # one takes a larger drive, or moves its clock input to a nearby net of the same gated region that arrives
 # earlier. A move only changes the net that drives the cell's clock input, so every register keeps its clock gate.
 # Moves stay near the cell and each net takes few of them a round, since a new load slows every register below it.
+# A net driven by a clock gate takes no moved cell: the builder gives each gate the one branch that its drive is
+# sized for, and in the compact outline's first tree four leaf buffers moved onto the ICGx1 output of a counter
+# snapshot region over two rounds took the gate from 38.9 to 123.7 ps and its registers to 418 ps.
 
 proc late_arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -33,8 +36,9 @@ proc pin_location {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# One walk of a domain's tree from its port. Returns the nets, as dbNet -> {region taps sinks branches}, where
-# taps are {x y arrival} at the driver and at each load pin, and the movable cells. A region is the port's net or a
+# One walk of a domain's tree from its port. Returns the nets, as dbNet -> {region taps sinks branches gated},
+# where taps are {x y arrival} at the driver and at each load pin and gated tells a net driven by a clock gate,
+# and the movable cells. A region is the port's net or a
 # clock gate's output net; sinks are the late arrivals at the registers on the net itself.
 proc walk_domain {clock} {
     set nets {}
@@ -53,6 +57,7 @@ proc walk_domain {clock} {
         }
         set sinks {}
         set branches 0
+        set gated [expr {$driver ne "" && [is_clock_gate [get_cells -of_objects $driver]]}]
         foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
             set cell [get_cells -of_objects $load]
             set arrival [late_arrival $load]
@@ -83,7 +88,7 @@ proc walk_domain {clock} {
                 lappend sinks $arrival
             }
         }
-        dict set nets $db_net [list $region $taps $sinks $branches]
+        dict set nets $db_net [list $region $taps $sinks $branches $gated]
     }
     return [list $nets $units $parents]
 }
@@ -181,9 +186,9 @@ proc balance_round {clock kind settings report} {
         set best ""
         set best_score [expr {$damping * abs($error) - 0.5 * $threshold}]
         dict for {net info} $nets {
-            lassign $info region taps - branches
-            if {![llength $taps] || !$branches || $region ne [dict get $unit region] || $net eq [dict get $unit in] \
-                    || $net eq [dict get $unit out]} {
+            lassign $info region taps - branches gated
+            if {![llength $taps] || !$branches || $gated || $region ne [dict get $unit region] \
+                    || $net eq [dict get $unit in] || $net eq [dict get $unit out]} {
                 continue
             }
             if {[dict exists $taken $net] && [dict get $taken $net] >= $net_loads} {
