@@ -222,6 +222,28 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.sha
 	    $(TIMED) tap_report $(OPENROAD) $(FLOW_DIR)/tap_report.tcl > $(BUILD_DIR)/7_tap_report.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/7_tap_report.log; mv $@ $(BUILD_DIR)/7_cts_failed.odb; exit 1; }
 
+# The tap report on a copy of a tree database whose first macro tap's leaf buffer is a delay cell must fail on
+# that pin alone, with the 32 pins counted once.
+TAP_CHECK_DB  ?= $(BUILD_DIR)/7_cts.odb
+TAP_CHECK_DIR := $(BUILD_DIR)/tap_check
+.PHONY: tap-report-check
+tap-report-check: | $(LIB_COPY_DIR)/.done $(MACRO_VIEWS)
+	test -f $(TAP_CHECK_DB) || { echo "tap-report-check: no tree database $(TAP_CHECK_DB)"; exit 1; }
+	rm -rf $(TAP_CHECK_DIR) && mkdir -p $(TAP_CHECK_DIR)
+	IN=$(TAP_CHECK_DB) OUT=$(TAP_CHECK_DIR)/bad_tap.odb $(OPENROAD) tests/cases/bad_tap.tcl > $(TAP_CHECK_DIR)/bad_tap.log 2>&1 \
+	    || { tail -5 $(TAP_CHECK_DIR)/bad_tap.log; exit 1; }
+	grep "^bad tap" $(TAP_CHECK_DIR)/bad_tap.log
+	IN=$(TAP_CHECK_DIR)/bad_tap.odb SDC=constraints/func.sdc REPORT_DIR=$(TAP_CHECK_DIR) \
+	    $(OPENROAD) $(FLOW_DIR)/tap_report.tcl > $(TAP_CHECK_DIR)/tap_report.log 2>&1; \
+	    status=$$?; pin=$$(sed -n 's/^bad tap: .*, which drives \(.*\), is now .*/\1/p' $(TAP_CHECK_DIR)/bad_tap.log); \
+	    grep "^FAIL\|^macro taps" $(TAP_CHECK_DIR)/7_macro_taps.txt; \
+	    if [ $$status -ne 0 ] && [ -n "$$pin" ] && [ "$$(grep -c '^FAIL' $(TAP_CHECK_DIR)/7_macro_taps.txt)" = 1 ] \
+	            && grep -q "^FAIL $$pin " $(TAP_CHECK_DIR)/7_macro_taps.txt; then \
+	        echo "tap-report-check: the report fails on the bad tap alone, as it must"; \
+	    else \
+	        echo "tap-report-check: the report did not fail on the bad tap alone"; exit 1; \
+	    fi
+
 # Global route with the functional repair and the shift hold repair on the same estimate, where ideas are
 # judged; then detailed routing. The database keeps the name that sign-off reads, and the DEF feeds the GDS
 # merge.
