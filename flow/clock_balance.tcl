@@ -176,6 +176,13 @@ proc balance_round {clock kind settings report} {
             }
         }
         lassign [dict get $unit location] unit_x unit_y
+        # A delay cell goes in only where the unit is early by at least delay_error, the cell's delay on the
+        # tree, so that it never ends later than it was early. With every early unit delayed, the compact
+        # outline's counter snapshot gates took two cells of 20 to 36 ps for an error of -16 ps and ended 59 ps
+        # late, and the mean, which is the target, rose with each round (trials on its tree database).
+        if {$error < 0 && abs($error) < $delay_error} {
+            continue
+        }
         if {$error < 0} {
             lappend inserts [list [dict get $unit pin] [expr {double($unit_x) / $dbu}] [expr {double($unit_y) / $dbu}]]
             continue

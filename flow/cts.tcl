@@ -53,7 +53,11 @@ set leaf_sizes             [lmap drive {2 3 4 5 6f 8 12f} {format BUFx%s_ASAP7_7
 # resized instead. The wire cost is a rough slow-corner figure for choosing between taps at different distances,
 # and a net takes at most net_loads new loads a round, so that its own delay stays near the estimate.
 set balance_rounds         [expr {[info exists ::env(CLOCK_BALANCE_ROUNDS)] && $::env(CLOCK_BALANCE_ROUNDS) ne "" ? $::env(CLOCK_BALANCE_ROUNDS) : 4}]
-set balance_settings       {threshold 8.0 resize_below 14.0 damping 0.7 reach_um 30.0 wire_ps_per_um 0.12 net_loads 2 delay_cell BUFx2_ASAP7_75t_SL parasitics placement}
+# An early unit takes a delay cell only when it is early by delay_error or more (0 in release 1.3's outline, the
+# delay of one cell on the compact outline's tree; flow/outline/*.mk).
+set balance_delay_error    [expr {[info exists ::env(CLOCK_BALANCE_DELAY_ERROR)] && $::env(CLOCK_BALANCE_DELAY_ERROR) ne "" ? $::env(CLOCK_BALANCE_DELAY_ERROR) : 0.0}]
+set balance_settings       [list threshold 8.0 resize_below 14.0 damping 0.7 reach_um 30.0 wire_ps_per_um 0.12 net_loads 2 \
+                                delay_cell BUFx2_ASAP7_75t_SL parasitics placement delay_error $balance_delay_error]
 # Clock gates are cloned by region above these registers or this span of registers, so that no gated subtree
 # crosses a macro (flow/clock_gates.tcl).
 set gate_region_sinks      [expr {[info exists ::env(GATE_REGION_SINKS)] ? $::env(GATE_REGION_SINKS) : 64}]

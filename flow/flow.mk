@@ -17,8 +17,10 @@ LIB_COPY_DIR      := $(BUILD_DIR)/lib
 THREADS           ?= 4
 ROUTE_THREADS     ?= 8
 SETUP_REPAIR_ITERATIONS ?=
-# Rounds of register tree balancing after the tree is built (flow/cts.tcl)
+# Rounds of register tree balancing after the tree is built, and the least error in ps for which an early
+# unit takes a delay cell (flow/cts.tcl; the outline may set it)
 CLOCK_BALANCE_ROUNDS ?= 4
+CLOCK_BALANCE_DELAY_ERROR ?= 0.0
 
 CLOCK_PERIOD_PS   := 941
 SYNTH_VT          ?= LVT RVT SLVT
@@ -88,7 +90,7 @@ LAYOUT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                      $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-$(eval $(call stamp,$(BUILD_DIR)/7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS),$(BUILD_DIR)/6_dpl.odb))
+$(eval $(call stamp,$(BUILD_DIR)/7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_BALANCE_DELAY_ERROR),$(BUILD_DIR)/6_dpl.odb))
 $(eval $(call stamp,$(BUILD_DIR)/8_groute,$(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_cts.odb))
 $(eval $(call stamp,$(BUILD_DIR)/8_route,$(BUILD_DIR)/final_groute.odb $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/platform.tcl,$(MAX_ROUTING_LAYER),$(BUILD_DIR)/final_groute.odb))
 $(eval $(call stamp,$(FINAL_DIR)/9_views,$(FINAL_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing_model.tcl $(SCRIPT_DIR)/gds_merge.py constraints/func.sdc constraints/shift.sdc $(MACRO_VIEWS),$(CORNERS),$(FINAL_DIR)/final.odb))
@@ -209,6 +211,7 @@ cts: $(BUILD_DIR)/7_cts.odb
 $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.sha
 	IN=$(BUILD_DIR)/6_dpl.odb OUT=$(BUILD_DIR)/7_cts_func.odb SDC=$(FLOW_SDC) REPORT_DIR=$(REPORT_DIR) \
 	    SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS) CLOCK_BALANCE_ROUNDS=$(CLOCK_BALANCE_ROUNDS) \
+	    CLOCK_BALANCE_DELAY_ERROR=$(CLOCK_BALANCE_DELAY_ERROR) \
 	    $(TIMED) cts $(OPENROAD) $(FLOW_DIR)/cts.tcl > $(BUILD_DIR)/7_cts.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/7_cts.log; exit 1; }
 	IN=$(BUILD_DIR)/7_cts_func.odb OUT=$@ SDC=constraints/shift.sdc REPORT_DIR=$(REPORT_DIR) \

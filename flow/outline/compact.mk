@@ -30,3 +30,8 @@ DIE_AREA_BAND     := 0 39700
 # Threads of every stage; the derivative's runs repeat at this count, and its records were made at it
 THREADS           ?= 8
 ROUTE_THREADS     ?= 8
+
+# Tree balancing delays an early clock gate or leaf buffer only when it is early by 28 ps or more, about one
+# BUFx2 delay cell on this tree (20 to 36 ps); with every early unit delayed, core_clk's registers ended at
+# 279.2 to 376.4 ps, and with this setting at 285.4 to 359.8 ps (trials on the first tree, flow/cts.tcl)
+CLOCK_BALANCE_DELAY_ERROR := 28.0
