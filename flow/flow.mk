@@ -68,7 +68,7 @@ $(1).sha: FORCE | $(REPORT_DIR) $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place cts groute route views clock-report slack-report hold-report setup-group-report check-floorplan
+.PHONY: FORCE synth floorplan pdn scan place cts taps groute route views clock-report slack-report hold-report setup-group-report check-floorplan
 FORCE:
 
 $(REPORT_DIR):
@@ -91,7 +91,7 @@ LAYOUT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 $(eval $(call stamp,$(BUILD_DIR)/7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_BALANCE_DELAY_ERROR),$(BUILD_DIR)/6_dpl.odb))
-$(eval $(call stamp,$(BUILD_DIR)/8_groute,$(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_cts.odb))
+$(eval $(call stamp,$(BUILD_DIR)/8_groute,$(BUILD_DIR)/7_taps.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_taps.odb))
 $(eval $(call stamp,$(BUILD_DIR)/8_route,$(BUILD_DIR)/final_groute.odb $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/platform.tcl,$(MAX_ROUTING_LAYER),$(BUILD_DIR)/final_groute.odb))
 $(eval $(call stamp,$(FINAL_DIR)/9_views,$(FINAL_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing_model.tcl $(SCRIPT_DIR)/gds_merge.py constraints/func.sdc constraints/shift.sdc $(MACRO_VIEWS),$(CORNERS),$(FINAL_DIR)/final.odb))
 
@@ -217,13 +217,24 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.sha
 	IN=$(BUILD_DIR)/7_cts_func.odb OUT=$@ SDC=constraints/shift.sdc REPORT_DIR=$(REPORT_DIR) \
 	    $(TIMED) hold_shift $(OPENROAD) $(FLOW_DIR)/hold_shift.tcl > $(BUILD_DIR)/7_hold_shift.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/7_hold_shift.log; exit 1; }
+
+# The repairs of the tree stage move the launching registers' arrival, so each macro tap outside its advance
+# limits, or within the guard of one, steps its leaf buffer's drive size (flow/macro_tap_trim.tcl); then the
+# tap report judges every tap, and the slack by clock is reported.
+$(eval $(call stamp,$(BUILD_DIR)/7_taps,$(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/macro_tap_trim.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),,$(BUILD_DIR)/7_cts.odb))
+taps: $(BUILD_DIR)/7_taps.odb
+$(BUILD_DIR)/7_taps.odb: $(BUILD_DIR)/7_taps.sha
+	IN=$(BUILD_DIR)/7_cts.odb OUT=$@ SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
+	    $(TIMED) tap_trim $(OPENROAD) $(FLOW_DIR)/macro_tap_trim.tcl > $(BUILD_DIR)/7_tap_trim.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/7_tap_trim.log; rm -f $@; exit 1; }
+	cat $(REPORT_DIR)/7_macro_tap_trim.txt
 	for mode in $(MODES); do \
 	    IN=$@ SDC=constraints/$$mode.sdc MODE=$$mode STAGE=7 REPORT_DIR=$(REPORT_DIR) CLOCK_TREE_BUILT=1 \
 	        $(TIMED) report_$$mode $(OPENROAD) $(FLOW_DIR)/report_mode.tcl > $(BUILD_DIR)/7_report_$$mode.log 2>&1 || exit 1; \
 	done
 	IN=$@ SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
 	    $(TIMED) tap_report $(OPENROAD) $(FLOW_DIR)/tap_report.tcl > $(BUILD_DIR)/7_tap_report.log 2>&1 \
-	    || { tail -5 $(BUILD_DIR)/7_tap_report.log; mv $@ $(BUILD_DIR)/7_cts_failed.odb; exit 1; }
+	    || { tail -5 $(BUILD_DIR)/7_tap_report.log; mv $@ $(BUILD_DIR)/7_taps_failed.odb; exit 1; }
 
 # The tap report on a copy of a tree database whose first macro tap's leaf buffer is a delay cell must fail on
 # that pin alone, with the 32 pins counted once.
@@ -252,7 +263,7 @@ tap-report-check: | $(LIB_COPY_DIR)/.done $(MACRO_VIEWS)
 # merge.
 groute: $(BUILD_DIR)/final_groute.odb
 $(BUILD_DIR)/final_groute.odb: $(BUILD_DIR)/8_groute.sha
-	IN=$(BUILD_DIR)/7_cts.odb OUT=$(BUILD_DIR)/8_groute_func.odb SDC=$(FLOW_SDC) REPORT_DIR=$(REPORT_DIR) \
+	IN=$(BUILD_DIR)/7_taps.odb OUT=$(BUILD_DIR)/8_groute_func.odb SDC=$(FLOW_SDC) REPORT_DIR=$(REPORT_DIR) \
 	    $(TIMED) groute_func $(OPENROAD) $(FLOW_DIR)/route.tcl > $(BUILD_DIR)/8_groute_func.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/8_groute_func.log; exit 1; }
 	IN=$(BUILD_DIR)/8_groute_func.odb OUT=$(BUILD_DIR)/final_groute.odb SDC=constraints/shift.sdc REPORT_DIR=$(REPORT_DIR) \
