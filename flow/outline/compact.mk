@@ -27,9 +27,10 @@ PLACE_DENSITY     ?= 0.70
 UTILIZATION_BAND  := 65 67
 DIE_AREA_BAND     := 0 39700
 
-# Threads of every stage; the derivative's runs repeat at this count, and its records were made at it
+# Threads of every stage and of detailed routing; the derivative's runs repeat at these counts, and its
+# records were made at them
 THREADS           ?= 8
-ROUTE_THREADS     ?= 8
+ROUTE_THREADS     ?= 12
 
 # Tree balancing delays an early clock gate or leaf buffer only when it is early by 28 ps or more, about one
 # BUFx2 delay cell on this tree (20 to 36 ps); with every early unit delayed, core_clk's registers ended at
