@@ -143,4 +143,12 @@ layout-picture: $(FINAL_DIR)/final.gds
 # =============================================================================
 
 ci: model-test vectors-check patch-test macro-view-check macro-view-check-unscaled function place check-floorplan early \
-    cell-share
+    cell-share compact-floorplan
+
+# The compact derivative only to its floorplan with taps and grid, from the same RTL and synthesis: the floorplan
+# check's outline, macro, keep-out, pin and layer items, the check seen to fail on a die over the ceiling, and
+# the sign-off's early checks on that database. The derivative is placed by its own targets.
+.PHONY: compact-floorplan
+compact-floorplan:
+	$(MAKE) --no-print-directory OUTLINE=compact check-floorplan-early check-floorplan-ceiling early-floorplan
+	cmp build/compact/flow/1_synth.v $(BUILD_DIR)/1_synth.v || { echo "compact-floorplan: the two outlines' netlists differ"; exit 1; }
