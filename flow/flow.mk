@@ -91,7 +91,8 @@ LAYOUT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 $(eval $(call stamp,$(BUILD_DIR)/7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_BALANCE_DELAY_ERROR),$(BUILD_DIR)/6_dpl.odb))
-$(eval $(call stamp,$(BUILD_DIR)/8_groute,$(BUILD_DIR)/7_taps.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_taps.odb))
+$(eval $(call stamp,$(BUILD_DIR)/8_groute,$(BUILD_DIR)/7_taps.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_taps.odb))
+$(eval $(call stamp,$(BUILD_DIR)/8_groute_shift,$(BUILD_DIR)/8_groute_func.odb $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/8_groute_func.odb))
 $(eval $(call stamp,$(BUILD_DIR)/8_route,$(BUILD_DIR)/final_groute.odb $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/platform.tcl,$(MAX_ROUTING_LAYER),$(BUILD_DIR)/final_groute.odb))
 $(eval $(call stamp,$(FINAL_DIR)/9_views,$(FINAL_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing_model.tcl $(SCRIPT_DIR)/gds_merge.py constraints/func.sdc constraints/shift.sdc $(MACRO_VIEWS),$(CORNERS),$(FINAL_DIR)/final.odb))
 
@@ -262,10 +263,15 @@ tap-report-check: | $(LIB_COPY_DIR)/.done $(MACRO_VIEWS)
 # judged; then detailed routing. The database keeps the name that sign-off reads, and the DEF feeds the GDS
 # merge.
 groute: $(BUILD_DIR)/final_groute.odb
-$(BUILD_DIR)/final_groute.odb: $(BUILD_DIR)/8_groute.sha
-	IN=$(BUILD_DIR)/7_taps.odb OUT=$(BUILD_DIR)/8_groute_func.odb SDC=$(FLOW_SDC) REPORT_DIR=$(REPORT_DIR) \
+$(BUILD_DIR)/8_groute_func.odb: $(BUILD_DIR)/8_groute.sha
+	IN=$(BUILD_DIR)/7_taps.odb OUT=$@ SDC=$(FLOW_SDC) REPORT_DIR=$(REPORT_DIR) \
 	    $(TIMED) groute_func $(OPENROAD) $(FLOW_DIR)/route.tcl > $(BUILD_DIR)/8_groute_func.log 2>&1 \
-	    || { tail -5 $(BUILD_DIR)/8_groute_func.log; exit 1; }
+	    || { rm -f $@; tail -5 $(BUILD_DIR)/8_groute_func.log; exit 1; }
+	cp $(REPORT_DIR)/8_route.txt $(REPORT_DIR)/8_groute_func.txt
+
+# The shift session is a step of its own, so that a change to it leaves the functional session standing.
+$(BUILD_DIR)/final_groute.odb: $(BUILD_DIR)/8_groute_shift.sha
+	cp $(REPORT_DIR)/8_groute_func.txt $(REPORT_DIR)/8_route.txt
 	IN=$(BUILD_DIR)/8_groute_func.odb OUT=$(BUILD_DIR)/final_groute.odb SDC=constraints/shift.sdc REPORT_DIR=$(REPORT_DIR) \
 	    $(TIMED) groute_shift $(OPENROAD) $(FLOW_DIR)/route_shift.tcl > $(BUILD_DIR)/8_groute_shift.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/8_groute_shift.log; exit 1; }

@@ -33,6 +33,26 @@ foreach round {1 2} {
                            %d slew and %d capacitance violations" $round [sta::time_sta_ui [sta::worst_slack_cmd min]] \
                        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# This session routes afresh and its hold buffers load nets again, so nets can leave it past the slew limit
+# that the functional session had met: in the compact outline 25 pins, up to 399 ps against 320 ps, on clock
+# gate enables and high-fanout data nets. Up to two rounds of design repair with the functional session's
+# slew margin mend them, each followed by hold repair, as in the functional session.
+set extra_round 0
+while {([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]) && $extra_round < 2} {
+    incr extra_round
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin_percent -verbose
+    repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/8_congestion_shift_repair.rpt
+    estimate_parasitics -global_routing
+    puts $summary [format "after shift design repair round %d: worst hold slack %.1f ps (with the macros' extra hold\
+                           margin), %d slew and %d capacitance violations" $extra_round \
+                       [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+                       [sta::max_capacitance_violation_count]]
+    flush $summary
+}
 close $summary
 
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
