@@ -31,9 +31,10 @@ CALIBRATION_CORNERS     := SS FF
 # =============================================================================
 
 # Release 1.1's tree is extracted from its commit into a folder of its own and built there by its own
-# Makefile, at its own thread counts, up to the views of its routed block R7. The outline's figures, which this
-# flow exports, are taken out of its environment, since its floorplan stamp hashes CORE_WIDTH and CORE_HEIGHT. Its content stamps decide
-# what it rebuilds, and a tree that no longer matches the commit is extracted again.
+# Makefile, at its own thread counts, up to the views of its routed block R7. Its content stamps decide what
+# it rebuilds, and a tree that no longer matches the commit is extracted again. The outline's figures, which
+# this flow exports, are taken out of its environment, since its floorplan stamp hashes CORE_WIDTH and
+# CORE_HEIGHT.
 RELEASE_1_1_SUMS := $(RELEASE_1_1_DIR).$(RELEASE_1_1_COMMIT).sha256
 
 release-1.1:
