@@ -331,6 +331,54 @@ standard cells, scan growth, taps and macros came to 24,566 um2, divided by
 the starting utilization of 56% and shaped at 1.8:1 on the row and track
 grids. At the floorplan the frozen core holds 24,610 um2, which is 56.4%.
 
+8.1 Compact derivative
+----------------------
+
+Release 1.4 adds a compact derivative: the same RTL and synthesized
+netlist in a smaller outline, beside release 1.3's, which stays as it is.
+Its starting utilization is 65%, counted as above, at an aspect of about
+1.8:1 with the long side south. Its die may not exceed 39,700 um2, so at
+the floorplan its utilization must lie between 65% and 67% and its die
+area at most 39,700 um2. ``make OUTLINE=compact`` builds it; its figures
+stand in ``flow/outline/compact.mk``, and release 1.3's in
+``flow/outline/standard.mk``.
+
+The outline is derived from the synthesized netlist on two grids. Rows are
+0.27 um high, and the macros' origins lie on the 0.048 um M4 track grid in
+y, so the core's height is a multiple of 2.16 um, as the margin is. Widths
+lie on the 0.432 um grid of the macros' x origins, which is 8 sites.
+
+==================================  ============  =====================================
+Item                                Value         Source
+==================================  ============  =====================================
+Standard cells, synthesized         8,261.4 um2   the netlist
+Scan growth                         1,105.7 um2   each DFFHQN against its SDFH twin
+Taps, estimated                     194.4 um2     a row's ends and one every 25 um
+Macros                              14,981.1 um2  22 macros
+Content                             24,542.7 um2  sum
+Core at 65%                         37,758 um2    content / 0.65
+Height                              144.72 um     sqrt(37,758 / 1.8) = 144.8, at
+                                                  67 x 2.16 um
+Width                               260.928 um    37,758 / 144.72 = 260.9, at
+                                                  604 x 0.432 um
+Die                                 265.248 x     core and two 2.16 um margins,
+                                    149.040 um    39,532.6 um2
+==================================  ============  =====================================
+
+The derivative's first floorplan fixed this outline. Its tap cells came to
+8,582 (250.2 um2 with the end caps beside the macros' halos), its content
+to 24,598.6 um2 and its utilization to 65.1%. The die is 13.3% smaller than
+release 1.3's 45,574 um2, and the core has 536 rows.
+
+The power grid keeps its layers, widths and pitches (5.4 um on M5 and M6,
+10.8 um on M7 to M9). Release 1.3's grid dropped 2.01% on VDD and 1.62% on
+VSS. The compact core carries the same cells and macros in 13.5% less core
+area, so each strap carries about 1.16 times the current, and the drop on
+the same mesh is estimated at about 2.3% and 1.9%. That is under the 3%
+limit, so the same pitches stand. The sign-off's drop check measures the
+figure, and the power behind it rests on the macros' typical view, so it is
+an estimate.
+
 9. Floorplan
 ============
 
@@ -362,6 +410,60 @@ channel in the first routing run, between two fixed shapes that no route
 could move. Every macro origin lies on
 the M4 track grid in y, so that each signal pin is centred on a track in
 both orientations.
+
+9.1 Compact floorplan
+---------------------
+
+The derivative keeps the topology and data flow above: channel A west and
+channel B mirrored east, data and tag macros flush north, the FIFO rows
+under the centre, channel logic in the south band and beside the FIFO
+rows, trace merge and counters at the centre north. Its bands were derived
+again from release 1.3's placement and routed database by region
+(``scripts/region_report.py`` on R7's placement and routed block, fill
+and decap cells left out) and from its global route, which had no
+overflow and peaked at 32.5% on M2 (R7).
+
+================  ===========  ===========  =====================================
+Region            R7 placed    R7 routed    Compact figure and reason
+================  ===========  ===========  =====================================
+South band        45.0%        51.2%        26.7 um high. It was the densest
+                                            band; the FIFO row moves 2 um north
+                                            to give it 524 um2 more
+Data to FIFO gap  25.9%        31.8%        4 um, the two macro halos, from
+                                            6 um: the least used band after the
+                                            pin channels
+FIFO band         37.1%        44.8%        28 um FIFO row at y = 30.864 um,
+                                            under the centre as before, 2 um
+                                            each side of the centre line
+Centre north      41.7%        46.9%        46.4 um wide, from 66.3 um. The
+                                            19.9 um of width lost falls here,
+                                            since the macro columns and the
+                                            channels keep their widths
+Compare channels  35.0%        40.3%        12 um, unchanged: they hold the
+                                            hold buffers beside the 256-bit
+                                            buses
+Tag pin channels  7.6%         7.8%         8 um, unchanged: they carry the tag
+                                            macros' pins
+Core              40.1%        46.1%        standard cells over the free area
+================  ===========  ===========  =====================================
+
+The standard cells of R7's placement fill 40.1% of the free area, which
+is the core outside the macros and their halos, and the compact core
+leaves 18,293 um2 of free area, so they fill about 54% there (54.2% in
+run P8). Release
+1.3 placed at a target density of 0.62. The derivative places at 0.70,
+since the placer's own count with its padding gives a least feasible
+density of 0.69 in the compact core. At the derivative's placement (run
+P8) the south band, FIFO band, centre north and compare channels came to
+55.5%, 57.0%, 53.1% and 51.5%, and the tag pin channels to 43.9%, so the
+placer spreads the logic over every region of the smaller core.
+
+PHY pins keep their span and pitch: channel A from 10 to 125 um of the
+west die edge, and channel B mirrored from the east edge, at 140.248 to
+255.248 um of the 265.248 um die. PHY B's group therefore moves 19.872 um
+west against release 1.3, with the east edge; the Integration Guide gives
+both outlines' pin positions. The trace, ring and scan groups keep their
+shares of the edges.
 
 10. Clock trees, scan and power
 ===============================
