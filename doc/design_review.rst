@@ -524,3 +524,96 @@ state and what covers it.
        and the re-timing is by the hold report's groups, crossings and
        scan inputs included.
      - Runs V1 and A1 (Peridot-DCC Runs, section 2.51).
+
+6. Release 1.4 review
+=====================
+
+The plan for release 1.4, a compact derivative of the same RTL in an
+outline at 65% starting utilization beside release 1.3, was reviewed
+before the work began, against the floorplan script, the make files, the
+hand-off rules, CI and the runs records. Each finding below gives its
+case, its state and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - State
+     - Covered by
+   * - X1
+     - The views stage read the only routed database that a rule made,
+       the ECO's on R7, so with the build folder pointed at the
+       derivative the route rule and the ECO rule would name the same
+       file, and the derivative's views would write release 1.3's
+       layout; the floorplan check of the routed block read R7's
+       databases for either outline.
+     - serious
+     - Fixed. ``OUTLINE`` selects ``flow/outline/standard.mk`` or
+       ``compact.mk``, and each names the rule that makes its routed
+       database (``ROUTED_BY``): the ECO for release 1.3, whose rules
+       are included for that outline alone, and the route stage for the
+       derivative, in ``build/compact``. The derivative's floorplan check
+       reads its own floorplan and placement.
+     - Run S16, ``make OUTLINE=compact signoff``: its log runs no ECO,
+       patch or release 1.1 rule, and its die area is 39,532.6 um2; not
+       yet run from a clean checkout (Peridot-DCC Runs, section 2.57).
+   * - X2
+     - The hand-off rule emptied ``build/handoff`` and took the limits
+       file and the sign-off report by the block's name, so writing the
+       derivative's set would delete release 1.3's and ship release
+       1.3's limits and verdict.
+     - serious
+     - Fixed. The set's folder, limits file and sign-off report are
+       taken by the configuration's name: ``build/handoff/peridot_dcc``
+       and ``build/handoff/peridot_dcc_compact``.
+     - Runs D7 and D8: the derivative's set and then release 1.3's, each
+       read back, and the derivative's read back again after release
+       1.3's was written.
+   * - X3
+     - CI with a second synthesis to placement would run about 33
+       minutes against its 20-minute aim.
+     - serious
+     - Fixed. CI takes the derivative only to its floorplan with taps and
+       grid (``make compact-floorplan``): the floorplan check's outline,
+       macro, keep-out, pin and layer items, the check on a die over the
+       ceiling, ``signoff run --early`` on that database, and the two
+       outlines' netlists compared.
+     - ``.ci/run`` on a clean clone, with the derivative's floorplan: 13
+       min 13 s at db21925 (run CI2), and 20 min 48 s at a0c5921 on a
+       machine loaded by two other runs (run CI1).
+   * - X4
+     - A 64 to 66% utilization band admits a die over the 39,700 um2
+       ceiling (a core of 261.792 x 146.88 um gives 64.05% and a die of
+       40,236 um2), and ``--early`` judges no goals.
+     - minor
+     - Fixed. The derivative's band is 65 to 67%, and the floorplan check
+       also holds the die area to the outline's band, at most 39,700 um2
+       for the derivative. Its outline is 265.248 x 149.040 um (39,532.6
+       um2) at 65.1%.
+     - ``make check-floorplan-ceiling``: the check on a copy of the
+       derivative's floorplan 2.16 um wider fails on the die area,
+       39,854.5 um2 (run F1).
+   * - X5
+     - R7, the only full implementation at global route, was built by the
+       1.1 flow with the typical macro view and lacks the 1.2 patch
+       paths, so it is no baseline for the derivative's ideas.
+     - minor
+     - Fixed, by a run by hand. Release 1.3's outline was taken through
+       the current flow to global route and recorded beside the
+       derivative, with the tree stage's own stop on the macro taps
+       printed instead, since the stage stops there in that outline
+       (run T15), and then the taps stage.
+     - Runs G3 and G5 in one table (Peridot-DCC Runs, section 2.56).
+   * - X6
+     - Channel B's PHY pins lie 160.12 to 275.12 um in release 1.3 and
+       about 19 um further west in the derivative, so a PHY placed for
+       release 1.3 would miss them.
+     - minor
+     - Fixed. The Specification, section 9.1, states that PHY B moves
+       with the east edge, and the Integration Guide, section 5, gives
+       both groups' positions for each outline.
+     - The pin groups read from the derivative's hand-off abstract (run
+       D7, ``scripts/handoff/pin_spans.py``).
