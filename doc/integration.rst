@@ -10,18 +10,28 @@ Peridot-DCC Integration Guide
 ========
 
 ``peridot_dcc`` is one hardened block in ASAP7, placed four times on the
-protocol analyzer ASIC, once per probed GDDR6 device. The die is
-285.12 um x 159.84 um with the PHY pins on the south edge, and it contains
-22 SRAM macros of the platform. The ports and their behaviour are given in
-the Peridot-DCC Interface Specification, section 2. The block is signed
-off in release 1.1, and release 1.2 misses one goal of its own (section
-8).
+protocol analyzer ASIC, once per probed GDDR6 device. It contains 22 SRAM
+macros of the platform, with the PHY pins on the south edge. The ports and
+their behaviour are given in the Peridot-DCC Interface Specification,
+section 2. Two implementations of the same netlist are delivered: release
+1.3, whose die is 285.12 um x 159.84 um, and the compact derivative of
+release 1.4, whose die is 265.248 um x 149.040 um (section 11). Each has
+its own hand-off set, and the ports, the function and the timing
+constraints are the same in both.
 
 2. Deliverables
 ===============
 
 ``make handoff`` collects the views of the routed block into
-``build/handoff`` and reads them back (section 7). The set is listed below.
+``build/handoff/peridot_dcc`` and reads them back (section 7), and
+``make OUTLINE=compact handoff`` does the same for the compact derivative
+of release 1.4 into ``build/handoff/peridot_dcc_compact``. Each set takes
+its limits file and sign-off report by its configuration's name, so
+neither set overwrites or borrows from the other, and the two are read
+back one after the other. The set of release 1.3 is listed below; the
+derivative's holds the same files, with
+``peridot_dcc_compact.limits.toml`` in place of ``peridot_dcc.limits.toml``.
+Both sets name the block ``peridot_dcc``.
 
 =========================  ==================================================  ====================================
 File                       Content                                             Generator
@@ -213,20 +223,34 @@ ring group holds ``ring_clk`` and ``ring_rst_n``, and the scan group holds
 ``scan_en`` and ``test_mode``. The spans are measured along the edge from
 the south-west corner, and the abstract gives each pin's exact rectangle.
 
-============================  ======  =====  ==================
-Interface                     Edge    Layer  Span (um)
-============================  ======  =====  ==================
-Channel A PHY                 south   M5     10 to 125 in x
-Channel B PHY                 south   M5     160 to 275 in x
-Trace stream and core clock   north   M5     107 to 178 in x
-Register ring                 west    M4     50 to 94 in y
-Scan and test                 east    M4     34 to 125 in y
-============================  ======  =====  ==================
+Both outlines are given below, read from each hand-off abstract by
+``scripts/handoff/pin_spans.py`` (runs D6 and D7), as the centres of the
+first and last pins of each group.
 
-Each PHY group has its clock and reset at its centre (``cha_clk`` at
-x = 67.4 um, ``chb_clk`` at x = 217.8 um), and channel B's group mirrors
-channel A's. ``core_clk`` sits in the middle of the trace group. The scan
-ports alternate ``scan_in`` and ``scan_out`` chain by chain.
+============================  ======  =====  ===================  ===================
+Interface                     Edge    Layer  Release 1.3 (um)     Compact (um)
+============================  ======  =====  ===================  ===================
+Channel A PHY                 south   M5     10.140 to 124.860    10.140 to 124.860
+                                             in x                 in x
+Channel B PHY                 south   M5     160.284 to 274.956   140.412 to 255.084
+                                             in x                 in x
+Trace stream and core clock   north   M5     107.196 to 177.948   99.708 to 165.516
+                                             in x                 in x
+Register ring                 west    M4     49.980 to 94.284     46.668 to 87.900
+                                             in y                 in y
+Scan and test                 east    M4     34.620 to 125.196    32.364 to 116.652
+                                             in y                 in y
+============================  ======  =====  ===================  ===================
+
+Each PHY group has its clock and reset at its centre, and channel B's
+group mirrors channel A's from the east die edge. ``cha_clk`` lies at
+x = 67.356 um in both outlines, and ``chb_clk`` at x = 217.788 um in
+release 1.3 and 197.916 um in the derivative: PHY B's pins move 19.872
+um towards channel A with the east edge, so a PHY placed for release
+1.3 does not meet the derivative's channel B. ``core_clk`` sits in the
+middle of the trace group (x = 142.284 and 132.396 um), and ``ring_clk``
+in the ring group (y = 70.956 and 66.204 um). The scan ports alternate
+``scan_in`` and ``scan_out`` chain by chain.
 
 6. Power
 ========
@@ -299,13 +323,16 @@ of the block's own constraints for the read-back.
        block's own constraints give on the routed database at that corner
      - ``sta`` with ``scripts/handoff/sdc_check.tcl``
 
-``make handoff-check`` reruns the four checks on ``build/handoff`` without
+``make handoff-check`` reruns the four checks on ``build/handoff/peridot_dcc``
+(``OUTLINE=compact``: ``build/handoff/peridot_dcc_compact``) without
 collecting again. ``make handoff-check HANDOFF_DIR=folder`` runs them on a
 received copy, which must keep its ``manifest.sha256``. The constraint
 check compares with the slack tables that the writing sessions left in
-``build/eco/views/sdc`` (``HANDOFF_SDC_DIR``), so it needs the routed
-database's build. The port and constraint checks write their logs next to
-the folder (``build/handoff_ports.log``, ``build/handoff_sdc_func_ss.log``).
+``build/eco/views/sdc`` (``build/compact/flow/views/sdc`` for the
+derivative; ``HANDOFF_SDC_DIR``), so it needs the routed database's build.
+The port and constraint checks write their logs next to the folder
+(``build/handoff/peridot_dcc_ports.log``,
+``build/handoff/peridot_dcc_sdc_func_ss.log``).
 Each check prints one line that starts with ``HANDOFF``, followed by PASS
 or FAIL, and the constraint check one line for each file.
 
@@ -468,3 +495,29 @@ and the worst hold endpoint from +2.9 to +4.8 ps. At SS the macro read
 paths give up 141 ps of setup to the slow views and the macro inputs 29
 ps, so chb_clk's worst setup falls from +62.9 to +33.7 ps (run S15). In
 the re-timing of E23 its worst path ends at a FIFO write input (run A1).
+
+11. Release 1.4: the compact derivative
+=======================================
+
+Release 1.4 delivers a second implementation of the same netlist in an
+outline at 65% starting utilization: a die of 265.248 um x 149.040 um
+(39,532.6 um2) around a core of 260.928 um x 144.720 um, 13.3% less die
+than release 1.3 (Peridot-DCC Specification, sections 8.1 and 9.1).
+Its ports, function, constraints, clocks, modes, scan chains and macro
+views are release 1.3's, and its pins keep their edges, order, layers
+and pitch (section 5). Its power grid has the same layers, widths and
+pitches, with 24 M9 pin stripes for each rail; its static drop was
+2.17% on the worst rail (run S16, an estimate).
+
+Its hand-off set is written by ``make OUTLINE=compact handoff`` into
+``build/handoff/peridot_dcc_compact``, with the same files as release
+1.3's and ``peridot_dcc_compact.limits.toml``, and is read back by the
+same four checks. The set carries its sign-off report, which is SIGNOFF
+FAIL: the derivative is not signed off. At SS it misses setup by 50.1 ps
+at 37 core_clk endpoints, at FF hold by 4.8 ps at four scan inputs, and
+its core_clk tree has 129.5 ps of skew and 401.0 ps of insertion at SS,
+with one register clock pin at 101.3 ps of slew (run S16, Peridot-DCC
+Runs, section 2.57). Its timing models and constraints describe that
+layout as it is, so a chip that places the derivative now would see
+these misses; release 1.3's set is the one to integrate until the
+derivative is signed off.
