@@ -1,193 +1,320 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : contents and state of release 1.3
+.. release.rst : contents and state of release 1.4
 .. ----------------------------------------------------------------------------
 
 ==============================
-Peridot-DCC Release 1.3
+Peridot-DCC Release 1.4
 ==============================
 
 1. State
 ========
 
-Release 1.3 of ``peridot_dcc`` times the SRAM macros at SS and FF from
-slow and fast views derived from the kit's one typical view (Peridot-DCC
-Specification, section 7.1), and carries the timing repair that those
-views call for into the ECO of release 1.2. The function, the RTL, the
-bench and the outline are those of release 1.2. ``make signoff`` at
-commit ``bc2d6d9`` (run S15) ended in SIGNOFF PASS with 30 checks, with the macros
-timed from the derived views at every corner. Every figure below is from
-S15 unless another run is named. Every figure that passes through a
-macro rests on the derived views and is an estimate, and so are IR drop
-and power, which rest on the typical view. Release 1.2 stays buildable
-from its commit ``daf9aac``.
+Release 1.4 adds a compact derivative of ``peridot_dcc``: the RTL,
+synthesized netlist, function, bench and limits of release 1.3,
+implemented anew in an outline at 65% starting utilization, with a die of
+265.248 x 149.040 um (39,532.6 um2), 13.3% smaller than release 1.3's
+45,573.6 um2 (Peridot-DCC Specification, sections 8.1 and 9.1). The
+ASIC carries four checkers, so the derivative saves 4 x 6,041 = 24,164
+um2 of die. Release 1.3 stays as it is: its routed block is still the ECO
+on R7, and no file that its stamps hash was changed. ``make OUTLINE=compact
+signoff`` builds and signs off the derivative, and ``make signoff`` still
+builds release 1.3.
 
-2. Changes since 1.2
+The derivative routed with 0 violations (run R8), and its sign-off,
+``make OUTLINE=compact signoff SIGNOFF_ARGS=--record`` at ``a327fd4`` (run
+S16), ended in SIGNOFF FAIL: 27 checks passed and two failed, slack and
+clocks. The derivative is therefore not signed off, and its misses stand
+in ``signoff/pending`` (section 5). Release 1.3 is signed off by run S15
+at ``bc2d6d9`` and unchanged: the stamps of its ECO and views stages hash
+the same content, and ``make handoff`` at this release reran neither
+(runs D6 and D8).
+
+Every figure that passes through a macro rests on the derived macro
+views and is an estimate, and so are IR drop and power, which rest on
+the typical view.
+
+2. Changes since 1.3
 ====================
-
-The changes are listed below.
 
 =================================  ===============================================
 Change                             Effect
 =================================  ===============================================
-Macro views                        ``scripts/macro_views.py`` writes a slow and
-                                   a fast view of each master from the typical
-                                   view: clock-to-output x1.581 at SS and
-                                   x0.677 at FF, setup and hold x1.581 at SS
-                                   and typical at FF
-View check                         ``make macro-view-check`` times each master in
-                                   OpenSTA at every corner and fails on a
-                                   factor outside 1.3 to 1.7 at SS or 0.6 to
-                                   0.8 at FF; it fails on unscaled views
-Build rules                        the views are file targets of the generator
-                                   and the kit's files, and their content is in
-                                   the stamp of every stage that times
-Sign-off configuration             each macro reads its slow, typical and fast
-                                   view
-ECO stage                          unchanged nets timed from R7's extraction and
-                                   new ones from estimates; a timing repair step
-                                   after the patch, with the route stage's
-                                   13 ps more hold margin at the macro clock
-                                   pins: 61 hold buffers, no cell resized
-Hand-off                           the six macro views in the set; the
-                                   read-backs load them
-Synthesis                          the same netlist as in release 1.2, so the
-                                   verdict patch is unchanged
+Outlines                           ``OUTLINE`` selects ``flow/outline/standard.mk``
+                                   or ``compact.mk``: figures, build folder and
+                                   lock, configuration and the rule that makes
+                                   the routed database (the ECO for release 1.3,
+                                   the route stage for the derivative)
+Floorplan, grid, floorplan check   read the outline's figures; the check adds the
+                                   die area band and runs on the floorplan before
+                                   placement and on a die over the ceiling, which
+                                   must fail
+Tree balancing                     a clock gate's output takes no moved cell; in
+                                   the compact outline an early unit is delayed
+                                   only when 28 ps early or more
+Macro taps                         a stage of its own after the tree stage's
+                                   repairs steps the leaf of each tap outside its
+                                   limits; the tap report counts each pin once
+Global route                       a stage of its own, with region density and
+                                   slack by clock on its estimate; the shift
+                                   session ends with design repair
+Hand-off                           the set, limits file and sign-off report are
+                                   taken by the configuration's name
+CI                                 takes the derivative to its floorplan with taps
+                                   and grid, with the floorplan check and
+                                   ``signoff run --early``
+Reports                            the setup group report no longer judges the
+                                   hold-buffer share
 =================================  ===============================================
 
 3. Contents
 ===========
 
 The repository holds the RTL, the benches, the reference and Murphi
-models, the constraints, the flow and the documents listed below.
-``make signoff`` rebuilds R7 from release 1.1's commit where needed,
-derives the macro views, applies the ECO, writes the views, and runs the
-sign-off and the own checks. ``make handoff`` then writes the constraints of each mode and
-corner, collects the views into ``build/handoff`` and reads each one back.
-No built file is committed.
+models, the constraints, the flow and the documents. ``make signoff``
+rebuilds release 1.3 (R7 from release 1.1's commit where needed, the
+macro views, the ECO, the views) and runs the sign-off and the own
+checks; ``make OUTLINE=compact signoff`` does the same for the
+derivative from synthesis to GDS in ``build/compact``. ``make handoff``
+and ``make OUTLINE=compact handoff`` write each set into
+``build/handoff/peridot_dcc`` and ``build/handoff/peridot_dcc_compact``
+and read it back. No built file is committed.
 
 =========================  ===================================================
 Item                       Content
 =========================  ===================================================
-``rtl/``                   the RTL of release 1.2 (the freeze of ``a475ace``
-                           lifted for the record rule at ``1abdd8f``)
-``tb/``, ``sim/``          the self-checking bench and its runs
+``rtl/``                   the RTL of release 1.2
+``tb/``, ``sim/``          the self-checking bench, locked for this release,
+                           and its runs
 ``model/``                 reference model, its unit tests, Murphi models
 ``constraints/``           func, shift and the repair constraints
-``flow/``, ``scripts/``    synthesis to views, patch and ECO, own checks,
-                           hand-off
+``flow/``, ``scripts/``    synthesis to views for both outlines
+                           (``flow/outline/``), patch and ECO of release 1.3,
+                           own checks, hand-off
 ``tests/``                 vectors, the patch generator's unit tests, the
                            fault that takes the mask out, the netlist of
-                           the macro view check
-``signoff/``               configuration, locked limits, pending list
+                           the macro view check, the bad tap and the grown
+                           die of the own checks' tests
+``signoff/``               both configurations, both locked limits files,
+                           pending list
 ``doc/``                   specification, interface, integration guide,
                            design review, models, this release
 ``runs/``                  the table of runs and their records
 =========================  ===================================================
 
-The hand-off set of run D5 is listed below with the size of each file
-(Integration Guide, section 2).
-
-=====================================  ==============
-File                                   Size
-=====================================  ==============
-peridot_dcc.gds                        109.9 MB
-peridot_dcc.lef                        140 kB
-peridot_dcc.v                          13.7 MB
-peridot_dcc_ss.lib, _tt.lib, _ff.lib   585, 584, 584 kB
-peridot_dcc_ss.spef, _tt, _ff          120.9 MB each
-func_ss.sdc, func_tt.sdc, func_ff.sdc  9.9 kB each
-shift_ss.sdc, shift_tt.sdc,            5.8 to 5.9 kB each
-shift_ff.sdc
-fakeram_256x128_SS.lib and the other   12.3 to 16.8 kB each
-eight macro views
-peridot_dcc.limits.toml                2.8 kB
-pending                                0.8 kB
-hold_report.txt                        10.9 kB
-signoff_report.json                    69.5 kB
-manifest.sha256                        2.5 kB
-=====================================  ==============
-
 4. Figures
 ==========
 
-The figures of S15 are listed below beside those of S14, release 1.2,
-for every figure that moved.
+Every figure of the two sign-off reports is listed below, release 1.3's
+run S15 beside the derivative's run S16. The table is written by
+``scripts/compare_reports.py`` from the two runs' ``report.json``; times
+are in ps, and clock arrivals are the mean latency of each clock.
 
-=====================================  ===========================  ===========================
-Figure                                 S15 (release 1.3)            S14 (release 1.2)
-=====================================  ===========================  ===========================
-Setup, func, SS                        core +29.1, cha +34.3,       core +29.1, cha +34.3,
-                                       chb +33.7, ring +329.6 ps    chb +62.9, ring +329.6 ps
-Hold, func and shift, SS / TT / FF     +15.3 / +7.8 / +4.8 ps       +15.3 / +7.8 / +2.9 ps
-Hold at macro inputs, SS / FF          +49.5 / +15.4 ps             +61.7 / +9.4 ps
-Hold at macro outputs, SS / FF         +230.0 / +76.3 ps            +115.0 / +140.1 ps
-Removal, shift, SS / TT / FF           +48.8 / +30.8 / +16.1 ps     +49.1 / +30.7 / +16.2 ps
-Minimum period slack, macro clocks     692.7 ps                     784.0 ps
-Hold buffers                           7,710, 5.15%                 7,649, 5.11%
-Cells added, resized (frozen)          208 (goal 216), 0 (goal 4)   147 (goal 155), 0
-Nets rerouted (frozen)                 478 (goal 490)               344 (goal 352)
-Placed cells                           69,083                       69,022
-Wire, vias                             568,156 um, 748,782          568,039 um, 748,404
-=====================================  ===========================  ===========================
+==================================  ============  =============  =======
+Figure                              S15 (1.3)     S16 (compact)  Change
+==================================  ============  =============  =======
+bench_throughput_mbytes_s           68,012.8      68,012.8       +0.0%
+bench_min_throughput_mbytes_s       68,012.8      68,012.8       +0.0%
+bench_max_throughput_mbytes_s       68,012.8      68,012.8       +0.0%
+rtl_simulation_s                    7.702         4.436          -42.4%
+lines_percent                       100.0         100.0          +0.0%
+branches_percent                    99.1          99.1           +0.0%
+mutants_percent                     96.7          96.7           +0.0%
+control_mutants_percent             95.0          95.0           +0.0%
+synth_cells                         57,409        57,409         +0.0%
+logic_cells                         53,338        53,338         +0.0%
+registers                           15,176        15,176         +0.0%
+crossings                           986           986            +0.0%
+cells_added                         208           -
+cells_removed                       75            -
+cells_resized                       0             -
+cells_moved                         0             -
+nets_rerouted                       478           -
+die_area_um2                        45,573.6      39,532.6       -13.3%
+die_width_um                        285.1         265.2          -7.0%
+die_height_um                       159.8         149.0          -6.8%
+core_area_um2                       43,670.0      37,761.5       -13.5%
+core_width_um                       280.8         260.9          -7.1%
+core_height_um                      155.5         144.7          -6.9%
+placed_cells                        69,083        70,428         +1.9%
+cell_area_um2                       10,913.7      11,138.4       +2.1%
+macro_area_um2                      14,981.1      14,981.1       +0.0%
+utilisation_pct                     59.9          69.8           +16.6%
+wire_length_um                      568,155.8     640,592.4      +12.7%
+vias                                748,782       787,151        +5.1%
+wire_length_M1_um                   0.000         0.000
+wire_length_M2_um                   123,701.3     120,734.7      -2.4%
+wire_length_M3_um                   203,622.9     210,848.9      +3.5%
+wire_length_M4_um                   116,563.9     130,291.0      +11.8%
+wire_length_M5_um                   48,132.8      70,922.9       +47.3%
+wire_length_M6_um                   72,745.9      98,578.7       +35.5%
+wire_length_M7_um                   3,389.0       9,216.1        +171.9%
+wire_length_M8_um                   0.000         0.000
+wire_length_M9_um                   0.000         0.000
+wire_length_Pad_um                  0.000         0.000
+router_violations                   0             0
+power_mw                            227.2         229.4          +0.9%
+internal_power_mw                   119.1         119.8          +0.6%
+switching_power_mw                  15.1          16.4           +9.1%
+leakage_power_mw                    3.096         3.113          +0.5%
+clock_power_mw                      16.9          17.9           +5.5%
+sequential_power_mw                 15.2          15.4           +0.8%
+combinational_power_mw              12.0          12.8           +6.7%
+macro_power_mw                      183.1         183.4          +0.2%
+pad_power_mw                        0.000         0.000
+workload_ps                         3446743.0 ps  3446743.0 ps   +0.0%
+workload_energy_nj                  783.2         790.5          +0.9%
+ir_drop_pct                         2.009         2.170          +8.0%
+ir_drop_mv                          14.1          15.2           +8.0%
+drc_violations                      0             0
+drc_stock_markers                   66,525        59,054         -11.2%
+wire_capacitance_SS_pf              94.4          111.4          +18.0%
+wire_capacitance_TT_pf              94.4          111.4          +18.0%
+wire_capacitance_FF_pf              94.4          111.4          +18.0%
+setup_slack_func_SS_ps              29.1 ps       -50.1 ps       -272.3%
+hold_slack_func_SS_ps               15.3 ps       12.1 ps        -21.3%
+setup_slack_func_TT_ps              173.3 ps      185.1 ps       +6.8%
+hold_slack_func_TT_ps               7.8 ps        5.7 ps         -26.8%
+setup_slack_func_FF_ps              244.7 ps      241.3 ps       -1.4%
+hold_slack_func_FF_ps               4.8 ps        -4.8 ps        -199.0%
+setup_slack_shift_SS_ps             1402.5 ps     1414.8 ps      +0.9%
+hold_slack_shift_SS_ps              15.3 ps       12.1 ps        -21.3%
+setup_slack_shift_TT_ps             1486.4 ps     1509.9 ps      +1.6%
+hold_slack_shift_TT_ps              7.8 ps        5.7 ps         -26.8%
+setup_slack_shift_FF_ps             1536.5 ps     1562.5 ps      +1.7%
+hold_slack_shift_FF_ps              4.8 ps        -4.8 ps        -199.0%
+period_ps                           941.0 ps      941.0 ps       +0.0%
+period_core_clk_ps                  941.0 ps      941.0 ps       +0.0%
+period_cha_clk_ps                   1000.0 ps     1000.0 ps      +0.0%
+period_chb_clk_ps                   1000.0 ps     1000.0 ps      +0.0%
+period_ring_clk_ps                  10000.0 ps    10000.0 ps     +0.0%
+setup_slack_ps                      29.1 ps       -50.1 ps       -272.3%
+hold_slack_ps                       4.8 ps        -4.8 ps        -199.0%
+clock_arrival_cha_clk_func_SS_ps    215.9 ps      213.0 ps       -1.3%
+clock_arrival_ring_clk_func_SS_ps   218.8 ps      247.4 ps       +13.1%
+clock_arrival_core_clk_func_SS_ps   276.8 ps      292.1 ps       +5.5%
+clock_arrival_chb_clk_func_SS_ps    201.9 ps      209.1 ps       +3.6%
+clock_arrival_cha_clk_func_TT_ps    163.1 ps      161.2 ps       -1.2%
+clock_arrival_ring_clk_func_TT_ps   165.2 ps      185.0 ps       +12.0%
+clock_arrival_core_clk_func_TT_ps   209.9 ps      224.0 ps       +6.7%
+clock_arrival_chb_clk_func_TT_ps    152.3 ps      158.2 ps       +3.9%
+clock_arrival_cha_clk_func_FF_ps    135.7 ps      134.4 ps       -0.9%
+clock_arrival_ring_clk_func_FF_ps   138.4 ps      153.1 ps       +10.6%
+clock_arrival_core_clk_func_FF_ps   174.8 ps      188.3 ps       +7.7%
+clock_arrival_chb_clk_func_FF_ps    126.8 ps      131.9 ps       +4.0%
+clock_arrival_cha_clk_shift_SS_ps   215.9 ps      213.0 ps       -1.3%
+clock_arrival_ring_clk_shift_SS_ps  218.8 ps      247.4 ps       +13.1%
+clock_arrival_core_clk_shift_SS_ps  276.8 ps      292.1 ps       +5.5%
+clock_arrival_chb_clk_shift_SS_ps   201.9 ps      209.1 ps       +3.6%
+clock_arrival_cha_clk_shift_TT_ps   163.1 ps      161.2 ps       -1.2%
+clock_arrival_ring_clk_shift_TT_ps  165.2 ps      185.0 ps       +12.0%
+clock_arrival_core_clk_shift_TT_ps  209.9 ps      224.0 ps       +6.7%
+clock_arrival_chb_clk_shift_TT_ps   152.3 ps      158.2 ps       +3.9%
+clock_arrival_cha_clk_shift_FF_ps   135.7 ps      134.4 ps       -0.9%
+clock_arrival_ring_clk_shift_FF_ps  138.4 ps      153.1 ps       +10.6%
+clock_arrival_core_clk_shift_FF_ps  174.8 ps      188.3 ps       +7.7%
+clock_arrival_chb_clk_shift_FF_ps   126.8 ps      131.9 ps       +4.0%
+clock_latency_ps                    276.8 ps      292.1 ps       +5.5%
+clock_skew_ps                       71.3 ps       117.3 ps       +64.5%
+port_skew_ps                        28.9 ps       58.3 ps        +102.1%
+clock_slew_ps                       42.1          97.7           +132.0%
+timed_endpoints                     65,838        66,070         +0.4%
+exceptions                          26            26             +0.0%
+excepted_endpoints                  540           540            +0.0%
+max_delays_ps                       941.0 ps      941.0 ps       +0.0%
+all_levels_cells                    53,338        53,338         +0.0%
+verdict                             PASS          FAIL
+==================================  ============  =============  =======
 
-The worst setup path at SS is the patch path into the clock-gating check
-of counter 0's gate, as in S14. The macro read paths give up 141 ps of
-setup at SS to the slow views and keep +185.4 ps, and chb_clk's worst
-path ends at a FIFO write input (both in the re-timing of E23, run A1). The clock trees are R7's:
-skew at SS of 58.9, 37.2, 41.5 and 27.1 ps and insertion of 327.6,
-247.7, 237.2 and 246.0 ps for core, cha, chb and ring, and clock pin
-slew at SS of 46.4 ps at registers and 56.2 ps at macros. IR drop (VDD
-2.01%, VSS 1.61%), power (227.2 mW, an estimate), SLVT share (11.0%),
-DRC, LVS, coverage, mutants and the die of 285.12 x 159.84 um are those
-of S14.
+The die is 13.3% smaller and the core 13.5%. Placed cells rose by 1.9%
+and cell area by 2.1%, wire by 12.7% and wire capacitance by 18.0%, most
+of it on M5 to M7, since the denser core routes more of its nets over
+the macros. The own checks give the figures below.
+
+=======================================  =====================  =====================
+Figure                                   S15 (release 1.3)      S16 (compact)
+=======================================  =====================  =====================
+core_clk skew, SS                        58.9 ps                129.5 ps (limit 80)
+core_clk insertion, SS                   327.6 ps               401.0 ps (limit 350)
+Skew cha / chb / ring, SS                37.2 / 41.5 / 27.1 ps  49.8 / 50.1 / 78.3 ps
+Register clock pin slew, SS              46.4 ps                101.3 ps (limit 60)
+Macro clock pin slew, SS                 56.2 ps                56.6 ps
+Hold, worst at FF                        +4.8 ps                -4.8 ps (scan input)
+Hold at macro inputs, SS / FF            +49.5 / +15.4 ps       +40.6 / +7.1 ps
+Removal, shift, SS / TT / FF             +48.8 / +30.8 / +16.1  +84.1 / +54.3 / +29.5
+                                         ps                     ps
+Hold buffers                             7,710, 5.15%           8,717, 5.71%
+SLVT share                               11.0%                  10.4%
+Scan chains                              16, 947 to 949         the same
+Floorplan check                          15 of 15 (R7)          16 of 16 (own)
+Utilization at the floorplan             56.4%                  65.1%
+=======================================  =====================  =====================
 
 5. Open items
 =============
 
 Each row of ``signoff/pending`` is listed below with its reason.
 
-==================  ==========================================================
-Row                 Reason
-==================  ==========================================================
-mutant-survivors    two surviving mutants that no legal use observes (run
-                    B4, again in B5). The mutants check passes.
-eco-kept-wires      20 nets that the ECO did not change have new wires
-                    (E25, 8 in E23), against the aim that every other net
-                    keeps its wires. No check of the sign-off fails on it.
-==================  ==========================================================
+==========================================  ==========================================================
+Row                                         Reason
+==========================================  ==========================================================
+mutant-survivors                            two surviving mutants that no legal use observes (run
+                                            B4, again in B5). The mutants check passes.
+eco-kept-wires                              20 nets that the ECO did not change have new wires
+                                            (E25), against the aim that every other net keeps its
+                                            wires. No check of the sign-off fails on it.
+peridot_dcc_compact:slack:setup/func/SS     -50.1 ps at 37 core_clk endpoints of u_chb/u_shadow
+                                            (S16): the route stage's shift session routes afresh
+                                            and rebuffers, which took the functional setup at
+                                            global route from +12.3 to -32.6 ps (G5), and no
+                                            stage repairs timing after routing
+peridot_dcc_compact:slack:hold/func/FF,     -4.8 ps at 4 scan inputs of u_cha/u_shadow (S16)
+peridot_dcc_compact:slack:hold/shift/FF
+peridot_dcc_compact:clocks:slew/func/TT,    one register clock pin at 97.7 ps at TT, on a leaf
+peridot_dcc_compact:clocks:slew/shift/TT    buffer that drives two registers 60 um apart (S16)
+compact-clock-tree                          core_clk skew 129.5 ps and insertion 401.0 ps at SS
+                                            in the own clock report (S16): the tree does not
+                                            balance the gated regions of the compact centre
+compact-hold                                the own hold report at FF, the same scan inputs and
+                                            one path inside core_clk at -0.7 ps (S16)
+==========================================  ==========================================================
 
-The items below are not sign-off misses and stay open.
+Each of the derivative's misses had one attempt, so none is closed as a
+limit of the outline. The next attempts are a stage that repairs timing
+on the routed block by incremental routing, a shift session that keeps
+the functional session's routes, and balancing that can take a gated
+region earlier. The other items below stay open.
 
 - The macro views are derived from a typical view and the kit's
   flip-flops, not characterized, so every figure through a macro is an
   estimate, and the macro derate of 1.10 and 0.90 stays as its margin.
   Power and IR drop rest on the typical view.
-- The router gave 20 unchanged nets new shapes in E25, among them a
-  core_clk leaf net, where E23 moved 8. Holding every unchanged net as
-  fixed metal broke corner-spacing and end-of-line rules (S12), so the
-  stage holds only the nets with cut wire ends.
-- On the routed database at SS, 19 of 32 macro taps are within 5 ps of
-  their targets, and the core_clk registers spread 50.7 ps at SS, over
-  their 40 ps share, while the domain's skew of 58.9 ps meets 80 ps.
-- The tree stage's tap report counts failing pins twice. No tree stage
-  ran in this release.
-- The cha_clk setup margin lost from R6 to R7 lies in one rebuffered
-  select net of the channel A predictor (Peridot-DCC Runs, section 2.43),
-  and is not mended.
+- The derivative was not built from a clean checkout in one run: its
+  routed block was made by the stages as they stood after each change,
+  and every stage's stamp matches the committed scripts; its functional
+  global-route session ran at ``ed52181`` with the same inputs as at
+  ``f7424fd``.
+- The taps stage measures a trimmed tap before its legalization, and it
+  cannot lower a tap whose leaf is already the smallest size; in release
+  1.3's outline one tap then ended at 25.4 ps (run G3).
+- Release 1.3's outline no longer passes the tree stage's own tap check
+  in the current flow (run T15); its routed block is R7's and is not
+  rebuilt.
+- On release 1.3's routed database at SS, 19 of 32 macro taps are within
+  5 ps of their targets, and the core_clk registers spread 50.7 ps.
 
 6. Release check
 ================
 
-``make signoff SIGNOFF_ARGS=--record`` at commit ``bc2d6d9`` (run S15)
-synthesized again, ran the ECO (E25) and the views stage, and ran the
-sign-off command and every own check. The command ended in SIGNOFF PASS
-with 30 checks passed, and antenna, rebuilt, levels and record not
-applicable (the record file was written). Every own check passed: the
-four-state and scan simulations of the routed netlist, the cell share,
-the clock, slack and hold reports and the floorplan check of R7's
-placement. ``make handoff`` (run D5) wrote the six constraint files, collected the
-28 files of the set, the six macro views among them, and read each one
-back, with HANDOFF MANIFEST, PORTS, GDS and SDC PASS for every
-constraint file, each within 0.001 ps of the block's own constraints at
-all 906 data ports. The port read-back read every macro view against
-the kit's abstract of its master.
+Release 1.3: ``make signoff SIGNOFF_ARGS=--record`` at ``bc2d6d9`` (run
+S15) ended in SIGNOFF PASS with 30 checks, and every own check passed.
+At this release its ECO and views stamps hash the same content, and
+``make handoff`` (runs D6 and D8) ran neither stage, wrote the six
+constraint files and read back all 28 files of its set.
+
+The derivative: ``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``
+(run S16) ended in SIGNOFF FAIL on slack and clocks with 27 checks
+passed, and the own clock and hold reports failed; the four-state and
+scan simulations, the cell share and the floorplan check passed.
+``make OUTLINE=compact handoff`` (run D7) wrote and read back its set.
+CI on a clean clone takes the derivative to its floorplan and passed in
+13 min 13 s (run CI2).
