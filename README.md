@@ -13,8 +13,8 @@ at 100 MHz).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of run E25 (runs table), R7 with
-the ECO of releases 1.2 and 1.3. Channel A lies in the west half and
+The picture shows release 1.3's routed database of run E25 (runs table),
+R7 with the ECO of releases 1.2 and 1.3. Channel A lies in the west half and
 channel B, mirrored, in the east. The tag macros (At, Bt) and data macros
 (Ad, Bd) of each channel's shadow stand flush north, and the FIFO macros
 (Af, Bf) in the middle band. Orange is M4, where most of the routing
@@ -23,97 +23,102 @@ mouths.
 
 ## Status
 
-This is release 1.3. The kit gives one typical timing view of each SRAM
-macro, and release 1.2 timed the macros from it at every corner. Release
-1.3 derives a slow and a fast view of each macro from that view by the
-kit's own flip-flops (`scripts/macro_views.py`, `make macro-views`):
-clock-to-output x1.581 at SS and x0.677 at FF, setup and hold x1.581 at
-SS and typical at FF (Specification, section 7.1). These views are
-estimates, and so is every figure that passes through a macro. Every
-stage that times, the sign-off and the hand-off read them. The function,
-the RTL, the bench and the outline are those of release 1.2, whose
-verdict rule reaches the routed block of release 1.1, R7, by ECO.
+This is release 1.4. It adds a compact derivative of the block beside
+release 1.3: the same RTL, netlist, function, bench and limits, in an
+outline at 65% starting utilization with a die of 265.248 x 149.040 um
+(39,532.6 um2), 13.3% below release 1.3's 45,573.6 um2, or 24,164 um2 of
+die over the ASIC's four checkers (Specification, sections 8.1 and 9.1).
+`OUTLINE=compact` selects it; one set of stage scripts serves both
+outlines, each with its figures in `flow/outline/`, its build folder, its
+sign-off configuration and the rule that makes its routed database.
 
-Release 1.2's routed database E23, re-timed under the new views before
-any change (run A1), missed in no path group at any corner or mode. The
-ECO stage now times R7's unchanged nets from its extraction and repairs
-timing after the verdict patch with the route stage's extra hold margin
-at the macro clock pins, which added 61 hold buffers at macro write
-inputs and resized nothing (run E25). Run S15, `make signoff
-SIGNOFF_ARGS=--record` at commit `bc2d6d9`, ended in **SIGNOFF PASS**
-with 30 checks of the `signoff` command, and every own check of the
-routed block passed. The frozen check keeps ports, pins, pin order,
-outline, clock tree and placement against R7, with 208 cells added (goal
-at most 216), none resized (goal 4) and 478 nets rerouted (goal 490),
-goals set from trial E24 before the final run. `make handoff` (run D5,
-at `8239a9a`) wrote the six constraint files, collected the 28 files of
-the hand-off set, the six macro views among them, and read each one back,
-with every HANDOFF line passing.
+![Compact derivative, routed](doc/images/compact_routed.png)
 
-Two rows stand in `signoff/pending`:
+The picture shows the derivative's routed database of run R8, drawn
+900 pixels wide, with the macros named as above: the same
+topology, the FIFO rows 2 um closer under the data macros, and the
+centre north between the channels 46.4 um wide in place of 66.3 um.
+
+The derivative routed with 0 violations (run R8). Its sign-off, run S16
+(`make OUTLINE=compact signoff SIGNOFF_ARGS=--record`), ended in
+**SIGNOFF FAIL**: 27 checks passed, among them DRC, LVS, equivalence,
+gate-level runs, routing, IR drop and the die ceiling, and two failed,
+slack (setup at SS -50.1 ps at 37 endpoints, hold at FF -4.8 ps at 4
+scan inputs) and clocks (one register clock pin at 97.7 ps of slew at
+TT). Its own clock report also fails: core_clk skew 129.5 ps and
+insertion 401.0 ps at SS, against 80 and 350 ps. Each miss stands in
+`signoff/pending` with its cause: the route stage's shift session undoes
+the functional repair in this outline and nothing repairs timing after
+routing, and the tree does not balance the gated regions of the compact
+centre. The derivative is therefore not signed off; release 1.3 is.
+
+Release 1.3, the routed block of release 1.1, R7, with the ECO of
+releases 1.2 and 1.3, is unchanged. No file that its stamps hash was
+changed, and `make handoff` at this release (runs D6 and D8) reran no
+stage of it. Its sign-off, run S15 (`make signoff` at `bc2d6d9`), ended
+in **SIGNOFF PASS** with 30 checks and every own check passing. Figures
+that pass through a macro rest on the derived macro views and are
+estimates (Specification, section 7.1).
+
+The rows of `signoff/pending` are:
 
 - **mutant-survivors**: two mutants survive that no legal use observes
   (runs B4 and B5); the mutants check passes with 29 of 30 and 19 of 20
   caught.
 - **eco-kept-wires**: the router gave 20 of the 71,248 nets that the ECO
-  did not change new shapes in its later passes (run E25, 8 in E23),
-  against the aim that every other net keeps its wires. Holding every
-  such net as fixed metal kept them all (run E22), but the router then
-  broke corner-spacing and end-of-line rules against that metal, which
-  the sign-off's routing and DRC checks found (run S12).
-
-The tap report of the tree stage still counts failing pins twice; no
-tree stage ran in this release. Release 1.2 stays buildable from its
-commit `daf9aac`.
+  did not change new shapes in its later passes (run E25).
+- **peridot_dcc_compact:slack:...** and **peridot_dcc_compact:clocks:...**:
+  the derivative's misses in S16, above.
+- **compact-clock-tree** and **compact-hold**: the derivative's own clock
+  and hold reports in S16.
 
 **RTL freeze** was declared at commit `a475ace` and lifted for the record
-rule at `1abdd8f`, after the new bench cases had been shown to fail on
-the frozen RTL (`08a48f1`). The outline is the die of 285.12 x 159.84 um
-(45,574 um2) around a core of 280.80 x 155.52 um (specification, section
-8).
+rule at `1abdd8f`. Release 1.3's outline is the die of 285.12 x 159.84 um
+around a core of 280.80 x 155.52 um (Specification, section 8).
 
 ## Targets and results
 
-Each figure below is from the sign-off run S15 on the ECO database of
-release 1.3 unless the run column names another, and the 1.2 column gives
-release 1.2's figure (run S14) where it differs.
+The release 1.3 column is from its sign-off run S15 on the ECO database
+unless the run column names another, and the compact column from the
+derivative's sign-off run S16 unless the last column names another.
+Misses are in bold.
 
-| Target | Specification | Measured (1.3) | 1.2 | Run |
+| Target | Specification | Release 1.3 | Compact (1.4) | Run (1.3; compact) |
 |---|---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +29.1 (a patch path into counter 0's gate enable), cha +34.3, chb +33.7, ring +329.6 ps; TT +173.3 ps or more | SS chb +62.9 ps | S15 |
-| Hold, func, routed | 0 ps | SS +15.3, TT +7.8, FF +4.8 ps | FF +2.9 ps | S15 |
-| Hold, shift, routed | 0 ps | SS +15.3, TT +7.8, FF +4.8 ps | FF +2.9 ps | S15 |
-| Hold at macro inputs, routed | 0 ps | SS +49.5, FF +15.4 ps | SS +61.7, FF +9.4 ps | S15 |
-| Removal, shift, routed | 0 ps | SS +48.8, TT +30.8, FF +16.1 ps | SS +49.1, TT +30.7, FF +16.2 ps | S15 |
-| Setup, shift, routed | 10 ns | +1,402.5 ps or more | same | S15 |
-| Macro views | slow and fast views, factors 1.3 to 1.7 at SS and 0.6 to 0.8 at FF | x1.581 at SS, x0.677 at FF (estimates) | typical view at every corner | V1 |
-| DRC, LVS | clean | pass | pass | S15 |
-| Detailed route violations | 0 | 0 after the ECO | 0 | E25 |
-| Global route overflow | 0 | 0 | same | R7 |
-| Skew within each domain, SS | 80 ps | core 58.9, cha 37.2, chb 41.5, ring 27.1 ps | same | S15 |
-| Insertion delay, SS | 350 ps | core 327.6, cha 247.7, chb 237.2, ring 246.0 ps | chb 237.1 ps | S15 |
-| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 46.4, TT 42.1, FF 40.2 ps | same | S15 |
-| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.2, TT 39.0, FF 29.9 ps | same | S15 |
-| Macro leaves | BUFx4 or larger | 20 BUFx4, 11 BUFx5, 1 BUFx12f | same | T12 |
-| Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 12.4 to 22.2 ps, 26 of 32 within 5 ps | same | T12 |
-| Hold buffers | under 10% of standard-cell area | 5.15% (7,710 buffers, 61 added by the ECO) | 5.11% | S15 |
-| SLVT share of cells | at most 35% | 11.0% | same | S15 |
-| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.61% (estimates) | same | S15 |
-| Power, bench workload | recorded | 227.2 mW, of which macros 183.1 mW (estimate) | same | S15 |
-| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | same | S15 |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | same | S15 |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | same | S15 |
-| Floorplan and scan check | all items | 15 of 15 pass on R7's placement | same | S15 |
-| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | same | S15 |
-| Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | same | M1, B1 |
-| Line and branch coverage | 90% | 100% and 99.1% | same | S15 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same | S15 |
-| Synthesized cells | about 48,000 | 57,409 | same | S15 |
-| Utilization at floorplan | 54 to 58% | 56.4% | same | P7 |
-| Die | 45,550 to 45,600 um2 | 45,574 um2 | same | S15 |
-| Frozen against R7 | ports, pins, pin order, outline, clock tree, placement | all kept; 208 cells added (goal 216), 0 resized (goal 4), 75 removed | 147 added (goal 155) | S15 |
-| Nets rerouted | at most 490 (own goal) | 478 | 344 (goal 352) | S15 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass | pass | S15 |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +29.1, cha +34.3, chb +33.7, ring +329.6 ps; TT +173.3 ps or more | **SS core -50.1 ps (37 endpoints)**, cha +21.7, chb +6.4, ring +225.9 ps; TT +185.1 ps or more | S15; S16 |
+| Hold, func, routed | 0 ps | SS +15.3, TT +7.8, FF +4.8 ps | SS +12.1, TT +5.7, **FF -4.8 ps (4 scan inputs)** | S15; S16 |
+| Hold, shift, routed | 0 ps | SS +15.3, TT +7.8, FF +4.8 ps | SS +12.1, TT +5.7, **FF -4.8 ps** | S15; S16 |
+| Hold at macro inputs, routed | 0 ps | SS +49.5, FF +15.4 ps | SS +40.6, FF +7.1 ps | S15; S16 |
+| Removal, shift, routed | 0 ps | SS +48.8, TT +30.8, FF +16.1 ps | SS +84.1, TT +54.3, FF +29.5 ps | S15; S16 |
+| Setup, shift, routed | 10 ns | +1,402.5 ps or more | +1,414.8 ps or more | S15; S16 |
+| Macro views | slow and fast views, factors 1.3 to 1.7 at SS and 0.6 to 0.8 at FF | x1.581 at SS, x0.677 at FF (estimates) | the same views | V1 |
+| DRC, LVS | clean | pass | pass | S15; S16 |
+| Detailed route violations | 0 | 0 after the ECO | 0 | E25; R8 |
+| Global route overflow | 0 | 0 | 0, busiest layer M2 at 41.9% | R7; G5 |
+| Skew within each domain, SS | 80 ps | core 58.9, cha 37.2, chb 41.5, ring 27.1 ps | **core 129.5**, cha 49.8, chb 50.1, ring 78.3 ps | S15; S16 |
+| Insertion delay, SS | 350 ps | core 327.6, cha 247.7, chb 237.2, ring 246.0 ps | **core 401.0**, cha 245.7, chb 247.8, ring 314.5 ps | S15; S16 |
+| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 46.4, TT 42.1, FF 40.2 ps | **SS 101.3, TT 97.7, FF 96.0 ps at one pin** | S15; S16 |
+| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.2, TT 39.0, FF 29.9 ps | SS 56.6, FF 30.2 ps | S15; S16 |
+| Macro leaves | BUFx4 or larger | 20 BUFx4, 11 BUFx5, 1 BUFx12f | 29 BUFx4, 3 BUFx5 | T12; T17 |
+| Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 12.4 to 22.2 ps, 26 of 32 within 5 ps | 12.8 to 23.6 ps, 28 of 32 within 5 ps | T12; T17 |
+| Hold buffers | under 10% of standard-cell area | 5.15% (7,710 buffers) | 5.71% (8,717 buffers) | S15; S16 |
+| SLVT share of cells | at most 35% | 11.0% | 10.4% | S15; S16 |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.61% (estimates) | 2.17%, 15.2 mV, worst rail (estimate) | S15; S16 |
+| Power, bench workload | recorded | 227.2 mW, of which macros 183.1 mW (estimate) | 229.4 mW, of which macros 183.4 mW (estimate) | S15; S16 |
+| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | the same | S15; S16 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | the same | S15; S16 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | the same | S15; S16 |
+| Floorplan and scan check | all items | 15 of 15 on R7's placement | 16 of 16 on its own placement, the die area item included | S15; S16 |
+| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | the same | S15; S16 |
+| Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | the same RTL | M1, B1 |
+| Line and branch coverage | 90% | 100% and 99.1% | the same | S15; S16 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same | S15; S16 |
+| Synthesized cells | about 48,000 | 57,409 | 57,409, the same netlist | S15; S16 |
+| Utilization at floorplan | 54 to 58% (1.3); 65 to 67% (compact) | 56.4% | 65.1% | P7; F1 |
+| Die | 45,550 to 45,600 um2 (1.3); at most 39,700 um2 (compact) | 45,574 um2 | 39,533 um2 (265.248 x 149.040 um) | S15; S16 |
+| Frozen against R7 | ports, pins, pin order, outline, clock tree, placement | all kept; 208 cells added (goal 216), 0 resized (goal 4), 75 removed | not applicable, a new implementation | S15 |
+| Nets rerouted | at most 490 (own goal) | 478 | not applicable | S15 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass | pass | S15; S16 |
 
 Every figure names its record in `runs/runs.rst`. Figures that rest on the
 derived macro views or the typical macro view are estimates, which
@@ -133,14 +138,21 @@ outside CI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, which `.ci/run` calls |
+| `make ci` | the landing checks, which `.ci/run` calls, with the compact derivative taken to its floorplan (`compact-floorplan`) |
+| `OUTLINE=compact` | on any target below that builds or checks the block: the compact derivative of release 1.4 in `build/compact`, with its figures in `flow/outline/compact.mk` and its configuration `signoff/peridot_dcc_compact.toml`; the default, `OUTLINE=standard`, is release 1.3's outline |
+| `make OUTLINE=compact signoff` | the derivative from synthesis to GDS (its route stage makes its routed database; no ECO), then `signoff run signoff/peridot_dcc_compact.toml` and every own check on it |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make check-floorplan` | floorplan and scan targets on the placed database, against the outline's figures |
+| `make check-floorplan-early`, `make early-floorplan` | the floorplan check's outline, macro, keep-out, pin and layer items, and `signoff run --early`, on the floorplan with taps and grid |
+| `make check-floorplan-ceiling` | the floorplan check on a copy of the floorplan with a die 2.16 um wider, which must fail on the die area |
+| `make taps` | after the tree stage, steps the leaf buffer of each macro tap outside its advance limits and runs the tap report |
+| `make groute`, `make groute-report` | clock trees and global route with its repair; then slack by clock at SS on the global-route estimate, beside the stage's congestion and density by region, for comparing outlines |
+| `make tap-report-check` | the tree stage's tap report on a tree database with one macro tap made late, which must fail on that pin alone |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI) |
 | `make model-test` | the reference model's unit tests |
-| `make cts route` | clock trees and routing of the current RTL, a full implementation that release 1.2 does not use |
+| `make cts route` | clock trees and routing of the current RTL: with `OUTLINE=compact` the derivative's routed block, and in release 1.3's outline a full implementation that release 1.3 does not use |
 | `make macro-views` | the slow and fast macro views, derived from the kit's typical view into `build/flow/lib` |
 | `make macro-view-check` | each macro's clock-to-output, setup and hold at SS and FF against typical, in OpenSTA |
 | `make macro-view-check-unscaled` | the same check on views without the scaling, which must fail |
@@ -150,7 +162,7 @@ outside CI.
 | `make views` | hand-off views of `build/eco/final.odb` |
 | `make patch-test` | unit tests of the patch generator |
 | `make signoff` | rebuilds R7 and the ECO where their inputs changed, the views, then `signoff run` and every own check on the routed block |
-| `make handoff` | writes the constraints of each mode and corner, collects the hand-off views into `build/handoff` and reads each one back |
+| `make handoff` | writes the constraints of each mode and corner, collects the hand-off views into `build/handoff/NAME` (NAME the configuration's, `peridot_dcc` or `peridot_dcc_compact`) with that configuration's limits and sign-off report, and reads each one back |
 | `make setup-group-report` | setup slack by the hold report's path groups on the routed block, for a re-timing |
 | `make clock-diagnosis` | core_clk delays by gate, region and branch on the routed database |
 | `make layout-picture` | the routed picture with the macros named by unit |
@@ -161,9 +173,11 @@ block are `make xsim-final scan-sim-final cell-share-final clock-report
 slack-report hold-report check-floorplan-final`; each fails on a miss and stands under a pending key without
 a colon while it misses. The `signoff` command is the sign-off; no script
 of the project repeats its checks. The build folder `build/` may be a link to
-a scratch disk and is never committed. One `make` at a time may work in it:
-a second invocation stops at once and names the process that holds the
-folder (`build/make.pid`).
+a scratch disk and is never committed. One `make` at a time may work on an
+outline's build: a second invocation stops at once and names the process
+that holds the folder (`build/make.pid` for release 1.3's outline,
+`build/compact/make.pid` for the derivative's), while one `make` of each
+outline may run side by side.
 
 ## Documents
 
@@ -174,5 +188,5 @@ folder (`build/make.pid`).
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `doc/models.rst`: the Murphi models and what they found.
 - `doc/integration.rst`: the hand-off views and what chip integration needs.
-- `doc/release.rst`: what release 1.3 contains and what stays open.
+- `doc/release.rst`: what release 1.4 contains, the derivative against release 1.3, and what stays open.
 - `runs/runs.rst`: the table of runs and their records.
