@@ -26,8 +26,9 @@ S16), ended in SIGNOFF FAIL: 27 checks passed and two failed, slack and
 clocks. The derivative is therefore not signed off, and its misses stand
 in ``signoff/pending`` (section 5). Release 1.3 is signed off by run S15
 at ``bc2d6d9`` and unchanged: the stamps of its ECO and views stages hash
-the same content, and ``make handoff`` at this release reran neither
-(runs D6 and D8).
+the same content, ``make handoff`` at this release reran neither (runs
+D6 and D8), and ``make signoff`` at ``85ddca4`` (run S17) ended in
+SIGNOFF PASS again with 31 checks and every own check passing.
 
 Every figure that passes through a macro rests on the derived macro
 views and is an estimate, and so are IR drop and power, which rest on
@@ -307,9 +308,12 @@ region earlier. The other items below stay open.
 
 Release 1.3: ``make signoff SIGNOFF_ARGS=--record`` at ``bc2d6d9`` (run
 S15) ended in SIGNOFF PASS with 30 checks, and every own check passed.
-At this release its ECO and views stamps hash the same content, and
+At this release its ECO and views stamps hash the same content,
 ``make handoff`` (runs D6 and D8) ran neither stage, wrote the six
-constraint files and read back all 28 files of its set.
+constraint files and read back all 28 files of its set, and ``make
+signoff`` at ``85ddca4`` (run S17) ended in SIGNOFF PASS with 31 checks,
+the record check passing against S15's figures, and every own check
+passing.
 
 The derivative: ``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``
 (run S16) ended in SIGNOFF FAIL on slack and clocks with 27 checks

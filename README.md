@@ -57,7 +57,10 @@ releases 1.2 and 1.3, is unchanged. No file that its stamps hash was
 changed, and `make handoff` at this release (runs D6 and D8) reran
 neither its ECO nor its views stage; release 1.1's floorplan stage reran
 with a byte-identical result (runs record 2.57). Its sign-off, run S15 (`make signoff` at `bc2d6d9`), ended
-in **SIGNOFF PASS** with 30 checks and every own check passing. Figures
+in **SIGNOFF PASS** with 30 checks and every own check passing, and
+`make signoff` at this release (run S17, at `85ddca4`) ended in
+**SIGNOFF PASS** again with 31 checks, its recorded figures unchanged,
+and every own check passing. Figures
 that pass through a macro rest on the derived macro views and are
 estimates (Specification, section 7.1).
 
