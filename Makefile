@@ -47,6 +47,10 @@ include flow/flow.mk
 ifeq ($(ROUTED_BY),eco)
 include flow/eco.mk
 endif
+# The post-route repair of a new implementation
+ifeq ($(ROUTED_BY),repair)
+include flow/repair.mk
+endif
 include flow/handoff.mk
 -include model/Makefile.murphi
 

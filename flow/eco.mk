@@ -76,28 +76,19 @@ $(FINAL_DIR):
 
 $(eval $(call stamp,$(FINAL_DIR)/10_eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FINAL_DIR) patch))
 
-# The patch, repair on the patch alone, fill in the gaps and routing of the changed nets, on R7 as it stands.
-# ECO_TRIAL stops after global routing with the patch paths' slack and the wire counts.
-define eco_session
-	ulimit -v $(ECO_MEMORY_KB); \
-	IN=$(START_DIR)/final.odb OUT=$(1) DEF=$(basename $(1)).def SDC=$(FLOW_SDC) REPORT_DIR=$(2) \
-	    SPEF_SS=$(START_DIR)/views/$(TOP)_ss.spef SPEF_FF=$(START_DIR)/views/$(TOP)_ff.spef \
-	    ROUTE_THREADS=$(ECO_THREADS) ROUTED_VIOLATIONS=$$(grep -c "violation type" $(START_DIR)/reports/8_route_drc.rpt) \
-	    ECO_PATCH=$(PATCH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) \
-	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_TRIAL=$(3) \
-	    $(FLOW_DIR)/timed.sh $(2)/times.txt eco $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(basename $(1)).log 2>&1 \
-	    || { rm -f $(1); cat $(2)/eco.txt; tail -5 $(basename $(1)).log; exit 1; }
-	cat $(2)/eco.txt $(2)/times.txt
-endef
+# The patch, repair on the patch alone, fill in the gaps and routing of the changed nets, on R7 as it stands
+# (flow/eco_session.mk). ECO_TRIAL stops after global routing with the patch paths' slack and the wire counts.
+include $(FLOW_DIR)/eco_session.mk
 
 eco: $(FINAL_DIR)/final.odb
 $(FINAL_DIR)/final.odb: $(FINAL_DIR)/10_eco.sha
-	$(call eco_session,$@,$(FINAL_REPORT_DIR),0)
+	$(call eco_session,$@,$(FINAL_REPORT_DIR),0,\
+	    $(START_DIR)/final.odb,$(START_DIR)/views/$(TOP),$(START_DIR)/reports/8_route_drc.rpt,$(PATCH),$(ECO_THREADS))
 
 eco-trial: patch $(MACRO_VIEWS) | $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)/trial
-	$(call eco_session,$(FINAL_DIR)/trial/eco_trial.odb,$(FINAL_DIR)/trial,1)
+	$(call eco_session,$(FINAL_DIR)/trial/eco_trial.odb,$(FINAL_DIR)/trial,1,\
+	    $(START_DIR)/final.odb,$(START_DIR)/views/$(TOP),$(START_DIR)/reports/8_route_drc.rpt,$(PATCH),$(ECO_THREADS))
 
 # =============================================================================
 # Route calibration

@@ -615,7 +615,36 @@ unset_case_analysis [get_ports test_mode]
 set macro_clock_pins [set_macro_hold_margin $macro_hold_extra_ps]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+# Hold repair stops with RSZ-3009 where it would buffer only the held register's input on a net that also feeds
+# logic (on the compact derivative's R8, three scan inputs at 1.4 to 3.9 ps, inside the margin). Such a net is
+# held in its turn and repair runs again; the inputs that it feeds keep their slack, and the summary names them.
+set hold_given_up {}
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -hold -hold_margin $hold_margin_ps -verbose} message]
+    set repair_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {![regexp {insert_buffer failed on drvr_pin '([^']+)'} $repair_log -> driver_pin]
+        || [llength $hold_given_up] >= 20} {
+        error "hold repair: $message"
+    }
+    set sta_net [get_nets -of_objects [get_pins $driver_pin]]
+    set net [sta::sta_to_db_net $sta_net]
+    if {[$net isDoNotTouch]} {
+        error "hold repair: $message on the held net [$net getName]"
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+    set loads [lmap pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+        format "%s %.1f ps" [get_full_name $pin] [get_property $pin slack_min]
+    }]
+    lappend hold_given_up "[$net getName] ([join $loads {, }])"
+}
+foreach item $hold_given_up {
+    puts $summary "  hold repair stopped at net $item, held and repaired again"
+}
 set repair_hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 file delete $report_dir/eco_macro_hold.txt

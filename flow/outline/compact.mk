@@ -3,14 +3,16 @@
 # -----------------------------------------------------------------------------
 
 # 65% starting utilization at an aspect of 1.8 (Specification, section 8.2). The derivative is a new
-# implementation in a build folder of its own: the route stage makes its routed database, its floorplan check
-# reads its own floorplan and placement, and none of its targets reaches release 1.1's tree or the ECO.
+# implementation in a build folder of its own: the route stage makes its routed database, the post-route repair
+# (flow/repair.mk) the database that is signed off, its floorplan check reads its own floorplan and placement,
+# and none of its targets reaches release 1.1's tree or the ECO.
 
 CONFIG_NAME       := peridot_dcc_compact
 BUILD_ROOT        := build/compact
 BUILD_DIR         ?= build/compact/flow
-FINAL_DIR         ?= $(BUILD_DIR)
-ROUTED_BY         := route
+FINAL_DIR         ?= build/compact/final
+ROUTED_BY         := repair
+REPAIR_PATCH      := flow/outline/compact_repair.tcl
 
 # Core and bands, um; the die adds CORE_MARGIN on every side
 CORE_WIDTH        := 260.928
