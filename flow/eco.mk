@@ -11,15 +11,8 @@ RELEASE_1_1_DIR         := build/release_1.1
 START_DIR               := $(RELEASE_1_1_DIR)/build/flow
 PATCH                   := $(FLOW_DIR)/eco_patch.tcl
 ECO_THREADS             ?= 8
-ECO_SETUP_MARGIN        ?= 5.0
-ECO_HOLD_MARGIN         ?= 5.0
-# Extra hold margin at the macro inputs, the route stage's (flow/route_margin.tcl)
-ECO_MACRO_HOLD_MARGIN   ?= 13.0
-ECO_ROUTE_END_ITERATION ?= 16
-# Virtual memory cap of the ECO session in kB: with every wired net open to the router, the first pass of
-# the block's detailed routing peaked at 31.1 GB (run E6) and the stage at 17.9 GB since the rules keep
-# their nets (E12); virtual memory runs a few GB above that.
-ECO_MEMORY_KB           ?= 40000000
+# The margins, the router's last pass and the memory cap are in flow/eco_session.mk.
+include $(FLOW_DIR)/eco_session.mk
 ECO_SETTINGS            := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MACRO_HOLD_MARGIN) $(ECO_ROUTE_END_ITERATION) $(ECO_THREADS)
 CALIBRATION_DIR         := $(BUILD_DIR)/calibration
 CALIBRATION_CORNERS     := SS FF
@@ -78,7 +71,6 @@ $(eval $(call stamp,$(FINAL_DIR)/10_eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FINAL_DI
 
 # The patch, repair on the patch alone, fill in the gaps and routing of the changed nets, on R7 as it stands
 # (flow/eco_session.mk). ECO_TRIAL stops after global routing with the patch paths' slack and the wire counts.
-include $(FLOW_DIR)/eco_session.mk
 
 eco: $(FINAL_DIR)/final.odb
 $(FINAL_DIR)/final.odb: $(FINAL_DIR)/10_eco.sha

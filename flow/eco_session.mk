@@ -2,11 +2,22 @@
 # eco_session.mk : one session of flow/eco.tcl on a routed database
 # -----------------------------------------------------------------------------
 
-# Serves release 1.3's ECO on R7 (flow/eco.mk) and the compact derivative's post-route repair on its own routed
-# database (flow/repair.mk). Arguments: 1 the database written, 2 its report folder, 3 1 for a trial that stops
-# after global routing, 4 the routed database read, 5 the prefix of its extracted parasitics (_ss.spef and
-# _ff.spef), 6 its detailed routing report (the count of violations that the session may not exceed), 7 the
-# patch sourced before repair (may be empty), 8 the threads of detailed routing.
+# Settings of every session: the setup and hold margins of repair, the extra hold margin at the macro inputs
+# (the route stage's, flow/route_margin.tcl), the router's last pass, and the virtual memory cap of the session
+# in kB: with every wired net open to the router, the first pass of the block's detailed routing peaked at
+# 31.1 GB (run E6) and the stage at 17.9 GB since the rules keep their nets (E12); virtual memory runs a few GB
+# above that.
+ECO_SETUP_MARGIN        ?= 5.0
+ECO_HOLD_MARGIN         ?= 5.0
+ECO_MACRO_HOLD_MARGIN   ?= 13.0
+ECO_ROUTE_END_ITERATION ?= 16
+ECO_MEMORY_KB           ?= 40000000
+
+# One session serves release 1.3's ECO on R7 (flow/eco.mk) and the compact derivative's post-route repair on
+# its own routed database (flow/repair.mk). Arguments: 1 the database written, 2 its report folder, 3 1 for a
+# trial that stops after global routing, 4 the routed database read, 5 the prefix of its extracted parasitics
+# (_ss.spef and _ff.spef), 6 its detailed routing report (the count of violations that the session may not
+# exceed), 7 the patch sourced before repair (may be empty), 8 the threads of detailed routing.
 define eco_session
 	ulimit -v $(ECO_MEMORY_KB); \
 	IN=$(strip $(4)) OUT=$(1) DEF=$(basename $(1)).def SDC=$(FLOW_SDC) REPORT_DIR=$(2) \

@@ -12,13 +12,9 @@
 # Settings
 # =============================================================================
 
-# The margins and the router's last pass are release 1.3's ECO's (flow/eco.mk), and detailed routing runs at the
-# outline's route threads.
-ECO_SETUP_MARGIN        ?= 5.0
-ECO_HOLD_MARGIN         ?= 5.0
-ECO_MACRO_HOLD_MARGIN   ?= 13.0
-ECO_ROUTE_END_ITERATION ?= 16
-ECO_MEMORY_KB           ?= 40000000
+# The margins, the router's last pass and the memory cap are release 1.3's ECO's (flow/eco_session.mk), and
+# detailed routing runs at the outline's route threads.
+include $(FLOW_DIR)/eco_session.mk
 REPAIR_SETTINGS         := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MACRO_HOLD_MARGIN) $(ECO_ROUTE_END_ITERATION) $(ROUTE_THREADS)
 ROUTED_VIEW_DIR         := $(FINAL_DIR)/routed_views
 
@@ -37,8 +33,6 @@ $(FINAL_DIR):
 	mkdir -p $@ $(FINAL_REPORT_DIR)
 
 $(eval $(call stamp,$(FINAL_DIR)/10_repair,$(REPAIR_INPUTS),$(REPAIR_SETTINGS),$(FINAL_DIR) $(BUILD_DIR)/final.odb))
-
-include $(FLOW_DIR)/eco_session.mk
 
 # The routed database is extracted as the views stage extracts (flow/views.tcl), and the session times every
 # unchanged net from that extraction.
