@@ -36,3 +36,29 @@ patch_remove_cell delaybuf_13_core_clk
 patch_add_cell eco_delaybuf_13_core_clk BUFx16f_ASAP7_75t_SL
 patch_connect eco_delaybuf_13_core_clk A $delay_in
 patch_connect eco_delaybuf_13_core_clk Y $delay_out
+
+# 3. Clock skew and insertion. After edits 1 and 2, core_clk's registers arrive at 273.0 to 389.5 ps at SS on
+#    the same timing (against 80 ps of skew and 350 ps of insertion). The late ones sit behind four long star
+#    nets of the tree, whose drivers stand 30 to 75 um from their loads in the centre column (x 175 to 180 um)
+#    and reach them with 104 to 216 ps of slew: delaybuf_26_core_clk to the leaves clkbuf_leaf_41 and 37 (197
+#    gated registers at 374 to 390 ps), clkbuf_4_10_0_core_clk_regs to the leaves 96 to 101 (up to 374 ps),
+#    clkbuf_4_12_0_core_clk_regs to eleven leaves at x 132 to 146 um (up to 356 ps), and
+#    clkbuf_4_0_0_core_clk_regs to the leaf 151, 75 um west (a lockup latch at 352 ps). Each far group gets a
+#    buffer of the tree's delay-cell master of its own, started by the ECO at the mean of the cells that it
+#    connects to, so that the long wire becomes one short, lightly loaded net and the group's star. On the same
+#    timing, the registers then arrive at 273.0 to 349.5 ps (skew 76.5 ps), the worst hold before repair is
+#    -21.9 ps, and the worst setup is unchanged at -6.6 ps; both are left to the ECO's repair.
+proc repair_split {name input loads} {
+    patch_add_cell $name BUFx16f_ASAP7_75t_SL
+    patch_connect $name A [repair_net $input]
+    patch_connect $name Y ${name}_net
+    foreach load $loads {
+        patch_move_pin $load A ${name}_net
+    }
+}
+repair_split eco_clock_leaf_41_37 delaynet_26_core_clk {clkbuf_leaf_41_core_clk clkbuf_leaf_37_core_clk}
+repair_split eco_clock_4_10_0 clknet_4_10_0_core_clk_regs \
+    [lmap leaf {96 97 98 99 100 101} {format clkbuf_leaf_%d_core_clk_regs $leaf}]
+repair_split eco_clock_4_12_0 clknet_4_12_0_core_clk_regs \
+    [lmap leaf {66 85 116 117 118 119 120 123 124 125 126} {format clkbuf_leaf_%d_core_clk_regs $leaf}]
+repair_split eco_clock_leaf_151 clknet_4_0_0_core_clk_regs {clkbuf_leaf_151_core_clk_regs}
