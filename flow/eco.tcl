@@ -615,10 +615,15 @@ unset_case_analysis [get_ports test_mode]
 set macro_clock_pins [set_macro_hold_margin $macro_hold_extra_ps]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set cells_before [llength [$block getInsts]]
-# Hold repair stops with RSZ-3009 where it would buffer only the held register's input on a net that also feeds
-# logic (on the compact derivative's R8, three scan inputs at 1.4 to 3.9 ps, inside the margin). Such a net is
-# held in its turn and repair runs again; the inputs that it feeds keep their slack, and the summary names them.
-set hold_given_up {}
+# Hold repair stops with RSZ-3009 where the input that it would buffer belongs to a held cell, a register or a
+# macro, on a net that feeds other cells too (the compact derivative's repair, run E26: three scan inputs inside
+# the margin). Each such input under the margin then gets a chain of delay buffers of its own, one for each
+# 10 ps that it lacks and at most four, named as repair names its hold buffers but numbered from 900001, with
+# its cell released for the insertion alone, where its setup slack keeps 30 ps for each buffer; repair then runs
+# again. A net with no such input is held in its turn, and the inputs that it feeds keep their slack. The
+# summary names every net and input.
+set hold_rounds {}
+set hold_inserted 0
 while {1} {
     utl::teeStringBegin
     set failed [catch {repair_timing -hold -hold_margin $hold_margin_ps -verbose} message]
@@ -627,7 +632,7 @@ while {1} {
         break
     }
     if {![regexp {insert_buffer failed on drvr_pin '([^']+)'} $repair_log -> driver_pin]
-        || [llength $hold_given_up] >= 20} {
+        || [llength $hold_rounds] >= 100} {
         error "hold repair: $message"
     }
     set sta_net [get_nets -of_objects [get_pins $driver_pin]]
@@ -635,15 +640,39 @@ while {1} {
     if {[$net isDoNotTouch]} {
         error "hold repair: $message on the held net [$net getName]"
     }
-    $net setDoNotTouch 1
-    lappend held $net
-    set loads [lmap pin [get_pins -of_objects $sta_net -filter "direction==input"] {
-        format "%s %.1f ps" [get_full_name $pin] [get_property $pin slack_min]
-    }]
-    lappend hold_given_up "[$net getName] ([join $loads {, }])"
+    set buffered {}
+    set loads {}
+    foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+        set slack [get_property $pin slack_min]
+        lappend loads [format "%s %.1f ps" [get_full_name $pin] $slack]
+        set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$slack eq "" || $slack >= $hold_margin_ps || ![$cell isDoNotTouch]} {
+            continue
+        }
+        set count [expr {min(4, int(ceil(($hold_margin_ps - $slack) / 10.0)))}]
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup < 30.0 * $count} {
+            continue
+        }
+        $cell setDoNotTouch 0
+        for {set step 0} {$step < $count} {incr step} {
+            set buffer hold[expr {900001 + $hold_inserted}]
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
+            incr hold_inserted
+        }
+        $cell setDoNotTouch 1
+        lappend buffered "[get_full_name $pin] ($count)"
+    }
+    if {[llength $buffered]} {
+        lappend hold_rounds "net [$net getName]: delay buffers before [join $buffered {, }]"
+    } else {
+        $net setDoNotTouch 1
+        lappend held $net
+        lappend hold_rounds "net [$net getName] held ([join $loads {, }])"
+    }
 }
-foreach item $hold_given_up {
-    puts $summary "  hold repair stopped at net $item, held and repaired again"
+foreach item $hold_rounds {
+    puts $summary "  hold repair stopped at $item, and ran again"
 }
 set repair_hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
