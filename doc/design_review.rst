@@ -554,12 +554,15 @@ case, its state and what covers it.
      - Fixed. ``OUTLINE`` selects ``flow/outline/standard.mk`` or
        ``compact.mk``, and each names the rule that makes its routed
        database (``ROUTED_BY``): the ECO for release 1.3, whose rules
-       are included for that outline alone, and the route stage for the
-       derivative, in ``build/compact``. The derivative's floorplan check
-       reads its own floorplan and placement.
+       are included for that outline alone, and for the derivative, in
+       ``build/compact``, its post-route repair on its own routed
+       database (``flow/repair.mk``), which shares only the ECO session's
+       script and none of release 1.3's rules. The derivative's floorplan
+       check reads its own floorplan and placement.
      - Run S16, ``make OUTLINE=compact signoff``: its log runs no ECO,
-       patch or release 1.1 rule, and its die area is 39,532.6 um2; not
-       yet run from a clean checkout (Peridot-DCC Runs, section 2.57).
+       patch or release 1.1 rule, and its die area is 39,532.6 um2; run
+       S19 the same on the repaired database. Neither was run from a clean
+       checkout (Peridot-DCC Runs, sections 2.57 and 2.58).
    * - X2
      - The hand-off rule emptied ``build/handoff`` and took the limits
        file and the sign-off report by the block's name, so writing the
@@ -571,7 +574,8 @@ case, its state and what covers it.
        and ``build/handoff/peridot_dcc_compact``.
      - Runs D7 and D8: the derivative's set and then release 1.3's, each
        read back, and the derivative's read back again after release
-       1.3's was written.
+       1.3's was written; runs D9 and D10 the same with the repaired
+       derivative's set.
    * - X3
      - CI with a second synthesis to placement would run about 33
        minutes against its 20-minute aim.

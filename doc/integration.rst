@@ -328,7 +328,7 @@ of the block's own constraints for the read-back.
 collecting again. ``make handoff-check HANDOFF_DIR=folder`` runs them on a
 received copy, which must keep its ``manifest.sha256``. The constraint
 check compares with the slack tables that the writing sessions left in
-``build/eco/views/sdc`` (``build/compact/flow/views/sdc`` for the
+``build/eco/views/sdc`` (``build/compact/final/views/sdc`` for the
 derivative; ``HANDOFF_SDC_DIR``), so it needs the routed database's build.
 The port and constraint checks write their logs next to the folder
 (``build/handoff/peridot_dcc_ports.log``,
@@ -512,12 +512,14 @@ pitches, with 24 M9 pin stripes for each rail; its static drop was
 Its hand-off set is written by ``make OUTLINE=compact handoff`` into
 ``build/handoff/peridot_dcc_compact``, with the same files as release
 1.3's and ``peridot_dcc_compact.limits.toml``, and is read back by the
-same four checks. The set carries its sign-off report, which is SIGNOFF
-FAIL: the derivative is not signed off. At SS it misses setup by 50.1 ps
-at 37 core_clk endpoints, at FF hold by 4.8 ps at four scan inputs, and
-its core_clk tree has 129.5 ps of skew and 401.0 ps of insertion at SS,
-with one register clock pin at 101.3 ps of slew (run S16, Peridot-DCC
-Runs, section 2.57). Its timing models and constraints describe that
-layout as it is, so a chip that places the derivative now would see
-these misses; release 1.3's set is the one to integrate until the
-derivative is signed off.
+same four checks. The set describes the repaired database E28 and
+carries its sign-off report, run S19, which is SIGNOFF PASS: setup at SS
++0.7 ps, hold at FF +3.1 ps and the worst register clock pin at 40.0 ps
+at TT (Peridot-DCC Runs, section 2.58). Its core_clk tree misses the
+block's own targets: 92.8 ps of skew and 364.3 ps of insertion at SS
+against 80 and 350 ps, 36.7 ps more latency than release 1.3's 327.6 ps.
+The timing models carry that latency in their arcs, so a top that
+balances its clocks to the models sees it. The block's own margins are
+small: 0.7 ps of setup at SS and 3.1 ps of hold at FF, against 29.1 and
+4.8 ps in release 1.3 (run S15), whose set stays the one with the larger
+margins.

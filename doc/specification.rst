@@ -601,6 +601,24 @@ The repair constraints leave ``scan_en`` and ``test_mode`` free, since the
 timer passes no clock edge through an ICG whose test enable is held at 1.
 Case analysis stands only in the sign-off modes.
 
+The compact derivative's routed database then passes a post-route
+repair, the ECO session of release 1.3 run on its own routed database
+with no functional patch (``flow/repair.mk``). The session extracts the
+database, applies the outline's clock edits (``flow/outline/compact_repair.tcl``),
+times every untouched net from the extraction and every touched net from
+placement estimates, repairs setup at SS with a 5 ps margin by sizing and
+buffering and hold at FF with a 5 ps margin, the macro inputs 13 ps more,
+while the tree, the registers, the ports and the macros are held, and
+routes only the changed nets. Where hold repair cannot buffer an input
+of a held register or macro, that input gets its own chain of delay
+buffers, at most four, while its setup keeps 30 ps a buffer. The clock
+edits mend what the tree stage left in the compact centre: a register
+60 um from its leaf moves to a nearer leaf of the same tree, a delay cell
+that stood 43 um from its loads is replaced beside them, and each of four
+long star nets of the tree, whose drivers stood 30 to 75 um from their
+far loads in the centre column, gets a buffer of its own for its far
+group.
+
 Signals route on M1 to M7 and power on M8 and M9 above the lower grid. M5
 straps reach the macros' M4 supply pins. The grid is sized for 3% static
 drop per rail with 6 mW per 256x128 macro and 3 mW per other macro. The M8

@@ -34,31 +34,41 @@ sign-off configuration and the rule that makes its routed database.
 
 ![Compact derivative, routed](doc/images/compact_routed.png)
 
-The picture shows the derivative's routed database of run R8, drawn
+The picture shows the derivative's repaired database of run E28, drawn
 900 pixels wide, with the macros named as above: the same
 topology, the FIFO rows 2 um closer under the data macros, and the
 centre north between the channels 46.4 um wide in place of 66.3 um.
 
-The derivative routed with 0 violations (run R8). Its sign-off, run S16
-(`make OUTLINE=compact signoff SIGNOFF_ARGS=--record`), ended in
-**SIGNOFF FAIL**: 27 checks passed, among them DRC, LVS, equivalence,
-gate-level runs, routing, IR drop and the die ceiling, and two failed,
-slack (setup at SS -50.1 ps at 37 endpoints, hold at FF -4.8 ps at 4
-scan inputs) and clocks (one register clock pin at 97.7 ps of slew at
-TT). Its own clock report also fails: core_clk skew 129.5 ps and
-insertion 401.0 ps at SS, against 80 and 350 ps. Each miss stands in
-`signoff/pending` with its cause: the route stage's shift session undoes
-the functional repair in this outline and nothing repairs timing after
-routing, and the tree does not balance the gated regions of the compact
-centre. The derivative is therefore not signed off; release 1.3 is.
+The derivative routed with 0 violations (run R8), and a post-route
+repair stage (`flow/repair.mk`, run E28) then ran release 1.3's ECO
+session on its own routed database: clock edits that mend what the tree
+stage left in the compact centre (`flow/outline/compact_repair.tcl`),
+timing repair on the database's own extraction and routing of the 288
+changed nets, with 0 violations. Its sign-off, run S19 (`make
+OUTLINE=compact signoff SIGNOFF_ARGS=--record` at `ac55108`), ended in
+**SIGNOFF PASS** with 29 checks: setup at SS +0.7 ps, hold at FF +3.1 ps,
+the worst register clock pin at 40.0 ps at TT, DRC, LVS, equivalence,
+gate-level runs, IR drop and the die ceiling among them. Every own check
+passed but the clock report: core_clk skew is 92.8 ps and insertion
+364.3 ps at SS, against the Specification's 80 and 350 ps (129.5 and
+401.0 ps before the repair, run S16). That miss stands in
+`signoff/pending` after three attempts, with its cause: the tree builder
+left its level buffers and delay cells in the compact centre's column,
+30 to 75 um from the leaves that they drive. The derivative is signed
+off by the sign-off command; its tree misses the project's own skew and
+insertion targets.
 
 Release 1.3, the routed block of release 1.1, R7, with the ECO of
-releases 1.2 and 1.3, is unchanged. No file that its stamps hash was
-changed, and `make handoff` at this release (runs D6 and D8) reran
-neither its ECO nor its views stage; release 1.1's floorplan stage reran
-with a byte-identical result (runs record 2.57). Its sign-off, run S15 (`make signoff` at `bc2d6d9`), ended
+releases 1.2 and 1.3, is unchanged. Of the files that its stamps hash,
+only `flow/eco.tcl` changed, twice, for the derivative's repair (its hold
+repair now buffers an input of a held cell where OpenROAD stops); after
+each change `make eco` reran release 1.3's ECO (runs E27 and E29) and
+wrote a `final.odb` byte-identical to E25's, so its views stage and
+sign-off stand (runs record 2.58). `make handoff` at this release (runs
+D6, D8 and D10) reran neither its ECO nor its views stage. Its sign-off,
+run S15 (`make signoff` at `bc2d6d9`), ended
 in **SIGNOFF PASS** with 30 checks and every own check passing, and
-`make signoff` at this release (run S17, at `85ddca4`) ended in
+`make signoff` at `85ddca4` (run S17) ended in
 **SIGNOFF PASS** again with 31 checks, its recorded figures unchanged,
 and every own check passing. Figures
 that pass through a macro rest on the derived macro views and are
@@ -71,10 +81,8 @@ The rows of `signoff/pending` are:
   caught.
 - **eco-kept-wires**: the router gave 20 of the 71,248 nets that the ECO
   did not change new shapes in its later passes (run E25).
-- **peridot_dcc_compact:slack:...** and **peridot_dcc_compact:clocks:...**:
-  the derivative's misses in S16, above.
-- **compact-clock-tree** and **compact-hold**: the derivative's own clock
-  and hold reports in S16.
+- **compact-clock-tree**: the derivative's own clock report in S19, above
+  (skew 92.8, 85.1 and 82.9 ps at SS, TT and FF; insertion 364.3 ps at SS).
 
 **RTL freeze** was declared at commit `a475ace` and lifted for the record
 rule at `1abdd8f`. Release 1.3's outline is the die of 285.12 x 159.84 um
@@ -84,45 +92,46 @@ around a core of 280.80 x 155.52 um (Specification, section 8).
 
 The release 1.3 column is from its sign-off run S15 on the ECO database
 unless the run column names another, and the compact column from the
-derivative's sign-off run S16 unless the last column names another.
+derivative's sign-off run S19 on its repaired database E28 unless the
+last column names another.
 Misses are in bold.
 
 | Target | Specification | Release 1.3 | Compact (1.4) | Run (1.3; compact) |
 |---|---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +29.1, cha +34.3, chb +33.7, ring +329.6 ps; TT +173.3 ps or more | **SS core -50.1 ps (37 endpoints)**, cha +21.7, chb +6.4, ring +225.9 ps; TT +185.1 ps or more | S15; S16 |
-| Hold, func, routed | 0 ps | SS +15.3, TT +7.8, FF +4.8 ps | SS +12.1, TT +5.7, **FF -4.8 ps (4 scan inputs)** | S15; S16 |
-| Hold, shift, routed | 0 ps | SS +15.3, TT +7.8, FF +4.8 ps | SS +12.1, TT +5.7, **FF -4.8 ps** | S15; S16 |
-| Hold at macro inputs, routed | 0 ps | SS +49.5, FF +15.4 ps | SS +40.6, FF +7.1 ps | S15; S16 |
-| Removal, shift, routed | 0 ps | SS +48.8, TT +30.8, FF +16.1 ps | SS +84.1, TT +54.3, FF +29.5 ps | S15; S16 |
-| Setup, shift, routed | 10 ns | +1,402.5 ps or more | +1,414.8 ps or more | S15; S16 |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +29.1, cha +34.3, chb +33.7, ring +329.6 ps; TT +173.3 ps or more | SS core +0.7, cha +21.8, chb +4.2, ring +225.9 ps; TT +169.0 ps or more | S15; S19 |
+| Hold, func, routed | 0 ps | SS +15.3, TT +7.8, FF +4.8 ps | SS +19.2, TT +11.4, FF +3.9 ps | S15; S19 |
+| Hold, shift, routed | 0 ps | SS +15.3, TT +7.8, FF +4.8 ps | SS +19.2, TT +11.4, FF +3.1 ps | S15; S19 |
+| Hold at macro inputs, routed | 0 ps | SS +49.5, FF +15.4 ps | SS +42.7, FF +14.7 ps | S15; S19 |
+| Removal, shift, routed | 0 ps | SS +48.8, TT +30.8, FF +16.1 ps | SS +83.1, TT +49.7, FF +27.7 ps | S15; S19 |
+| Setup, shift, routed | 10 ns | +1,402.5 ps or more | +1,414.8 ps or more | S15; S19 |
 | Macro views | slow and fast views, factors 1.3 to 1.7 at SS and 0.6 to 0.8 at FF | x1.581 at SS, x0.677 at FF (estimates) | the same views | V1 |
-| DRC, LVS | clean | pass | pass | S15; S16 |
-| Detailed route violations | 0 | 0 after the ECO | 0 | E25; R8 |
+| DRC, LVS | clean | pass | pass | S15; S19 |
+| Detailed route violations | 0 | 0 after the ECO | 0 after the repair | E25; E28 |
 | Global route overflow | 0 | 0 | 0, busiest layer M2 at 41.9% | R7; G5 |
-| Skew within each domain, SS | 80 ps | core 58.9, cha 37.2, chb 41.5, ring 27.1 ps | **core 129.5**, cha 49.8, chb 50.1, ring 78.3 ps | S15; S16 |
-| Insertion delay, SS | 350 ps | core 327.6, cha 247.7, chb 237.2, ring 246.0 ps | **core 401.0**, cha 245.7, chb 247.8, ring 314.5 ps | S15; S16 |
-| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 46.4, TT 42.1, FF 40.2 ps | **SS 101.3, TT 97.7, FF 96.0 ps at one pin** | S15; S16 |
-| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.2, TT 39.0, FF 29.9 ps | SS 56.6, FF 30.2 ps | S15; S16 |
+| Skew within each domain, SS | 80 ps | core 58.9, cha 37.2, chb 41.5, ring 27.1 ps | **core 92.8**, cha 49.8, chb 50.1, ring 78.5 ps | S15; S19 |
+| Insertion delay, SS | 350 ps | core 327.6, cha 247.7, chb 237.2, ring 246.0 ps | **core 364.3**, cha 245.8, chb 247.7, ring 314.7 ps | S15; S19 |
+| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 46.4, TT 42.1, FF 40.2 ps | SS 45.9, TT 40.0, FF 38.0 ps | S15; S19 |
+| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.2, TT 39.0, FF 29.9 ps | SS 56.6, TT 39.4, FF 30.2 ps | S15; S19 |
 | Macro leaves | BUFx4 or larger | 20 BUFx4, 11 BUFx5, 1 BUFx12f | 29 BUFx4, 3 BUFx5 | T12; T17 |
 | Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 12.4 to 22.2 ps, 26 of 32 within 5 ps | 12.8 to 23.6 ps, 28 of 32 within 5 ps | T12; T17 |
-| Hold buffers | under 10% of standard-cell area | 5.15% (7,710 buffers) | 5.71% (8,717 buffers) | S15; S16 |
-| SLVT share of cells | at most 35% | 11.0% | 10.4% | S15; S16 |
-| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.61% (estimates) | 2.17%, 15.2 mV, worst rail (estimate) | S15; S16 |
-| Power, bench workload | recorded | 227.2 mW, of which macros 183.1 mW (estimate) | 229.4 mW, of which macros 183.4 mW (estimate) | S15; S16 |
-| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | the same | S15; S16 |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | the same | S15; S16 |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | the same | S15; S16 |
-| Floorplan and scan check | all items | 15 of 15 on R7's placement | 16 of 16 on its own placement, the die area item included | S15; S16 |
-| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | the same | S15; S16 |
+| Hold buffers | under 10% of standard-cell area | 5.15% (7,710 buffers) | 5.79% (8,852 buffers) | S15; S19 |
+| SLVT share of cells | at most 35% | 11.0% | 10.4% | S15; S19 |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.61% (estimates) | 2.17%, 15.2 mV, worst rail (estimate) | S15; S19 |
+| Power, bench workload | recorded | 227.2 mW, of which macros 183.1 mW (estimate) | 229.3 mW, of which macros 183.4 mW (estimate) | S15; S19 |
+| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | the same | S15; S19 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | the same | S15; S19 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | the same | S15; S19 |
+| Floorplan and scan check | all items | 15 of 15 on R7's placement | 16 of 16 on its own placement, the die area item included | S15; S19 |
+| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | the same | S15; S19 |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | the same RTL | M1, B1 |
-| Line and branch coverage | 90% | 100% and 99.1% | the same | S15; S16 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same | S15; S16 |
-| Synthesized cells | about 48,000 | 57,409 | 57,409, the same netlist | S15; S16 |
+| Line and branch coverage | 90% | 100% and 99.1% | the same | S15; S19 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same | S15; S19 |
+| Synthesized cells | about 48,000 | 57,409 | 57,409, the same netlist | S15; S19 |
 | Utilization at floorplan | 54 to 58% (1.3); 65 to 67% (compact) | 56.4% | 65.1% | P7; F1 |
-| Die | 45,550 to 45,600 um2 (1.3); at most 39,700 um2 (compact) | 45,574 um2 | 39,533 um2 (265.248 x 149.040 um) | S15; S16 |
+| Die | 45,550 to 45,600 um2 (1.3); at most 39,700 um2 (compact) | 45,574 um2 | 39,533 um2 (265.248 x 149.040 um) | S15; S19 |
 | Frozen against R7 | ports, pins, pin order, outline, clock tree, placement | all kept; 208 cells added (goal 216), 0 resized (goal 4), 75 removed | not applicable, a new implementation | S15 |
 | Nets rerouted | at most 490 (own goal) | 478 | not applicable | S15 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass | pass | S15; S16 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass | pass | S15; S19 |
 
 Every figure names its record in `runs/runs.rst`. Figures that rest on the
 derived macro views or the typical macro view are estimates, which
@@ -144,7 +153,8 @@ outside CI.
 |---|---|
 | `make ci` | the landing checks, which `.ci/run` calls, with the compact derivative taken to its floorplan (`compact-floorplan`) |
 | `OUTLINE=compact` | on any target below that builds or checks the block: the compact derivative of release 1.4 in `build/compact`, with its figures in `flow/outline/compact.mk` and its configuration `signoff/peridot_dcc_compact.toml`; the default, `OUTLINE=standard`, is release 1.3's outline |
-| `make OUTLINE=compact signoff` | the derivative from synthesis to GDS (its route stage makes its routed database; no ECO), then `signoff run signoff/peridot_dcc_compact.toml` and every own check on it |
+| `make OUTLINE=compact signoff` | the derivative from synthesis to GDS (its route stage routes it in `build/compact/flow`, and the post-route repair writes the database that is signed off into `build/compact/final`), then `signoff run signoff/peridot_dcc_compact.toml` and every own check on it |
+| `make OUTLINE=compact repair` | the derivative's post-route repair alone: the session of `flow/eco.tcl` on its routed database with the clock edits of `flow/outline/compact_repair.tcl` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make check-floorplan` | floorplan and scan targets on the placed database, against the outline's figures |
