@@ -561,8 +561,10 @@ case, its state and what covers it.
        check reads its own floorplan and placement.
      - Run S16, ``make OUTLINE=compact signoff``: its log runs no ECO,
        patch or release 1.1 rule, and its die area is 39,532.6 um2; run
-       S19 the same on the repaired database. Neither was run from a clean
-       checkout (Peridot-DCC Runs, sections 2.57 and 2.58).
+       S19 the same on the repaired database. Run S20, the same target
+       from an empty build folder at ``ba34c57``, rebuilt every stage
+       with none of those rules and gave S19's figures (Peridot-DCC Runs,
+       sections 2.57 to 2.59).
    * - X2
      - The hand-off rule emptied ``build/handoff`` and took the limits
        file and the sign-off report by the block's name, so writing the
@@ -575,7 +577,9 @@ case, its state and what covers it.
      - Runs D7 and D8: the derivative's set and then release 1.3's, each
        read back, and the derivative's read back again after release
        1.3's was written; runs D9 and D10 the same with the repaired
-       derivative's set.
+       derivative's set, and D11 the derivative's set from its rebuild
+       in an empty build folder (release 1.3's set was not written
+       again there).
    * - X3
      - CI with a second synthesis to placement would run about 33
        minutes against its 20-minute aim.
@@ -587,7 +591,8 @@ case, its state and what covers it.
        outlines' netlists compared.
      - ``.ci/run`` on a clean clone, with the derivative's floorplan: 13
        min 13 s at db21925 (run CI2), and 20 min 48 s at a0c5921 on a
-       machine loaded by two other runs (run CI1).
+       machine loaded by two other runs (run CI1); 17 min 56 s at
+       ``ba34c57`` beside an eight-thread run (CI4).
    * - X4
      - A 64 to 66% utilization band admits a die over the 39,700 um2
        ceiling (a core of 261.792 x 146.88 um gives 64.05% and a die of

@@ -56,7 +56,11 @@ passed but the clock report: core_clk skew is 92.8 ps and insertion
 left its level buffers and delay cells in the compact centre's column,
 30 to 75 um from the leaves that they drive. The derivative is signed
 off by the sign-off command; its tree misses the project's own skew and
-insertion targets.
+insertion targets. On a new machine, the same target rebuilt the
+derivative from an empty build folder at `ba34c57` (run S20, 4 hours 38
+minutes) and ended in **SIGNOFF PASS** with every figure of S19's report
+but the RTL simulation's run time, and the same own check results; its hand-off
+set was written and read back (run D11, runs record 2.59).
 
 Release 1.3, the routed block of release 1.1, R7, with the ECO of
 releases 1.2 and 1.3, is unchanged. Of the files that its stamps hash,
@@ -70,7 +74,11 @@ run S15 (`make signoff` at `bc2d6d9`), ended
 in **SIGNOFF PASS** with 30 checks and every own check passing, and
 `make signoff` at `85ddca4` (run S17) ended in
 **SIGNOFF PASS** again with 31 checks, its recorded figures unchanged,
-and every own check passing. Figures
+and every own check passing. Release 1.3 was not rebuilt on the new
+machine: its detailed routing and the derivative's need about 30 GB each
+and cannot share the machine, and the two in sequence did not fit in one
+session; since `ac55108` no file that its stages read has changed but
+the derivative's rows of `runs/signoff.csv` and `signoff/pending`. Figures
 that pass through a macro rest on the derived macro views and are
 estimates (Specification, section 7.1).
 
@@ -93,7 +101,8 @@ around a core of 280.80 x 155.52 um (Specification, section 8).
 The release 1.3 column is from its sign-off run S15 on the ECO database
 unless the run column names another, and the compact column from the
 derivative's sign-off run S19 on its repaired database E28 unless the
-last column names another.
+last column names another; its rebuild from an empty build folder, runs
+E30 and S20, gave the same figures.
 Misses are in bold.
 
 | Target | Specification | Release 1.3 | Compact (1.4) | Run (1.3; compact) |
