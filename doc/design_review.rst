@@ -591,8 +591,9 @@ case, its state and what covers it.
        outlines' netlists compared.
      - ``.ci/run`` on a clean clone, with the derivative's floorplan: 13
        min 13 s at db21925 (run CI2), and 20 min 48 s at a0c5921 on a
-       machine loaded by two other runs (run CI1); 17 min 56 s at
-       ``ba34c57`` beside an eight-thread run (CI4).
+       machine loaded by two other runs (run CI1); on a later machine,
+       17 min 56 s at ``ba34c57`` beside an eight-thread run (CI4) and
+       18 min 43 s at ``f6e62ee`` alone (CI5).
    * - X4
      - A 64 to 66% utilization band admits a die over the 39,700 um2
        ceiling (a core of 261.792 x 146.88 um gives 64.05% and a die of

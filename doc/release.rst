@@ -364,4 +364,5 @@ sequence did not fit in one session;
 since ``ac55108`` no file that its stages read has changed but the
 derivative's rows of ``runs/signoff.csv`` and ``signoff/pending``
 (Peridot-DCC Runs, section 2.59). ``.ci/run`` on a clean clone of ``ba34c57`` passed
-in 17 min 56 s beside S20 (run CI4).
+in 17 min 56 s beside S20 (run CI4), and on ``f6e62ee`` in 18 min 43 s
+with nothing else running (run CI5).
