@@ -515,11 +515,9 @@ Its hand-off set is written by ``make OUTLINE=compact handoff`` into
 same four checks. The set describes the repaired database E28, rebuilt
 from an empty build folder as E30 with the same figures, and carries its
 sign-off report, run S20 (run D11), which is SIGNOFF PASS as S19 was,
-with S19's figures: setup at SS
-+0.7 ps, hold at FF +3.1 ps and the worst register clock pin at 40.0 ps
-at TT (Peridot-DCC Runs, sections 2.58 and 2.59). Its core_clk tree
-misses the
-block's own targets: 92.8 ps of skew and 364.3 ps of insertion at SS
+with S19's figures: setup at SS +0.7 ps, hold at FF +3.1 ps and the
+worst register clock pin at 40.0 ps at TT (Peridot-DCC Runs, sections
+2.58 and 2.59). Its core_clk tree misses the block's own targets: 92.8 ps of skew and 364.3 ps of insertion at SS
 against 80 and 350 ps, 36.7 ps more latency than release 1.3's 327.6 ps.
 The timing models carry that latency in their arcs, so a top that
 balances its clocks to the models sees it. The block's own margins are

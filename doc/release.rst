@@ -30,9 +30,8 @@ the clock report, whose core_clk skew of 92.8 ps and insertion of 364.3
 ps at SS miss the Specification's 80 and 350 ps; that item stands in
 ``signoff/pending`` after three attempts (section 5). The same target,
 run at ``ba34c57`` from an empty build folder on a new machine (run
-S20), gave S19's verdict and every figure of its report but the RTL simulation's
-run time. Release 1.3 is
-signed off by run S15 at ``bc2d6d9`` and unchanged: of the files that
+S20), gave S19's verdict and every figure of its report but the RTL
+simulation's run time. Release 1.3 is signed off by run S15 at ``bc2d6d9`` and unchanged: of the files that
 its stamps hash only ``flow/eco.tcl`` changed, and after each change its
 ECO reran with a byte-identical database (runs E27 and E29), so its
 views and sign-off stand; ``make signoff`` at ``85ddca4`` (run S17) ended
@@ -354,15 +353,14 @@ On a new machine, ``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``
 at ``ba34c57`` (run S20) rebuilt the derivative from an empty build
 folder in 4 hours 38 minutes and ended in SIGNOFF PASS with 29 checks;
 ``runs/signoff.csv`` stayed as it was, every figure of S19's report but
-the RTL simulation's run time came out the same, and the own checks gave S19's
-results, the clock report's miss included. ``make OUTLINE=compact
+the RTL simulation's run time came out the same, and the own checks gave
+S19's results, the clock report's miss included. ``make OUTLINE=compact
 handoff`` (run D11) then wrote its set with S20's sign-off report and
-read back all 28 files. Release 1.3 was
-not rebuilt there, and its set not written again, since its detailed
-routing and the derivative's need about 30 GB each and the two in
-sequence did not fit in one session;
+read back all 28 files. Release 1.3 was not rebuilt there, and its set
+not written again, since its detailed routing and the derivative's need
+about 30 GB each and the two in sequence did not fit in one session;
 since ``ac55108`` no file that its stages read has changed but the
 derivative's rows of ``runs/signoff.csv`` and ``signoff/pending``
-(Peridot-DCC Runs, section 2.59). ``.ci/run`` on a clean clone of ``ba34c57`` passed
-in 17 min 56 s beside S20 (run CI4), and on ``f6e62ee`` in 18 min 43 s
-with nothing else running (run CI5).
+(Peridot-DCC Runs, section 2.59). ``.ci/run`` on a clean clone of
+``ba34c57`` passed in 17 min 56 s beside S20 (run CI4), and on
+``f6e62ee`` in 18 min 43 s with nothing else running (run CI5).

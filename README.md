@@ -58,9 +58,10 @@ left its level buffers and delay cells in the compact centre's column,
 off by the sign-off command; its tree misses the project's own skew and
 insertion targets. On a new machine, the same target rebuilt the
 derivative from an empty build folder at `ba34c57` (run S20, 4 hours 38
-minutes) and ended in **SIGNOFF PASS** with every figure of S19's report
-but the RTL simulation's run time, and the same own check results; its hand-off
-set was written and read back (run D11, runs record 2.59).
+minutes) and ended in **SIGNOFF PASS** with every figure of S19's
+report but the RTL simulation's run time, and the same own check
+results; its hand-off set was written and read back (run D11, runs
+record 2.59).
 
 Release 1.3, the routed block of release 1.1, R7, with the ECO of
 releases 1.2 and 1.3, is unchanged. Of the files that its stamps hash,
@@ -78,8 +79,8 @@ and every own check passing. Release 1.3 was not rebuilt on the new
 machine: its detailed routing and the derivative's need about 30 GB each
 and cannot share the machine, and the two in sequence did not fit in one
 session; since `ac55108` no file that its stages read has changed but
-the derivative's rows of `runs/signoff.csv` and `signoff/pending`. Figures
-that pass through a macro rest on the derived macro views and are
+the derivative's rows of `runs/signoff.csv` and `signoff/pending`.
+Figures that pass through a macro rest on the derived macro views and are
 estimates (Specification, section 7.1).
 
 The rows of `signoff/pending` are:
