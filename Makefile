@@ -9,8 +9,8 @@ CORES   ?= 8
 # Outline
 # =============================================================================
 
-# OUTLINE selects the outline's figures, build folder, sign-off configuration and the rule that makes its
-# routed database: standard, release 1.3's (the default), or compact, the derivative of release 1.4.
+# OUTLINE selects the outline's figures, build folder and sign-off configuration: standard (the default) or
+# compact, the derivative.
 OUTLINE ?= standard
 ifeq ($(wildcard flow/outline/$(OUTLINE).mk),)
 $(error OUTLINE=$(OUTLINE) has no flow/outline/$(OUTLINE).mk; the outlines are standard and compact)
@@ -18,7 +18,7 @@ endif
 include flow/outline/$(OUTLINE).mk
 CONFIG  := signoff/$(CONFIG_NAME).toml
 
-.PHONY: all ci function model-test vectors-check patch-test early signoff model
+.PHONY: all ci function model-test vectors-check early signoff model
 all: place
 
 # =============================================================================
@@ -43,14 +43,7 @@ endif
 endif
 
 include flow/flow.mk
-# The patch, release 1.1's rebuild and the ECO make release 1.3's routed block alone.
-ifeq ($(ROUTED_BY),eco)
-include flow/eco.mk
-endif
-# The post-route repair of a new implementation
-ifeq ($(ROUTED_BY),repair)
 include flow/repair.mk
-endif
 include flow/handoff.mk
 -include model/Makefile.murphi
 
@@ -63,13 +56,6 @@ model-test:
 
 vectors-check:
 	PYTHONPYCACHEPREFIX=build/pycache python3 model/make_vectors.py --check
-
-# =============================================================================
-# Patch generator
-# =============================================================================
-
-patch-test: | $(LIB_COPY_DIR)/.done
-	PYTHONPYCACHEPREFIX=build/pycache python3 -m unittest discover -s tests/eco_patch -p 'test_*.py'
 
 # =============================================================================
 # Sign-off
@@ -125,17 +111,9 @@ scan-sim-final: $(FINAL_DIR)/final.gds
 cell-share-final: $(FINAL_DIR)/final.gds
 	$(PYROAD) $(SCRIPT_DIR)/cell_share.py $(FINAL_DIR)/final.odb
 
-# The ECO keeps R7's floorplan and placement, so release 1.3's floorplan check reads R7's databases; the
-# derivative's reads its own.
-ifeq ($(ROUTED_BY),eco)
-check-floorplan-final: release-1.1
-	FLOORPLAN_DB=$(START_DIR)/4_scan.odb PLACED_DB=$(START_DIR)/6_dpl.odb SETTINGS=$(FLOW_DIR)/flow.mk \
-	    $(PYROAD) $(SCRIPT_DIR)/check_floorplan.py
-else
 check-floorplan-final: $(BUILD_DIR)/6_dpl.odb
 	FLOORPLAN_DB=$(BUILD_DIR)/4_scan.odb PLACED_DB=$(BUILD_DIR)/6_dpl.odb SETTINGS=$(FLOW_DIR)/flow.mk \
 	    $(PYROAD) $(SCRIPT_DIR)/check_floorplan.py
-endif
 
 # Picture of the routed block with its macros named by unit, for the README
 .PHONY: layout-picture
@@ -146,7 +124,7 @@ layout-picture: $(FINAL_DIR)/final.gds
 # Landing checks
 # =============================================================================
 
-ci: model-test vectors-check patch-test macro-view-check macro-view-check-unscaled function place check-floorplan early \
+ci: model-test vectors-check macro-view-check macro-view-check-unscaled function place check-floorplan early \
     cell-share compact-floorplan
 
 # The compact derivative only to its floorplan with taps and grid, from the same RTL and synthesis: the floorplan

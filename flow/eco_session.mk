@@ -13,11 +13,11 @@ ECO_MACRO_HOLD_MARGIN   ?= 13.0
 ECO_ROUTE_END_ITERATION ?= 16
 ECO_MEMORY_KB           ?= 40000000
 
-# One session serves release 1.3's ECO on R7 (flow/eco.mk) and the compact derivative's post-route repair on
-# its own routed database (flow/repair.mk). Arguments: 1 the database written, 2 its report folder, 3 1 for a
-# trial that stops after global routing, 4 the routed database read, 5 the prefix of its extracted parasitics
-# (_ss.spef and _ff.spef), 6 its detailed routing report (the count of violations that the session may not
-# exceed), 7 the patch sourced before repair (may be empty), 8 the threads of detailed routing.
+# A session repairs an outline's own routed database (flow/repair.mk). Arguments: 1 the database written, 2 its
+# report folder, 3 1 for a trial that stops after global routing, 4 the routed database read, 5 the prefix of
+# its extracted parasitics (_ss.spef and _ff.spef), 6 its detailed routing report (the count of violations that
+# the session may not exceed), 7 the patch sourced before repair (may be empty), 8 the threads of detailed
+# routing.
 define eco_session
 	ulimit -v $(ECO_MEMORY_KB); \
 	IN=$(strip $(4)) OUT=$(1) DEF=$(basename $(1)).def SDC=$(FLOW_SDC) REPORT_DIR=$(2) \

@@ -2,18 +2,17 @@
 # repair.mk : post-route repair of a new implementation on its own routed database
 # -----------------------------------------------------------------------------
 
-# An outline whose ROUTED_BY is repair (the compact derivative) takes its route stage's database
-# ($(BUILD_DIR)/final.odb) through one session of flow/eco.tcl, the ECO of release 1.3, with no functional
-# patch: the outline's clock edits (REPAIR_PATCH), then timing repair on the routed database's own extraction,
-# fill and routing of the changed nets. The repaired database is $(FINAL_DIR)/final.odb, which the views, the
-# sign-off and the hand-off read.
+# Each outline's route stage makes its routed database ($(BUILD_DIR)/final.odb), and one session of flow/eco.tcl
+# with no functional patch repairs it: the outline's clock edits (REPAIR_PATCH, none at present), then timing
+# repair on the routed database's own extraction, fill and routing of the changed nets. The repaired database
+# is $(FINAL_DIR)/final.odb, which the views, the sign-off and the hand-off read.
 
 # =============================================================================
 # Settings
 # =============================================================================
 
-# The margins, the router's last pass and the memory cap are release 1.3's ECO's (flow/eco_session.mk), and
-# detailed routing runs at the outline's route threads.
+# The margins, the router's last pass and the memory cap stand in flow/eco_session.mk, and detailed routing
+# runs at the outline's route threads.
 include $(FLOW_DIR)/eco_session.mk
 REPAIR_SETTINGS         := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MACRO_HOLD_MARGIN) $(ECO_ROUTE_END_ITERATION) $(ROUTE_THREADS)
 ROUTED_VIEW_DIR         := $(FINAL_DIR)/routed_views

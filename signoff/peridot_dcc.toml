@@ -6,12 +6,13 @@ include = "signoff/peridot_dcc.limits.toml"
 design  = "design.json"
 patience = 4
 
-# Release 1.2 is release 1.1's routed block R7 with the verdict patch applied by ECO. Its synthesized netlist
-# is the new RTL's, made by the same script and settings.
+# The block in the standard outline, implemented by make from its synthesized netlist: the route stage makes the
+# routed database and the post-route repair (flow/repair.mk) the one signed off. It is a new implementation, so
+# it has no frozen table and no goals of its own.
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/eco/final.odb"
-gds   = "build/eco/final.gds"
+odb   = "build/final/final.odb"
+gds   = "build/final/final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -108,57 +109,6 @@ scheme = "qualified"
 from   = ["u_cha.u_decode.protocol_snapshot", "u_chb.u_decode.protocol_snapshot",
           "u_cha.u_verdict.counter_snapshot", "u_chb.u_verdict.counter_snapshot"]
 reason = "Snapshots frozen by a synchronized request; the ring reads a byte only once the acknowledge has returned"
-
-# ------------------------------------------------------------------------------
-# ECO of releases 1.2 and 1.3
-# ------------------------------------------------------------------------------
-
-# R7, the routed block of release 1.1, is the start. Every R7 cell keeps its place, and no R7 cell changes:
-# the timing repair of release 1.3 adds hold buffers and resized no cell in its trial.
-# The cells under except are the dead gates of the old verdict logic, which the patch removes (the
-# patch_remove_cell lines of flow/eco_patch.tcl).
-[frozen]
-start  = "build/release_1.1/build/flow/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_cha.u_verdict._2327_", "u_cha.u_verdict._2329_", "u_cha.u_verdict._2330_", "u_cha.u_verdict._2331_",
-          "u_cha.u_verdict._2332_", "u_cha.u_verdict._2333_", "u_cha.u_verdict._2334_", "u_cha.u_verdict._2335_",
-          "u_cha.u_verdict._2336_", "u_cha.u_verdict._2337_", "u_cha.u_verdict._2339_", "u_cha.u_verdict._2340_",
-          "u_cha.u_verdict._2341_", "u_cha.u_verdict._2342_", "u_cha.u_verdict._2343_", "u_cha.u_verdict._2344_",
-          "u_cha.u_verdict._2345_", "u_cha.u_verdict._2346_", "u_cha.u_verdict._2347_", "u_cha.u_verdict._2348_",
-          "u_cha.u_verdict._2350_", "u_cha.u_verdict._2351_", "u_cha.u_verdict._2352_", "u_cha.u_verdict._2353_",
-          "u_cha.u_verdict._2354_", "u_cha.u_verdict._2355_", "u_cha.u_verdict._2356_", "u_cha.u_verdict._2357_",
-          "u_cha.u_verdict._2358_", "u_cha.u_verdict._2359_", "u_cha.u_verdict._2360_", "u_cha.u_verdict._3354_",
-          "u_cha.u_verdict._3364_", "u_cha.u_verdict._3368_", "u_cha.u_verdict._3369_", "u_cha.u_verdict._3353_",
-          "u_cha.u_verdict._3363_", "u_chb.u_verdict._2327_", "u_chb.u_verdict._2329_", "u_chb.u_verdict._2330_",
-          "u_chb.u_verdict._2331_", "u_chb.u_verdict._2332_", "u_chb.u_verdict._2333_", "u_chb.u_verdict._2334_",
-          "u_chb.u_verdict._2335_", "u_chb.u_verdict._2336_", "u_chb.u_verdict._2337_", "u_chb.u_verdict._2339_",
-          "u_chb.u_verdict._2340_", "u_chb.u_verdict._2341_", "u_chb.u_verdict._2342_", "u_chb.u_verdict._2343_",
-          "u_chb.u_verdict._2344_", "u_chb.u_verdict._2345_", "u_chb.u_verdict._2346_", "u_chb.u_verdict._2347_",
-          "u_chb.u_verdict._2348_", "u_chb.u_verdict._2350_", "u_chb.u_verdict._2351_", "u_chb.u_verdict._2352_",
-          "u_chb.u_verdict._2353_", "u_chb.u_verdict._2354_", "u_chb.u_verdict._2355_", "u_chb.u_verdict._2356_",
-          "u_chb.u_verdict._2357_", "u_chb.u_verdict._2358_", "u_chb.u_verdict._2359_", "u_chb.u_verdict._2360_",
-          "u_chb.u_verdict._3354_", "u_chb.u_verdict._3364_", "u_chb.u_verdict._3368_", "u_chb.u_verdict._3369_",
-          "u_chb.u_verdict.place5524", "u_chb.u_verdict._3353_", "u_chb.u_verdict._3363_"]
-reason = "dead gates of the verdict logic of release 1.1, removed by the patch (Peridot-DCC Release 1.2, section 2)"
-
-# Goals of release 1.3 from trial E24, set before the final ECO run E25. Cells: the patch's 136, 11 buffers
-# that carry the patch's loads on routed nets and the timing repair's 61 hold buffers (208), no cell resized,
-# and an allowance of 8 hold buffers and 4 resized cells. Nets, as the sign-off counts them by name in the
-# start and final DEF: the trial's 208 new nets, 175 nets whose pins change and 75 removed nets (458), 16
-# more for the 8 hold buffers (a new net each, and the net that each splits) and 16 for unchanged nets that
-# the router gives new shapes, twice the 8 of E23. Release 1.2's goals (155 cells and 352 nets, from trial
-# E16) stand at its commit.
-[[goal]]
-figure = "cells_added"
-max    = 216
-
-[[goal]]
-figure = "cells_resized"
-max    = 4
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 490
 
 # ------------------------------------------------------------------------------
 # Power

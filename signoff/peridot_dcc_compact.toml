@@ -6,10 +6,10 @@ include = "signoff/peridot_dcc_compact.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The derivative of release 1.4: the same RTL and synthesized netlist as release 1.3, implemented anew in the
-# compact outline, in a build folder of its own, by make OUTLINE=compact; its route stage makes the routed
-# database and the post-route repair (flow/repair.mk) the one signed off. It is a new implementation, so it has
-# no frozen table and no goals of its own.
+# The compact derivative, implemented by make OUTLINE=compact from the same synthesized netlist as the standard
+# outline, in a build folder of its own: its route stage makes the routed database and the post-route repair
+# (flow/repair.mk) the one signed off. It is a new implementation, so it has no frozen table and no goals of its
+# own.
 [files]
 synth = "build/compact/flow/1_synth.v"
 odb   = "build/compact/final/final.odb"

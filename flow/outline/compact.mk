@@ -2,17 +2,13 @@
 # compact.mk : figures of the compact derivative's outline (make OUTLINE=compact)
 # -----------------------------------------------------------------------------
 
-# 65% starting utilization at an aspect of 1.8 (Specification, section 8.2). The derivative is a new
-# implementation in a build folder of its own: the route stage makes its routed database, the post-route repair
-# (flow/repair.mk) the database that is signed off, its floorplan check reads its own floorplan and placement,
-# and none of its targets reaches release 1.1's tree or the ECO.
+# 65% starting utilization at an aspect of 1.8 (Specification, section 8.2), in a build folder of its own.
 
 CONFIG_NAME       := peridot_dcc_compact
 BUILD_ROOT        := build/compact
 BUILD_DIR         ?= build/compact/flow
 FINAL_DIR         ?= build/compact/final
-ROUTED_BY         := repair
-REPAIR_PATCH      := flow/outline/compact_repair.tcl
+REPAIR_PATCH      :=
 
 # Core and bands, um; the die adds CORE_MARGIN on every side
 CORE_WIDTH        := 260.928

@@ -1,16 +1,14 @@
 # -----------------------------------------------------------------------------
-# standard.mk : figures of release 1.3's outline (make OUTLINE=standard, the default)
+# standard.mk : figures of the standard outline (make OUTLINE=standard)
 # -----------------------------------------------------------------------------
 
-# The outline was fixed at RTL freeze at 56% starting utilization (Specification, section 8). Release 1.3's
-# routed database is made by the ECO on release 1.1's routed block R7 (flow/eco.mk), and its floorplan check
-# reads R7's floorplan and placement. The route stage of this outline (make route) serves as a baseline.
+# The outline was fixed at RTL freeze at 56% starting utilization (Specification, section 8).
 
 CONFIG_NAME       := peridot_dcc
 BUILD_ROOT        := build
 BUILD_DIR         ?= build/flow
-FINAL_DIR         ?= build/eco
-ROUTED_BY         := eco
+FINAL_DIR         ?= build/final
+REPAIR_PATCH      :=
 
 # Core and bands, um; the die adds CORE_MARGIN on every side
 CORE_WIDTH        := 280.800
