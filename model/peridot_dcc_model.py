@@ -52,7 +52,7 @@ SHADOW_ENTRIES = 512
 FIFO_DEPTH     = 64
 WORD_MASK      = 0xFFFFFFFF
 LATENCY_MIN    = 2
-LATENCY_MAX    = 30
+LATENCY_MAX    = 32
 
 READ   = "read"
 WRITE  = "write"

@@ -275,7 +275,7 @@ class ScheduleTest(unittest.TestCase):
 
     def test_latency_clamp(self):
         config = model.ChannelConfig(rl=1, wl=45)
-        self.assertEqual((config.read_latency, config.write_latency), (2, 30))
+        self.assertEqual((config.read_latency, config.write_latency), (2, 32))
 
 
 # ---- Shadow ------------------------------------------------------------------
@@ -582,7 +582,7 @@ class RegisterTest(unittest.TestCase):
                          (0x8F, 0xDC, 0, 0))
         registers.write(0x10, 0x3F)
         self.assertEqual(registers.read(0x10), 0x3F)
-        self.assertEqual(model.ChannelConfig.from_registers(registers, 0).read_latency, 30)
+        self.assertEqual(model.ChannelConfig.from_registers(registers, 0).read_latency, 32)
 
     def test_snapshot(self):
         block = model.BlockModel()

@@ -4,8 +4,8 @@
 
 package dcc_pkg;
 
-  // Predictor reach
-  localparam int LAT_REACH   = 32;
+  // Predictor reach, CK slots
+  localparam int LAT_REACH   = 34;
   localparam int LAT_MIN     = 2;
   localparam int LAT_MAX     = LAT_REACH - 2;
 

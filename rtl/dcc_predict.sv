@@ -59,8 +59,6 @@ module dcc_predict
 
   logic [5:0]           read_latency;
   logic [5:0]           write_latency;
-  logic [1:0][1:0][5:0] data_offset_next;
-  logic [1:0][1:0][5:0] edc_offset_next;
   logic [1:0][1:0][5:0] data_offset;
   logic [1:0][1:0][5:0] edc_offset;
 
@@ -81,17 +79,14 @@ module dcc_predict
     end
   end
 
-  // Slot and direction offsets
+  // Slot and direction offsets, taken from the copy in the decode cycle, so
+  // that a command decoded in the flush cycle is placed with the new values
+  // and no command placed with the old ones outlives the flush.
   for (genvar slot = 0; slot < 2; slot++) begin : g_offset
-    assign data_offset_next[slot][0] = read_latency  + 6'(slot) - 6'd2;
-    assign data_offset_next[slot][1] = write_latency + 6'(slot) - 6'd2;
-    assign edc_offset_next[slot][0]  = data_offset_next[slot][0] + {2'b00, cfg_crc_rl};
-    assign edc_offset_next[slot][1]  = data_offset_next[slot][1] + {2'b00, cfg_crc_wl};
-  end
-
-  always_ff @(posedge clk) begin
-    data_offset <= data_offset_next;
-    edc_offset  <= edc_offset_next;
+    assign data_offset[slot][0] = read_latency  + 6'(slot) - 6'd2;
+    assign data_offset[slot][1] = write_latency + 6'(slot) - 6'd2;
+    assign edc_offset[slot][0]  = data_offset[slot][0] + {2'b00, cfg_crc_rl};
+    assign edc_offset[slot][1]  = data_offset[slot][1] + {2'b00, cfg_crc_wl};
   end
 
   // ---------------------------------------------------------------------------
