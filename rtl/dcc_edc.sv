@@ -108,6 +108,9 @@ module dcc_edc (
     end
   end
 
+  // The copy at the head is the one that placed the burst, because every
+  // change of a CRC setting flushes the schedule and the head of the flush
+  // cycle is not allocated.
   assign crc_latency   = head_write ? cfg_crc_wl : cfg_crc_rl;
   assign delay_burst   = {1'b0, crc_latency[3:1]} + {3'd0, crc_latency[0] & ~head_odd};
   assign edc_odd_burst = head_odd ^ crc_latency[0];
