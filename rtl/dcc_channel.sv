@@ -36,6 +36,7 @@ module dcc_channel
   output logic [CORE_COUNTERS*COUNTER_WIDTH-1:0] counter_snapshot,
   output logic [CORE_COUNTERS*COUNTER_WIDTH-1:0] counter_live,
 
+  output logic                                   entry_done,
   output logic                                   record_valid,
   output logic [63:0]                            record,
   output logic                                   fifo_pop,
@@ -286,6 +287,7 @@ module dcc_channel
     .check_tracked     (check_tracked),
     .check_mismatch    (check_mismatch),
     .snap_capture_core (snap_capture_core),
+    .entry_done        (entry_done),
     .record_valid      (record_valid),
     .record            (record),
     .counter_snapshot  (counter_snapshot),

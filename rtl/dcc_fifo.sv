@@ -76,10 +76,15 @@ module dcc_fifo
   pointer_t                free_pointer;
   pointer_t                pending_count;
   logic                    full;
+  logic                    empty;
   logic                    dropped;
+  logic                    drops_waiting;
+  logic                    drop_entry;
+  logic                    allocate;
   logic                    clear_event;
   logic                    marker_armed;
   logic [DROPS_WIDTH-1:0]  drop_count;
+  logic [2:0]              new_kind;
   logic [STATIC_WIDTH-1:0] new_static;
   logic [STATIC_WIDTH-1:0] slot_static [SLOTS];
   logic [SLOTS-1:0]        slot_done;
@@ -109,29 +114,41 @@ module dcc_fifo
   assign wr_accepted = wr_alloc & ~full & ~write_reset;
   assign dropped     = wr_alloc & full & ~write_reset;
   assign clear_event = dropped | flush | mark;
-  assign allocation_next  = allocation_pointer + pointer_t'(wr_accepted);
+
+  // Drops that no accepted burst follows leave in an entry of their own, allocated
+  // only when every earlier entry has been read, so that they reach counter 8 after
+  // the records of all bursts before them.
+  assign drop_entry      = drops_waiting & empty & ~wr_alloc;
+  assign allocate        = wr_accepted | drop_entry;
+  assign allocation_next = allocation_pointer + pointer_t'(allocate);
 
   always_ff @(posedge wr_clk) begin
     if (write_reset) begin
       allocation_pointer <= '0;
       full          <= 1'b0;
+      empty         <= 1'b1;
     end else begin
       allocation_pointer <= allocation_next;
       full          <= (allocation_next - free_pointer) == pointer_t'(DEPTH);
+      empty         <= allocation_next == free_pointer;
     end
   end
 
   // A clearing event in the cycle of an allocation applies to the bursts after it.
+  // A drop entry carries no marker, so the clearing stays with the next burst.
   always_ff @(posedge wr_clk) begin
     if (write_reset) begin
-      marker_armed <= 1'b1;
-      drop_count   <= '0;
-    end else if (wr_accepted) begin
-      marker_armed <= clear_event;
-      drop_count   <= '0;
+      marker_armed  <= 1'b1;
+      drop_count    <= '0;
+      drops_waiting <= 1'b0;
+    end else if (allocate) begin
+      marker_armed  <= clear_event | (marker_armed & drop_entry);
+      drop_count    <= '0;
+      drops_waiting <= 1'b0;
     end else begin
-      marker_armed <= marker_armed | clear_event;
-      drop_count   <= drop_count + DROPS_WIDTH'(dropped);
+      marker_armed  <= marker_armed | clear_event;
+      drop_count    <= drop_count + DROPS_WIDTH'(dropped);
+      drops_waiting <= drops_waiting | dropped;
     end
   end
 
@@ -181,14 +198,15 @@ module dcc_fifo
   );
 
   // Pending table
-  assign new_static = {drop_count, marker_armed, wr_column, wr_row, wr_bank, wr_kind};
+  assign new_kind   = drop_entry ? KIND_DROPS : wr_kind;
+  assign new_static = {drop_count, marker_armed & ~drop_entry, wr_column, wr_row, wr_bank, new_kind};
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic                    load;
     logic                    slot_clk;
     logic [STATIC_WIDTH-1:0] fields;
 
-    assign load = wr_accepted & (allocation_pointer[3:0] == 4'(slot));
+    assign load = allocate & (allocation_pointer[3:0] == 4'(slot));
 
     dcc_clock_gate u_gate (
       .clk         (wr_clk),
@@ -207,7 +225,7 @@ module dcc_fifo
     // also one allocated in its cycle.
     always_ff @(posedge wr_clk) begin
       if (load) begin
-        slot_done[slot] <= wr_result_now | flush;
+        slot_done[slot] <= wr_result_now | flush | drop_entry;
         slot_fail[slot] <= '0;
       end else if (flush && !slot_done[slot]) begin
         slot_done[slot] <= 1'b1;

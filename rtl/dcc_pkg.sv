@@ -14,6 +14,7 @@ package dcc_pkg;
   localparam logic [2:0] KIND_WRITE     = 3'd1;
   localparam logic [2:0] KIND_MASKED    = 3'd2;
   localparam logic [2:0] KIND_UNCHECKED = 3'd3;
+  localparam logic [2:0] KIND_DROPS     = 3'd4;
 
   // Descriptor fields
   localparam int DESC_KIND_LSB   = 0;

@@ -13,12 +13,14 @@ module dcc_trace_merge
   output logic                                   trace_tvalid,
   input  logic                                   trace_tready,
 
+  input  logic                                   entry_done_a,
   input  logic                                   record_valid_a,
   input  logic [63:0]                            record_a,
   input  logic                                   fifo_pop_a,
   output logic                                   read_allow_a,
   input  logic [CORE_COUNTERS*COUNTER_WIDTH-1:0] counter_live_a,
 
+  input  logic                                   entry_done_b,
   input  logic                                   record_valid_b,
   input  logic [63:0]                            record_b,
   input  logic                                   fifo_pop_b,
@@ -40,6 +42,7 @@ module dcc_trace_merge
     return (value == queue_index_t'(QUEUE_DEPTH - 1)) ? '0 : value + 3'd1;
   endfunction
 
+  logic [CHANNELS-1:0]                           entry_done;
   logic [CHANNELS-1:0]                           record_valid;
   logic [63:0]                                   record        [CHANNELS];
   logic [CHANNELS-1:0]                           fifo_pop;
@@ -57,6 +60,7 @@ module dcc_trace_merge
   logic                                          dump_start;
   logic                                          output_clk;
 
+  assign entry_done     = {entry_done_b, entry_done_a};
   assign record_valid   = {record_valid_b, record_valid_a};
   assign record[0]      = record_a;
   assign record[1]      = record_b;
@@ -138,13 +142,15 @@ module dcc_trace_merge
     end
 
     // The credit sees last cycle's queue pops, so trace_tready never reaches the FIFO.
+    // A read is in flight until its entry leaves the verdict unit, with a record or,
+    // for a drop entry, without one.
     assign read_allow[channel] = (4'(occupancy) + 4'(in_flight)) < 4'(QUEUE_DEPTH);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         in_flight <= '0;
       end else begin
-        in_flight <= in_flight + 3'(fifo_pop[channel]) - 3'(record_valid[channel]);
+        in_flight <= in_flight + 3'(fifo_pop[channel]) - 3'(entry_done[channel]);
       end
     end
 
@@ -216,6 +222,8 @@ module dcc_trace_merge
 
   // Each FIFO read takes the count of cycles that were not stalled, and its
   // verdict must reach the output register within the limit of such cycles.
+  // A drop entry gives no verdict, so its stamp is marked when it leaves the
+  // verdict unit and passed over when the next verdict is taken.
   // Nothing but the assertion reads these registers, so synthesis removes them.
   logic [31:0] active_cycles;
 
@@ -228,22 +236,36 @@ module dcc_trace_merge
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_latency
-    logic [31:0] stamp [STAMP_DEPTH];
-    logic [2:0]  push_index;
-    logic [2:0]  pop_index;
+    logic [31:0]            stamp [STAMP_DEPTH];
+    logic [STAMP_DEPTH-1:0] silent;
+    logic [2:0]             push_index;
+    logic [2:0]             done_index;
+    logic [2:0]             pop_index;
+    logic [2:0]             verdict_index;
+
+    assign verdict_index = silent[pop_index] ? pop_index + 3'd1 : pop_index;
 
     always_ff @(posedge clk) begin
       if (rst) begin
+        silent     <= '0;
         push_index <= '0;
+        done_index <= '0;
         pop_index  <= '0;
       end else begin
         if (fifo_pop[channel]) begin
-          stamp[push_index] <= active_cycles + 32'(load);
-          push_index        <= push_index + 3'd1;
+          stamp[push_index]  <= active_cycles + 32'(load);
+          silent[push_index] <= 1'b0;
+          push_index         <= push_index + 3'd1;
+        end
+        if (entry_done[channel]) begin
+          if (!record_valid[channel]) begin
+            silent[done_index] <= 1'b1;
+          end
+          done_index <= done_index + 3'd1;
         end
         if (verdict_taken[channel]) begin
-          pop_index <= pop_index + 3'd1;
-          assert (active_cycles + 32'd1 - stamp[pop_index] <= 32'(LATENCY_LIMIT));
+          pop_index <= verdict_index + 3'd1;
+          assert (active_cycles + 32'd1 - stamp[verdict_index] <= 32'(LATENCY_LIMIT));
         end
       end
     end

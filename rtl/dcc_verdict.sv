@@ -21,6 +21,7 @@ module dcc_verdict
   input  logic [31:0]                            check_mismatch,
 
   input  logic                                   snap_capture_core,
+  output logic                                   entry_done,
   output logic                                   record_valid,
   output logic [63:0]                            record,
   output logic [CORE_COUNTERS*COUNTER_WIDTH-1:0] counter_snapshot,
@@ -55,6 +56,7 @@ module dcc_verdict
     return sum;
   endfunction
 
+  logic                         burst_valid;
   logic [3:0]                   code;
   logic [31:0]                  compared_mismatch;
   logic                         differs;
@@ -120,11 +122,16 @@ module dcc_verdict
     .gated_clk   (record_clk)
   );
 
+  // A drop entry only carries a drop count, and gives no record.
+  assign burst_valid = check_valid & (check_kind != KIND_DROPS);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      entry_done   <= 1'b0;
       record_valid <= 1'b0;
     end else begin
-      record_valid <= check_valid;
+      entry_done   <= check_valid;
+      record_valid <= burst_valid;
     end
   end
 
@@ -143,8 +150,8 @@ module dcc_verdict
     count_enable[COUNT_MASKED]    = code == CODE_MASKED;
     count_enable[COUNT_EDC_FAIL]  = edc_failed;
     count_enable[COUNT_UNCHECKED] = code == CODE_UNCHECKED;
-    count_enable[COUNT_DROPPED]   = check_drops != '0;
-    count_enable                  = count_enable & {CORE_COUNTERS{check_valid}};
+    count_enable                  = count_enable & {CORE_COUNTERS{burst_valid}};
+    count_enable[COUNT_DROPPED]   = check_valid & (check_drops != '0);
   end
 
   // Counters

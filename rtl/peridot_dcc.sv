@@ -299,12 +299,14 @@ module peridot_dcc
   // Channels
   // ===========================================================================
 
+  logic                    cha_entry_done;
   logic                    cha_record_valid;
   logic [63:0]             cha_record;
   logic                    cha_fifo_pop;
   logic                    cha_read_allow;
   logic [COUNTER_BITS-1:0] cha_counter_live;
 
+  logic                    chb_entry_done;
   logic                    chb_record_valid;
   logic [63:0]             chb_record;
   logic                    chb_fifo_pop;
@@ -339,6 +341,7 @@ module peridot_dcc
     .snap_capture_core   (core_snap_capture),
     .counter_snapshot    (cha_counter_snapshot),
     .counter_live        (cha_counter_live),
+    .entry_done          (cha_entry_done),
     .record_valid        (cha_record_valid),
     .record              (cha_record),
     .fifo_pop            (cha_fifo_pop),
@@ -373,6 +376,7 @@ module peridot_dcc
     .snap_capture_core   (core_snap_capture),
     .counter_snapshot    (chb_counter_snapshot),
     .counter_live        (chb_counter_live),
+    .entry_done          (chb_entry_done),
     .record_valid        (chb_record_valid),
     .record              (chb_record),
     .fifo_pop            (chb_fifo_pop),
@@ -390,11 +394,13 @@ module peridot_dcc
     .trace_tdata    (trace_tdata),
     .trace_tvalid   (trace_tvalid),
     .trace_tready   (trace_tready),
+    .entry_done_a   (cha_entry_done),
     .record_valid_a (cha_record_valid),
     .record_a       (cha_record),
     .fifo_pop_a     (cha_fifo_pop),
     .read_allow_a   (cha_read_allow),
     .counter_live_a (cha_counter_live),
+    .entry_done_b   (chb_entry_done),
     .record_valid_b (chb_record_valid),
     .record_b       (chb_record),
     .fifo_pop_b     (chb_fifo_pop),
