@@ -57,6 +57,7 @@ LATENCY_MAX    = 32
 READ   = "read"
 WRITE  = "write"
 MASKED = "masked"
+DROPS  = "drops"
 
 
 # ---- CRC-8 -------------------------------------------------------------------
@@ -436,6 +437,7 @@ class ChannelModel:
         self.fifo.clear()
         self.clear_pending = True
         self.drops = 0
+        self.drop_marker = False
         self.protocol_errors = 0
 
     # configuration load
@@ -473,6 +475,7 @@ class ChannelModel:
     def step(self, window):
         self.capture(window)
         self.publish()
+        self.publish_drops()
         if self.config.check_en:
             for slot in range(2):
                 rising, falling = window.slot_edges(slot)
@@ -529,13 +532,23 @@ class ChannelModel:
             return
         if len(self.fifo) >= FIFO_DEPTH:
             self.drops = (self.drops + 1) & WORD_MASK
+            self.drop_marker = True
             return
 
         # drop count and its clearing ride on the next accepted burst
         entry.drops = self.drops
-        entry.marker = entry.marker or self.drops > 0
+        entry.marker = entry.marker or self.drop_marker
         self.drops = 0
+        self.drop_marker = False
         self.fifo.append(entry)
+
+    # Drops that no accepted burst follows leave in an entry of their own once
+    # the FIFO is empty, while their clearing stays with the next burst.
+    def publish_drops(self):
+        if self.drops and not self.fifo and not self.discard:
+            self.fifo.append(FifoEntry(kind=DROPS, bank=0, row=0, column=0, known=True, data=0, edc_fail=0,
+                                       marker=False, drops=self.drops, slot=0))
+            self.drops = 0
 
     # command decode and schedule
     def decode(self, slot, rising, falling):
@@ -632,6 +645,8 @@ class CoreChannel:
             self.clear_shadow()
         if entry.drops:
             self.count(COUNT_DROPPED, entry.drops)
+        if entry.kind == DROPS:
+            return None
 
         address = burst_address(entry.bank, entry.row, entry.column)
         index = address & 0x1FF

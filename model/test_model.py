@@ -430,6 +430,33 @@ class ShadowTest(unittest.TestCase):
         core.process(last)
         self.assertEqual(core.counters[model.COUNT_DROPPED], 2)
 
+    def test_trailing_drops_leave_in_an_entry(self):
+        stim = stimulus(rl=4, wl=4, crc_rd_en=False, crc_wr_en=False)
+        stim.send("ACT", bank=0, row=1)
+        for count in range(model.FIFO_DEPTH + 2):
+            stim.burst("RD", 0, count % 60)
+        channel = model.ChannelModel(model.ChannelConfig())
+        channel.load_config(stim.config)
+        for window in stim.windows(stim.window_count):
+            channel.step(window)
+        core = model.CoreChannel()
+        while channel.fifo:
+            core.process(channel.fifo.popleft())
+        self.assertEqual(core.counters[model.COUNT_DROPPED], 0)
+
+        channel.step(model.Window())
+        entry = channel.fifo.popleft()
+        self.assertEqual((entry.kind, entry.drops, entry.marker, channel.drops), (model.DROPS, 2, False, 0))
+        records = len(core.records)
+        self.assertIsNone(core.process(entry))
+        self.assertEqual((core.counters[model.COUNT_DROPPED], len(core.records)), (2, records))
+
+        stim.slot = 2 * channel.cycle
+        stim.burst("RD", 0, 1)
+        for window in stim.windows(stim.window_count)[channel.cycle:]:
+            channel.step(window)
+        self.assertEqual((channel.fifo[-1].drops, channel.fifo[-1].marker), (0, True))
+
 
 # ---- Reads with failed EDC half-lanes ----------------------------------------
 
