@@ -87,7 +87,8 @@ descriptor in the fifth. The descriptor fields are given below.
 =========  ==============  ================================================
 Bits       Field           Meaning
 =========  ==============  ================================================
-[2:0]      kind            0 read, 1 write, 2 masked write, 3 not checked
+[2:0]      kind            0 read, 1 write, 2 masked write, 3 not checked,
+                           4 drop entry
 [6:3]      bank            bank
 [20:7]     row             row
 [26:21]    column          column
@@ -101,6 +102,14 @@ line is needed. The descriptor waits in a pending table of 16 entries until
 its EDC result joins, and the write pointer is published only then. A CRC
 latency of at most 15 CK with one burst per window keeps at most 9 bursts
 pending, so the table never fills.
+
+Drops that no accepted burst follows leave in a drop entry of their own.
+It is allocated once the write side sees the FIFO empty and no burst
+arrives in that cycle, so it follows the records of every earlier burst.
+It carries the drop count and no marker, takes no EDC result, and gives
+no record, while the shadow clearing of the drops stays with the next
+accepted burst. A drop entry holds one of the 64 places until the core
+reads it.
 
 4. Pipeline
 ===========
