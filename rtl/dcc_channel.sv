@@ -26,6 +26,7 @@ module dcc_channel
   input  logic                                   cfg_dbi_rd_en,
   input  logic                                   cfg_dbi_wr_en,
   input  logic                                   cfg_latency_changed,
+  input  logic                                   cfg_dbi_changed,
   input  logic                                   snap_capture_ch,
   output logic [31:0]                            protocol_snapshot,
 
@@ -65,6 +66,7 @@ module dcc_channel
   logic [1:0]       burst_refused;
   logic             schedule_drop;
   logic             mark;
+  logic             clear_mark;
 
   // Schedule head
   logic             head_valid;
@@ -206,6 +208,9 @@ module dcc_channel
   logic [63:0]  out_desc;
   logic         rd_side_reset;
 
+  // Decoder marks and a changed DBI_WR_EN
+  assign clear_mark = mark | cfg_dbi_changed;
+
   dcc_fifo u_fifo (
     .wr_clk        (ch_clk),
     .wr_rst        (ch_rst),
@@ -222,7 +227,7 @@ module dcc_channel
     .res_tag       (res_tag),
     .res_fail      (res_fail),
     .flush         (flush),
-    .mark          (mark),
+    .mark          (clear_mark),
     .rd_clk        (core_clk),
     .rd_rst        (core_rst),
     .read_allow    (read_allow),

@@ -59,6 +59,7 @@ module dcc_config_sync (
   output logic         cha_dbi_rd_en,
   output logic         cha_dbi_wr_en,
   output logic         cha_latency_changed,
+  output logic         cha_dbi_changed,
   output logic         cha_snap_capture,
 
   // Channel B side
@@ -72,6 +73,7 @@ module dcc_config_sync (
   output logic         chb_dbi_rd_en,
   output logic         chb_dbi_wr_en,
   output logic         chb_latency_changed,
+  output logic         chb_dbi_changed,
   output logic         chb_snap_capture,
 
   // Core side
@@ -98,10 +100,15 @@ module dcc_config_sync (
   localparam int DUMP          = 6;
   localparam int HANDSHAKES    = 7;
 
+  // Snapshot requests return to zero, the others toggle
+  localparam logic [HANDSHAKES-1:0] RETURN_TO_ZERO = (HANDSHAKES'(1) << SNAPSHOT_CHA) | (HANDSHAKES'(1) << SNAPSHOT_CHB) |
+                                                     (HANDSHAKES'(1) << SNAPSHOT_CORE);
+
   // Channel settings {check_en, rl, wl, crc_rl, crc_rd_en, crc_wl, crc_wr_en, dbi_rd_en, dbi_wr_en}
   localparam int SETTINGS_WIDTH = 25;
   localparam int LATENCY_LSB    = 2;
   localparam int LATENCY_MSB    = 23;
+  localparam int DBI_WRITE      = 0;
 
   localparam logic [SETTINGS_WIDTH-1:0] SETTINGS_RESET = {1'b0, 6'h10, 6'h08, 4'h2, 1'b1, 4'hA, 1'b1, 1'b1, 1'b1};
 
@@ -122,6 +129,7 @@ module dcc_config_sync (
   logic [1:0] channel_reset_at_ring;
   logic [1:0] ring_reset_at_channel;
   logic [1:0] latency_changed;
+  logic [1:0] dbi_changed;
   logic [1:0] snap_capture;
   logic [1:0] settings_seen;
   logic [1:0] snapshot_acknowledge;
@@ -214,13 +222,16 @@ module dcc_config_sync (
   assign launch   = wanted & ~waiting & ~busy & ~link_reset;
   assign complete = waiting & ~busy;
 
+  // A snapshot request falls again once its acknowledge has returned. Only a
+  // capture raises the acknowledge, whereas a far end's reset clears it, so a
+  // reset can never pass for the completion of a snapshot.
   always_ff @(posedge ring_clk) begin
     for (int index = 0; index < HANDSHAKES; index++) begin
       if (link_reset[index]) begin
         request[index] <= 1'b0;
         waiting[index] <= 1'b0;
       end else begin
-        request[index] <= request[index] ^ launch[index];
+        request[index] <= request[index] ^ (launch[index] || (RETURN_TO_ZERO[index] && complete[index]));
         waiting[index] <= launch[index] || (waiting[index] && busy[index]);
       end
     end
@@ -228,7 +239,9 @@ module dcc_config_sync (
 
   // Settings are loaded once more whenever either end leaves reset, and a
   // write during a handshake is carried by the next one. A snapshot cut by a
-  // reset of the far end is sent again, while a dump is dropped with it.
+  // reset of the far end before its acknowledge returned is sent again, while
+  // a dump is dropped with it. A snapshot that completes in the cycle in which
+  // the reset arrives is done and is not sent again.
   always_ff @(posedge ring_clk) begin
     for (int index = 0; index < HANDSHAKES; index++) begin
       if (index <= WINDOW) begin
@@ -236,7 +249,8 @@ module dcc_config_sync (
       end else if (ring_rst || (index == DUMP && link_reset[index])) begin
         wanted[index] <= 1'b0;
       end else begin
-        wanted[index] <= event_seen[index] || (link_reset[index] && waiting[index]) || (wanted[index] && !launch[index]);
+        wanted[index] <= event_seen[index] || (link_reset[index] && waiting[index] && !complete[index]) ||
+                         (wanted[index] && !launch[index]);
       end
     end
   end
@@ -323,9 +337,11 @@ module dcc_config_sync (
       if (link_reset_here) begin
         settings_seen[channel]   <= 1'b0;
         latency_changed[channel] <= 1'b0;
+        dbi_changed[channel]     <= 1'b0;
       end else begin
         settings_seen[channel]   <= settings_request;
         latency_changed[channel] <= load && held_settings[channel][LATENCY_MSB:LATENCY_LSB] != copy[LATENCY_MSB:LATENCY_LSB];
+        dbi_changed[channel]     <= load && held_settings[channel][DBI_WRITE] != copy[DBI_WRITE];
       end
     end
 
@@ -350,7 +366,8 @@ module dcc_config_sync (
 
     assign copy_settings[channel] = copy;
 
-    // Snapshot capture, acknowledged in the cycle the counter is captured
+    // Snapshot capture on the rising request, acknowledged in the cycle the
+    // counter is captured
     always_ff @(posedge channel_clk[channel]) begin
       if (link_reset_here) begin
         snapshot_seen                 <= 1'b0;
@@ -358,7 +375,7 @@ module dcc_config_sync (
         snapshot_acknowledge[channel] <= 1'b0;
       end else begin
         snapshot_seen                 <= snapshot_request;
-        snap_capture[channel]         <= snapshot_request != snapshot_seen;
+        snap_capture[channel]         <= snapshot_request && !snapshot_seen;
         snapshot_acknowledge[channel] <= snapshot_seen;
       end
     end
@@ -383,6 +400,8 @@ module dcc_config_sync (
 
   assign cha_latency_changed = latency_changed[0];
   assign chb_latency_changed = latency_changed[1];
+  assign cha_dbi_changed     = dbi_changed[0];
+  assign chb_dbi_changed     = dbi_changed[1];
   assign cha_snap_capture    = snap_capture[0];
   assign chb_snap_capture    = snap_capture[1];
 
@@ -469,7 +488,7 @@ module dcc_config_sync (
       dump_request              <= 1'b0;
     end else begin
       core_snapshot_seen        <= core_snapshot_request;
-      core_snap_capture         <= core_snapshot_request != core_snapshot_seen;
+      core_snap_capture         <= core_snapshot_request && !core_snapshot_seen;
       core_snapshot_acknowledge <= core_snapshot_seen;
       dump_seen                 <= dump_toggle;
       dump_request              <= dump_toggle != dump_seen;

@@ -200,6 +200,7 @@ module peridot_dcc
   logic        cha_dbi_rd_en;
   logic        cha_dbi_wr_en;
   logic        cha_latency_changed;
+  logic        cha_dbi_changed;
   logic        cha_snap_capture;
 
   logic        chb_check_en;
@@ -212,6 +213,7 @@ module peridot_dcc
   logic        chb_dbi_rd_en;
   logic        chb_dbi_wr_en;
   logic        chb_latency_changed;
+  logic        chb_dbi_changed;
   logic        chb_snap_capture;
 
   logic [23:0] core_cha_win_base;
@@ -273,6 +275,7 @@ module peridot_dcc
     .cha_dbi_rd_en        (cha_dbi_rd_en),
     .cha_dbi_wr_en        (cha_dbi_wr_en),
     .cha_latency_changed  (cha_latency_changed),
+    .cha_dbi_changed      (cha_dbi_changed),
     .cha_snap_capture     (cha_snap_capture),
     .chb_check_en         (chb_check_en),
     .chb_rl               (chb_rl),
@@ -284,6 +287,7 @@ module peridot_dcc
     .chb_dbi_rd_en        (chb_dbi_rd_en),
     .chb_dbi_wr_en        (chb_dbi_wr_en),
     .chb_latency_changed  (chb_latency_changed),
+    .chb_dbi_changed      (chb_dbi_changed),
     .chb_snap_capture     (chb_snap_capture),
     .core_cha_win_base    (core_cha_win_base),
     .core_cha_win_limit   (core_cha_win_limit),
@@ -333,6 +337,7 @@ module peridot_dcc
     .cfg_dbi_rd_en       (cha_dbi_rd_en),
     .cfg_dbi_wr_en       (cha_dbi_wr_en),
     .cfg_latency_changed (cha_latency_changed),
+    .cfg_dbi_changed     (cha_dbi_changed),
     .snap_capture_ch     (cha_snap_capture),
     .protocol_snapshot   (cha_protocol_snapshot),
     .win_base            (core_cha_win_base),
@@ -368,6 +373,7 @@ module peridot_dcc
     .cfg_dbi_rd_en       (chb_dbi_rd_en),
     .cfg_dbi_wr_en       (chb_dbi_wr_en),
     .cfg_latency_changed (chb_latency_changed),
+    .cfg_dbi_changed     (chb_dbi_changed),
     .snap_capture_ch     (chb_snap_capture),
     .protocol_snapshot   (chb_protocol_snapshot),
     .win_base            (core_chb_win_base),
