@@ -179,8 +179,9 @@ The PHY inputs are valid 400 ps after the channel clock and held for 40 ps,
 which holds only while the PHY abuts the south edge. The reset ports
 ``core_rst_n``, ``cha_rst_n``, ``chb_rst_n`` and ``ring_rst_n`` are
 asynchronous. Each is bounded to 0.941 ns into its domain's reset
-synchronizer and is released by it, and each reset must stay low for at
-least 40 ns. ``scan_en`` and ``test_mode`` are static in every timed mode.
+synchronizer and is released by it, and each reset must stay low for the
+minimum of the Peridot-DCC Interface Specification, section 6.1.
+``scan_en`` and ``test_mode`` are static in every timed mode.
 
 In shift mode every data input takes 4,000 ps maximum and 0 ps minimum
 against its own domain's clock, and every output 4,000 ps and 0 ps. The

@@ -172,7 +172,7 @@ Bits       Field           Meaning
 [63:60]    code            verdict, see section 3.2
 [59:56]    edc_fail        failed EDC half-lanes, bit ``2h + l`` for half h, lane l
 [55:52]    bank            bank of the burst
-[51:38]    row             row of the burst (0 when the bank state is unknown)
+[51:38]    row             row of the burst (0 when the bank is closed or unknown)
 [37:32]    column          column of the burst
 [31:0]     mismatch        compared bytes that differ from the shadow, bit ``2b + l``
 =========  ==============  ====================================================
@@ -232,7 +232,9 @@ edc_fail  Bytes that differ from the shadow  Code  mismatch
 
 A masked write with a failed EDC half gets code 6. Codes 6 and 7 are given
 inside and outside the window. An invalidation clears the valid bit of the
-burst's index whatever tag the entry holds.
+burst's index whatever tag the entry holds. A burst with code 8 is not
+compared, but its EDC is checked as for any burst, shown in ``edc_fail``
+and counted in counter 6.
 
 3.3 Counter record
 ------------------
@@ -241,8 +243,10 @@ A counter dump (section 5.3) sends counter records, with code 9, in the
 order of the counter index. Bits [59:56] hold the counter index, bits
 [55:32] are 0 and bits [31:0] the counter value. A counter record of a
 channel is sent only in a beat in which that channel has no verdict record
-ready, so it never delays a verdict. Its value counts exactly the events of
-the verdict records of its channel that precede it on the stream.
+ready, so it never delays a verdict. While the channel has a verdict ready
+in every beat, its counter records wait without limit. Its value counts
+exactly the events of the verdict records of its channel that precede it on
+the stream.
 
 4. Checking
 ===========
@@ -274,7 +278,9 @@ REFab is an error if any bank is open. A protocol error increments the
 channel's protocol error counter and clears the channel's shadow (section
 4.4). A burst that would overlap a scheduled burst in any CK slot is a
 protocol error and is not scheduled, so it gives no record. The same holds
-for a burst whose EDC bits would overlap those of a scheduled burst.
+for a burst whose EDC bits would overlap those of a scheduled burst. A burst
+of a direction whose CRC enable is 0 takes no EDC span, and no burst is
+refused for meeting it.
 
 4.2 Capture and EDC
 -------------------
@@ -324,6 +330,8 @@ force, before the clamping of RL and WL. A write of the same value, or of a
 DBI enable, neither flushes nor clears. A change of RL, WL, a CRC latency or
 a CRC enable also flushes the channel's schedule. Bursts already captured get an EDC result of unchecked
 (``edc_fail`` 0), and bursts scheduled but not yet captured give no record.
+A burst whose last EDC bit was sampled fewer than 5 channel cycles before
+the load also gets an unchecked result.
 
 4.5 Throughput and latency
 --------------------------
@@ -334,6 +342,13 @@ burst that arrives with the FIFO full is dropped, counted and gives no
 record. The verdict record of a burst reaches ``trace_tdata`` at most 7
 core cycles after the burst leaves its FIFO, not counting cycles in which
 ``trace_tvalid`` is 1 and ``trace_tready`` is 0.
+
+At the ports, the record reaches ``trace_tdata`` at most 7 channel cycles
+plus 12 core cycles after the last EDC bit of the burst is sampled, or 5
+channel cycles plus 12 core cycles after its last data half when the CRC of
+its direction is disabled. The count starts instead at the channel's
+previous verdict record when that comes later, and leaves out the cycles in
+which ``trace_tvalid`` is 1 and ``trace_tready`` is 0.
 
 5. Register ring
 ================
@@ -402,12 +417,17 @@ Writing 1 to SNAPSHOT captures every counter of both channels and clears
 SNAPSHOT_DONE, which is set again when the captured values can be read at
 the counter addresses. The core counters of both channels are captured in
 one core cycle, and each channel's protocol error counter in one cycle of
-its clock. Whether an event in flight at the capture is counted is free. A counter
-address reads 0 while SNAPSHOT_DONE is 0, that is before the first
-snapshot, during a capture and after a ring reset.
+its clock. Whether an event in flight at the capture is counted is free.
+SNAPSHOT_DONE waits for both channel clocks, so it stays 0 while either of
+them is stopped. A counter address reads 0 until the capture of its own
+domain is complete, that is before the first snapshot, during a capture and
+after a ring reset, so the core counters may read their values while
+SNAPSHOT_DONE is still 0. A capture that a core or channel reset cuts
+before it completes is sent again after the reset, with SNAPSHOT_DONE still
+0.
 Writing 1 to DUMP makes the core send counters 0 to 8 of each channel as
 counter records (section 3.3). A DUMP written while a dump is in progress
-is ignored.
+is ignored, and a dump not finished when the core is reset is dropped.
 
 5.4 Counters
 ------------
@@ -447,24 +467,41 @@ checking is enabled again is refused if its EDC span overlaps one of them. A
 burst in flight at the load may therefore see either value, and the
 clearing rules of section 4.4 keep it from giving a false mismatch.
 
+This holds while the device keeps its own setting. The block does not
+decode mode register sets, so bursts sent between a change of a latency, a
+CRC setting or a DBI enable on the device and the load of the matching
+register are checked with the old value, and their verdicts are free. They
+are avoided by disabling checking of the channel, then changing the device
+and writing the registers, and then enabling checking.
+
 6. Resets
 =========
 
 6.1 Reset timing
 ----------------
 
-Every reset port is asynchronous and active low, and every clock runs
-during a reset. Each reset must stay low for at least 40 ns (4 cycles of
-``ring_clk``), which lets every other domain see it. A domain leaves reset
-at the second rising edge of its clock after its port rises. The first
-input sampled as in operation is the one at the third rising edge. No port
-accepts a transfer while the logic behind it is in reset. ``trace_tvalid``
-and ``ring_out_valid`` are 0 during a reset of their domain.
+Every reset port is asynchronous and active low, and every clock runs at
+50 MHz or faster during a reset. The minimum lengths below let every other
+domain see the reset and clear the pipelines and handshakes behind it.
 
-The 40 ns minimum holds two edges of every clock, so each clock runs at
-50 MHz or faster while a reset is low. With ``test_mode`` at 1 the reset
-synchronizers are bypassed, and a domain works from the first rising edge
-of its clock after its port rises.
+===============================  ==============================================
+Reset                            Minimum time low
+===============================  ==============================================
+``core_rst_n``                   40 ns or 10 cycles of each channel clock,
+                                 whichever is longer (200 ns at 50 MHz)
+``cha_rst_n``, ``chb_rst_n``     40 ns
+``ring_rst_n``                   40 ns
+===============================  ==============================================
+
+A domain leaves reset at the second rising edge of its clock after its port
+rises. The first input sampled as in operation is the one at the third
+rising edge. No port accepts a transfer while the logic behind it is in
+reset. ``trace_tvalid`` is 0 from the first rising edge of ``core_clk``
+after ``core_rst_n`` falls, and ``ring_out_valid`` is 0 from the fall of
+``ring_rst_n``, until their domains leave reset.
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, and a domain
+works from the first rising edge of its clock after its port rises.
 
 6.2 Reset of one domain
 -----------------------
@@ -476,13 +513,29 @@ Reset        Cleared                                     Seen by the other domai
 ===========  ==========================================  ===========================================
 ring_rst_n   ring node, registers to their reset         each domain receives the reset values of
              values, snapshot values                     the registers once the ring leaves reset
-core_rst_n   core pipeline, trace output, both           both channels discard bursts until the
-             shadows, core counters, both FIFOs          core leaves reset, and keep their bank
-                                                         states, schedules and configuration
+core_rst_n   core pipeline, trace output, both           both channels discard bursts as given
+             shadows, core counters, both FIFOs          below, and keep their bank states,
+                                                         schedules and configuration
 cha_rst_n    channel A capture, schedule, EDC, bank      the core discards channel A's unread
              states (unknown), protocol counter,         FIFO entries and clears A's shadow,
              channel A's FIFO                            channel A keeps the programmed values
 ===========  ==========================================  ===========================================
+
+The core leaves reset at the second rising edge of ``core_clk`` after
+``core_rst_n`` rises. A burst gives no record if its record has not been
+transferred by the first rising edge of ``core_clk`` after ``core_rst_n``
+falls and its last half is sampled at the ports two channel cycles or more
+before the core leaves reset. A burst sampled one to two channel cycles
+before the core leaves reset may be kept or discarded, and later bursts are
+kept and checked against the cleared shadow.
+
+A burst that the core read from channel A's FIFO before it saw a reset of
+channel A still gives its record. If it is looked up after the shadow is
+cleared, a read gets code 3 and a write with code 4 leaves its entry
+invalid.
+
+A channel or the core whose reset overlaps a ring reset takes the reset
+values of the registers at once, rather than when the ring leaves reset.
 
 A message on the ring with any byte sampled while the ring is in reset is
 dropped whole and not forwarded. A message whose header is sampled at the

@@ -121,11 +121,11 @@ A reset is applied in one step, and bursts that arrive during a reset behave
 like dropped bursts. A change of RL or WL on the device itself is not
 modelled. A latency change in the model is a load of a latency register with
 the device's latencies unchanged, in which the device completes its bursts in
-flight after the block has dropped them from its schedule. Bursts sent
-between a latency change on the device and the load of the block's register
-are captured at the old latency, so the latencies are changed with checking
-of the channel disabled. Half-window
-alignment, slot 0 and slot 1 of a window, and the counters are not modelled.
+flight after the block has dropped them from its schedule. The model
+relies on the order of the Peridot-DCC Interface Specification, section
+5.5, in which the device's settings are changed while checking of the
+channel is disabled. Half-window alignment, slot 0 and slot 1 of a window,
+and the counters are not modelled.
 
 3. Shadow pipeline model
 ========================

@@ -109,12 +109,15 @@ pending, so the table never fills.
 ----------------
 
 The channel side runs at up to 1.0 GHz. The window is registered at the
-ports, decoded in the next cycle, and a burst is allocated in the FIFO in
-the cycle after its last half arrives. RL and WL are counted from the
-command's CK slot on the bus, so the fixed depth of the channel pipeline
-does not appear at the ports. The smallest RL or WL is 2 CK, which leaves
-the decoder one cycle to place the burst in the schedule before its first
-half reaches the capture stage.
+ports and its commands are decoded in the next cycle. Its data passes two
+delay registers, is realigned into bursts and enters the allocation
+register at the third edge after it is sampled at the ports, so a burst is
+allocated in the FIFO at the fourth channel edge after the window that
+holds its last half is sampled. RL and WL are counted from the command's CK
+slot on the bus, so the fixed depth of the channel pipeline does not appear
+at the ports. The smallest RL or WL is 2 CK, which leaves the decoder one
+cycle to place the burst in the schedule before its first half reaches the
+capture stage.
 
 4.2 Core side
 -------------
@@ -214,9 +217,37 @@ channel domain, and the read side by the core reset or by the channel
 reset synchronized into the core domain. Every toggle handshake of
 ``dcc_config_sync`` is reset by the OR of its two domains' resets, each
 synchronized into its own domain, and when either end leaves reset the
-ring side loads every copy once. The minimum reset length of 40 ns covers
-four cycles of the ring clock, so every other domain sees a reset of any
-domain through its two-stage synchronizer before the reset ends.
+ring side loads every copy once.
+
+The minimum lengths of the Interface Specification, section 6.1, follow
+from the slowest clock that may run during a reset, 50 MHz, and from what
+each reset must clear. A two-stage synchronizer passes a reset into another
+domain at the second edge of that domain's clock, or at the third when its
+first stage resolves late. A reset of 40 ns spans 4 ring cycles and at
+least 2 cycles of every other clock, so every other domain sees it before
+it ends. A channel reset clears the FIFO's published pointer at the second
+channel edge, before the core's read side samples it again after the
+reset.
+
+The core reset must in addition outlast the channel side of both FIFOs,
+which sees it through a synchronizer in the channel domain. The write side
+stops accepting bursts at the second or third channel edge after
+``core_rst_n`` falls. A burst accepted at the last edge before that has its
+EDC result at most 10 edges later, after the 9 positions of the EDC delay line and the
+result register, so the last result of a burst from before the reset
+reaches the FIFO by the 13th channel edge after the fall. After the reset
+the allocation tags start again at 0, and the first burst is accepted at
+the third channel edge after the core leaves reset. With ``core_rst_n`` low
+for 10 channel cycles, the 10th edge after the fall comes no later than the
+rise, so that first acceptance is at the 13th edge or later. An old result
+therefore never completes a burst accepted after the reset, since a result
+and an allocation of the same tag at one edge are ordered by the
+allocation. The published pointer is cleared at the fourth or fifth channel
+edge after the fall, long before the read side samples it at the first
+core edge after the rise. The core reset is thus at least 10 cycles of each
+channel clock, which is 200 ns at 50 MHz, and 40 ns covers it from 250 MHz
+up. The resets test of the bench runs every reset at its minimum with both
+channel clocks at 50 MHz.
 
 7. Memories
 ===========

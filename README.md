@@ -132,7 +132,7 @@ Misses are in bold.
 | Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | the same | S15; S19 |
 | Four-state simulation after reset | no unknown control output | passes on the routed netlist | the same | S15; S19 |
 | Floorplan and scan check | all items | 15 of 15 on R7's placement | 16 of 16 on its own placement, the die area item included | S15; S19 |
-| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload) | the same | S15; S19 |
+| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload, core_clk period 0.941 ns) | the same | S15; S19 |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | the same RTL | M1, B1 |
 | Line and branch coverage | 90% | 100% and 99.1% | the same | S15; S19 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same | S15; S19 |
