@@ -246,7 +246,8 @@ channel is sent only in a beat in which that channel has no verdict record
 ready, so it never delays a verdict. While the channel has a verdict ready
 in every beat, its counter records wait without limit. Its value counts
 exactly the events of the verdict records of its channel that precede it on
-the stream.
+the stream; counter 8 counts the drops ahead of those records' bursts, and
+drops after the last of them once they are counted (section 4.5).
 
 4. Checking
 ===========
@@ -318,18 +319,25 @@ invalidates the entry.
 The 512 valid bits of a channel are cleared by any event after which the
 shadow may hold data that the device no longer holds. The events are a core
 reset, a channel reset, a change of ``WIN_BASE`` or ``WIN_LIMIT``, the
-enabling of checking, a protocol error, a dropped burst (FIFO full) and a
-change of RL, WL or a CRC latency or enable. In the channel domain the
+enabling of checking, a protocol error, a dropped burst (FIFO full), a
+change of RL, WL or a CRC latency or enable, and a change of DBI_WR_EN,
+which decides how writes are restored. In the channel domain the
 clearing is carried as a marker on the first burst accepted into the FIFO
 after the event, in bus order, so that it never takes effect ahead of a
 burst that the device saw before the event. The core clears the valid bits
 before it looks up the marked burst.
 
 A change is a load that gives a register a value other than the one in
-force, before the clamping of RL and WL. A write of the same value, or of a
-DBI enable, neither flushes nor clears. A change of RL, WL, a CRC latency or
-a CRC enable also flushes the channel's schedule. Bursts already captured get an EDC result of unchecked
-(``edc_fail`` 0), and bursts scheduled but not yet captured give no record.
+force, before the clamping of RL and WL. A write of the same value, or a
+change of DBI_RD_EN, neither flushes nor clears, and a change of DBI_WR_EN
+clears without a flush. A change of RL, WL, a CRC latency or a CRC enable
+also flushes the channel's schedule. The flush falls in the window after
+the copy loads. A column command decoded in the window before the flush is
+placed with the old values and dropped with the flush, giving no record and
+no protocol error; commands decoded from the flush window on are scheduled,
+reserved and checked with the new values. Bursts already captured get an
+EDC result of unchecked (``edc_fail`` 0), and bursts scheduled but not yet
+captured give no record.
 A burst whose last EDC bit was sampled fewer than 5 channel cycles before
 the load also gets an unchecked result.
 
@@ -341,7 +349,11 @@ burst per channel per core cycle. The FIFO holds 64 bursts per channel. A
 burst that arrives with the FIFO full is dropped, counted and gives no
 record. The verdict record of a burst reaches ``trace_tdata`` at most 7
 core cycles after the burst leaves its FIFO, not counting cycles in which
-``trace_tvalid`` is 1 and ``trace_tready`` is 0.
+``trace_tvalid`` is 1 and ``trace_tready`` is 0. A dropped burst is counted
+in counter 8 with the next accepted burst, or, when no burst is accepted
+after it, once the records of all earlier bursts have left: at most 8
+channel cycles plus 5 core cycles after the record of the channel's last
+accepted burst first appears on ``trace_tdata``.
 
 At the ports, the record reaches ``trace_tdata`` at most 7 channel cycles
 plus 12 core cycles after the last EDC bit of the burst is sampled, or 5
@@ -407,8 +419,8 @@ Address    Name          Type  Reset    Bits
 0x80-0xA7  B_COUNT       ro    0        channel B counters
 =========  ============  ====  =======  =========================================
 
-RL and WL take effect in the range 2 to 30. A smaller value is used as 2
-and a larger one as 30, while the register reads back as written.
+RL and WL take effect in the range 2 to 32. A smaller value is used as 2
+and a larger one as 32, while the register reads back as written.
 
 5.3 Commands
 ------------
@@ -417,7 +429,9 @@ Writing 1 to SNAPSHOT captures every counter of both channels and clears
 SNAPSHOT_DONE, which is set again when the captured values can be read at
 the counter addresses. The core counters of both channels are captured in
 one core cycle, and each channel's protocol error counter in one cycle of
-its clock. Whether an event in flight at the capture is counted is free.
+its clock. Whether an event in flight at the capture is counted is free,
+and a dropped burst is in flight until it is counted (section 4.5). Once
+SNAPSHOT_DONE is set, no capture follows without a new SNAPSHOT write.
 SNAPSHOT_DONE waits for both channel clocks, so it stays 0 while either of
 them is stopped. A counter address reads 0 until the capture of its own
 domain is complete, that is before the first snapshot, during a capture and
@@ -447,7 +461,7 @@ Index  Counts                                      Domain
 5      masked writes (code 6)                      core
 6      bursts with any ``edc_fail`` bit            core
 7      bursts not checked (code 8)                 core
-8      bursts dropped on a full FIFO               core
+8      bursts dropped on a full FIFO (4.5)         core
 9      protocol errors                             channel
 =====  ==========================================  =========
 

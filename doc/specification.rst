@@ -70,7 +70,7 @@ Unit               Domain    Function
 dcc_trace_merge    core      two 7-record queues, credits, counter dump, output
 dcc_ring_node      ring      message parsing, hop count, forwarding, responses
 dcc_regs           ring      register file, commands, counter read-back
-dcc_config_sync    all       toggle handshakes for copies, snapshot and dump
+dcc_config_sync    all       copy and dump toggles, four-phase snapshot
 =================  ========  ===================================================
 
 The wrappers ``dcc_ram_fifo``, ``dcc_ram_shadow``, ``dcc_ram_tag``,
@@ -359,9 +359,16 @@ total           59,261          57,406
 ==============  ==============  ==============
 
 The schedule shrinks by about 920 cells a channel from 40 to 32 CK, so the
-bottom of the accepted range comes nearest the planned 48,000. LAT_REACH is
-therefore 32, RL and WL reach 30 CK, and the planned size is corrected to
-about 57,000 synthesized cells. Within a channel the shadow (about 5,700
+low end of the accepted range comes nearest the planned 48,000. A schedule
+of LAT_REACH CK slots places RL and WL up to LAT_REACH - 2, and the reach
+seen at the ports is that latency. LAT_REACH is therefore 34, so that RL and
+WL reach 32 CK, the least that the range accepts. Synthesis Y1 of the runs
+record counted 57,538 cells and 22,927 um2 for this RTL (u_cha 25,715,
+u_chb 25,686), against 57,409 cells and 22,938 um2 for the RTL of release
+1.4 at LAT_REACH 32 with the same script: the start offsets, now taken from
+the register copy in the decode cycle instead of registered, offset the
+schedule's two added slots. The planned size is corrected to about 57,500
+synthesized cells. Within a channel the shadow (about 5,700
 cells), the schedule (about 3,600), the FIFO (about 3,900) and the capture
 stage (about 3,300) are the largest units. Nothing was padded or cut to
 reach a size.
