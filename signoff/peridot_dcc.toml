@@ -108,7 +108,7 @@ reason = "Settings held in the ring domain while a toggle request is synchronize
 scheme = "qualified"
 from   = ["u_cha.u_decode.protocol_snapshot", "u_chb.u_decode.protocol_snapshot",
           "u_cha.u_verdict.counter_snapshot", "u_chb.u_verdict.counter_snapshot"]
-reason = "Snapshots frozen by a synchronized request; the ring reads a byte only once the acknowledge has returned"
+reason = "Snapshots frozen by a synchronized request; the ring reads a byte only once the acknowledge has returned, and no capture follows it without a new SNAPSHOT write (dcc_config_sync)"
 
 # ------------------------------------------------------------------------------
 # Power

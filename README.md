@@ -154,17 +154,18 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off, which judges what the flow builds), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
 (`$PYTHON_EXE`), Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`, `z3` for the patch generator's proofs and GNU `time`
-(`/usr/bin/time`) for the stages' peak memory. The ECO stage needs about
-20 GB of memory (run E25). The Murphi models need `rumur` (Debian package) and run
+in `$FLOW_HOME`, and GNU `time` (`/usr/bin/time`) for the stages' peak
+memory. Detailed routing needs about 29 GB of memory and the post-route
+repair about 19 GB (runs R9 and E30), so one outline routes at a time on a
+48 GB machine. The Murphi models need `rumur` (Debian package) and run
 outside CI.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, which `.ci/run` calls, with the compact derivative taken to its floorplan (`compact-floorplan`) |
-| `OUTLINE=compact` | on any target below that builds or checks the block: the compact derivative of release 1.4 in `build/compact`, with its figures in `flow/outline/compact.mk` and its configuration `signoff/peridot_dcc_compact.toml`; the default, `OUTLINE=standard`, is release 1.3's outline |
-| `make OUTLINE=compact signoff` | the derivative from synthesis to GDS (its route stage routes it in `build/compact/flow`, and the post-route repair writes the database that is signed off into `build/compact/final`), then `signoff run signoff/peridot_dcc_compact.toml` and every own check on it |
-| `make OUTLINE=compact repair` | the derivative's post-route repair alone: the session of `flow/eco.tcl` on its routed database with the clock edits of `flow/outline/compact_repair.tcl` |
+| `OUTLINE=compact` | on any target below that builds or checks the block: the compact derivative in `build/compact`, with its figures in `flow/outline/compact.mk` and its configuration `signoff/peridot_dcc_compact.toml`; the default, `OUTLINE=standard`, is the standard outline in `build`, with `flow/outline/standard.mk` and `signoff/peridot_dcc.toml` |
+| `make signoff` | the outline from synthesis to GDS (the route stage routes it in the outline's `flow` folder, and the post-route repair writes the database that is signed off into its `final` folder), then `signoff run` on the outline's configuration and every own check on it |
+| `make repair` | the post-route repair alone: one session of `flow/eco.tcl` on the outline's routed database, with timing repair on its own extraction and routing of the changed nets |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make check-floorplan` | floorplan and scan targets on the placed database, against the outline's figures |
@@ -176,21 +177,15 @@ outside CI.
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI) |
 | `make model-test` | the reference model's unit tests |
-| `make cts route` | clock trees and routing of the current RTL: with `OUTLINE=compact` the derivative's routed block, and in release 1.3's outline a full implementation that release 1.3 does not use |
+| `make cts route` | clock trees, then global and detailed routing, of the outline |
 | `make macro-views` | the slow and fast macro views, derived from the kit's typical view into `build/flow/lib` |
 | `make macro-view-check` | each macro's clock-to-output, setup and hold at SS and FF against typical, in OpenSTA |
 | `make macro-view-check-unscaled` | the same check on views without the scaling, which must fail |
-| `make release-1.1` | extracts release 1.1 (commit `c463154`) into `build/release_1.1` and rebuilds its routed block R7 there with its own flow |
-| `make patch` | writes the verdict patch from R7's netlist and the new synthesized netlist, and fails if `flow/eco_patch.tcl` differs from it |
-| `make eco-trial`, `make eco` | the ECO stage on R7: a trial that stops after global routing, and the full stage that writes `build/eco/final.odb` |
-| `make views` | hand-off views of `build/eco/final.odb` |
-| `make patch-test` | unit tests of the patch generator |
-| `make signoff` | rebuilds R7 and the ECO where their inputs changed, the views, then `signoff run` and every own check on the routed block |
+| `make views` | hand-off views and GDS of the repaired database |
 | `make handoff` | writes the constraints of each mode and corner, collects the hand-off views into `build/handoff/NAME` (NAME the configuration's, `peridot_dcc` or `peridot_dcc_compact`) with that configuration's limits and sign-off report, and reads each one back |
 | `make setup-group-report` | setup slack by the hold report's path groups on the routed block, for a re-timing |
 | `make clock-diagnosis` | core_clk delays by gate, region and branch on the routed database |
 | `make layout-picture` | the routed picture with the macros named by unit |
-| `make route-calibration` | global-route against extracted slack by path group, on R7 |
 
 The test command is `make ci`. The project's own checks on the routed
 block are `make xsim-final scan-sim-final cell-share-final clock-report
