@@ -612,17 +612,19 @@ for {set round 0} {$round <= $macro_tap_rounds} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# Every macro pin against its registers and its target after the rounds. The tree stage measures them again on
-# the database that it writes (tap_report.tcl).
+# Every macro pin against its registers and its target after the rounds. A tap that the rounds leave outside its
+# limits is not judged here: the repairs below move its registers again, and the taps stage steps the leaf of
+# every tap outside its limits (flow/macro_tap_trim.tcl) before the tap report judges every tap on the database
+# that it writes (tap_report.tcl), which stops the flow on a tap still outside.
 lassign [macro_advance_table $macro_names] rows faults
 write_macro_advance_table $tap_log $rows $macro_advance_window
 foreach fault $faults {
-    puts $tap_log "FAIL $fault"
+    puts $tap_log "OUTSIDE $fault, left to the taps stage"
 }
 close $tap_log
 write_spread $report_dir/7_skew_registers.txt taps a
 if {[llength $faults]} {
-    error "macro taps: [join $faults {; }]"
+    puts "macro taps outside their limits after the rounds, left to the taps stage: [join $faults {; }]"
 }
 
 # A trial of the tree alone stops here, before timing repair.
