@@ -525,3 +525,33 @@ balances its clocks to the models sees it. The block's own margins are
 small: 0.7 ps of setup at SS and 3.1 ps of hold at FF, against 29.1 and
 4.8 ps in release 1.3 (run S15), whose set stays the one with the larger
 margins.
+
+12. Release 1.5
+===============
+
+Release 1.5 changes the RTL of both implementations. The ports, the
+record and counter formats, the register map's addresses, the
+constraints, the clocks and the modes are those of release 1.4. A
+consumer of the records or the counters sees the changes below
+(Peridot-DCC Interface Specification, sections 4.4, 4.5, 5.2, 5.3 and
+6.1).
+
+=======================================  =============================================================
+Change                                   Seen at the ports
+=======================================  =============================================================
+RL and WL reach                          RL and WL take effect up to 32 CK, where release 1.4 used
+                                         a larger value as 30
+Latency or CRC load under traffic        a column command decoded in the window before the flush is
+                                         dropped with it; later commands use the new values, and no
+                                         burst is refused for a reservation of the old ones
+DBI_WR_EN change                         clears the channel's shadow, as the other clearing events do
+Drops after the last accepted burst      counted in counter 8 once the records of the earlier bursts
+                                         have left, without waiting for a later burst
+Snapshot and resets                      once SNAPSHOT_DONE is set no capture follows without a new
+                                         SNAPSHOT write
+core_rst_n minimum                       40 ns or 10 cycles of each channel clock, whichever is
+                                         longer (200 ns with a channel clock at 50 MHz)
+=======================================  =============================================================
+
+The synthesized netlist has 57,538 cells (run Y1) against 57,409 in
+release 1.4.
