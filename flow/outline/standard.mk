@@ -24,3 +24,8 @@ PLACE_DENSITY     ?= 0.62
 # Floorplan check: utilization band in percent and die area band in um2 (the limits of the outline)
 UTILIZATION_BAND  := 54 58
 DIE_AREA_BAND     := 45550 45600
+
+# Threads of every stage and of detailed routing; the outline's runs repeat at these counts, and its records
+# were made at them
+THREADS           ?= 4
+ROUTE_THREADS     ?= 12
