@@ -13,22 +13,23 @@ Peridot-DCC Integration Guide
 protocol analyzer ASIC, once per probed GDDR6 device. It contains 22 SRAM
 macros of the platform, with the PHY pins on the south edge. The ports and
 their behaviour are given in the Peridot-DCC Interface Specification,
-section 2. Two implementations of the same netlist are delivered: release
-1.3, whose die is 285.12 um x 159.84 um, and the compact derivative of
-release 1.4, whose die is 265.248 um x 149.040 um (section 11). Each has
-its own hand-off set, and the ports, the function and the timing
-constraints are the same in both.
+section 2. Release 1.5 delivers the standard outline, whose die is
+285.12 um x 159.84 um, routed and signed off (section 12). The compact
+outline, whose die is 265.248 um x 149.040 um (section 11), has release
+1.5's RTL only to global route, and its last hand-off set, of release 1.4,
+carries release 1.4's RTL. The ports and the timing constraints are the
+same in both.
 
 2. Deliverables
 ===============
 
-``make handoff`` collects the views of the routed block into
-``build/handoff/peridot_dcc`` and reads them back (section 7), and
-``make OUTLINE=compact handoff`` does the same for the compact derivative
-of release 1.4 into ``build/handoff/peridot_dcc_compact``. Each set takes
+``make handoff`` collects the views of the standard outline's routed
+block into ``build/handoff/peridot_dcc`` and reads them back (section 7),
+and ``make OUTLINE=compact handoff`` does the same for the compact outline
+into ``build/handoff/peridot_dcc_compact``. Each set takes
 its limits file and sign-off report by its configuration's name, so
 neither set overwrites or borrows from the other, and the two are read
-back one after the other. The set of release 1.3 is listed below; the
+back one after the other. The standard outline's set is listed below; the
 derivative's holds the same files, with
 ``peridot_dcc_compact.limits.toml`` in place of ``peridot_dcc.limits.toml``.
 Both sets name the block ``peridot_dcc``.
@@ -555,3 +556,13 @@ core_rst_n minimum                       40 ns or 10 cycles of each channel cloc
 
 The synthesized netlist has 57,538 cells (run Y1) against 57,409 in
 release 1.4.
+
+Both outlines are new implementations of that netlist, with the same
+ports, pins, outline and power grid as release 1.4 (sections 5 and 11).
+The standard outline's set (``make handoff``) describes the repaired
+database E31 and carries its sign-off report, run S21, SIGNOFF PASS with
+setup at SS +8.2 ps and hold at FF +5.5 ps (Peridot-DCC Runs, section
+2.62). Its clock tree, hold
+buffers and scan chain order are new, so a top reads the new timing
+models: core_clk's mean arrival at SS is 274.0 ps against 276.8 ps in
+release 1.4. The compact outline is not delivered in release 1.5.
