@@ -562,7 +562,7 @@ ports, pins, outline and power grid as release 1.4 (sections 5 and 11).
 The standard outline's set (``make handoff``) describes the repaired
 database E31 and carries its sign-off report, run S21, SIGNOFF PASS with
 setup at SS +8.2 ps and hold at FF +5.5 ps (Peridot-DCC Runs, section
-2.62). Its clock tree, hold
+2.62); it was written and read back as run D12. Its clock tree, hold
 buffers and scan chain order are new, so a top reads the new timing
 models: core_clk's mean arrival at SS is 274.0 ps against 276.8 ps in
 release 1.4. The compact outline is not delivered in release 1.5.

@@ -44,7 +44,8 @@ synthesis by the same stages, with no ECO and no clock edits.
 The standard outline was routed with 0 violations (run R11) and repaired
 after route (run E31), and its sign-off, ``make signoff
 SIGNOFF_ARGS=--record`` started at ``459d598`` (run S21), ended in SIGNOFF
-PASS with 29 checks, every own check passing. The compact outline was taken to global
+PASS with 29 checks, every own check passing; its hand-off set was
+written and read back (run D12). The compact outline was taken to global
 route only (run G7), where its core_clk setup at SS is -49.3 ps on the
 global-route estimate; it is not routed or signed off in this release
 (section 5).
@@ -212,7 +213,9 @@ The standard outline: ``make signoff SIGNOFF_ARGS=--record``, started at
 ``459d598`` (run S21), built it from synthesis to GDS and ended in
 SIGNOFF PASS with 29 checks; the four-state and scan simulations, the
 cell share, the clock, slack and hold reports and the floorplan check
-passed, and ``runs/signoff.csv`` took its 14 figures. ``.ci/run`` on a
+passed, and ``runs/signoff.csv`` took its 14 figures. ``make handoff``
+at ``ee73148`` (run D12) wrote its set with S21's sign-off report and read
+back all 28 files. ``.ci/run`` on a
 clean clone of ``a5d4976`` passed in 31 min 24 s beside R11 (run CI6).
 
 The compact outline of release 1.5 was not signed off (section 5).

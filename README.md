@@ -46,7 +46,7 @@ from its ports needs.
 
 Both outlines carry the new RTL, so each is a new implementation from
 synthesis, by the same stages: the route stage, then the post-route
-repair (`flow/repair.mk`), with no ECO and no clock edits.
+repair (`flow/repair.mk`), with no functional patch and no clock edits.
 The standard outline (`make signoff SIGNOFF_ARGS=--record`, started at
 `459d598`, run S21) was built from synthesis on: global route G6, detailed
 routing R11 with 0 violations, and the post-route repair E31, which added
@@ -54,8 +54,9 @@ routing R11 with 0 violations, and the post-route repair E31, which added
 ended in **SIGNOFF PASS** with 29 checks: setup at SS +8.2 ps, hold at FF
 +5.5 ps, DRC, LVS, equivalence, gate-level runs, IR drop and the bench
 among them. Every own check passed (four-state and scan simulation,
-cell share, clock report, slack and hold reports, floorplan check). The
-standard outline of release 1.5 is signed off.
+cell share, clock report, slack and hold reports, floorplan check). Its
+hand-off set was written and read back (run D12). The standard outline
+of release 1.5 is signed off.
 
 The compact outline of release 1.5 was taken to global route only (run
 G7) and is not routed or signed off. Its core_clk setup at SS is -49.3
