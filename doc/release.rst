@@ -216,6 +216,7 @@ cell share, the clock, slack and hold reports and the floorplan check
 passed, and ``runs/signoff.csv`` took its 14 figures. ``make handoff``
 at ``ee73148`` (run D12) wrote its set with S21's sign-off report and read
 back all 28 files. ``.ci/run`` on a
-clean clone of ``a5d4976`` passed in 31 min 24 s beside R11 (run CI6).
+clean clone of ``a5d4976`` passed in 31 min 24 s beside R11 (run CI6),
+and on ``ee73148`` in 35 min 41 s beside D12 (run CI7).
 
 The compact outline of release 1.5 was not signed off (section 5).
