@@ -93,6 +93,15 @@ LAYOUT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 $(eval $(call stamp,$(BUILD_DIR)/7_cts,$(BUILD_DIR)/6_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/test_nets.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/reset_delay.tcl $(SCRIPT_DIR)/clock_arrivals.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(SETUP_REPAIR_ITERATIONS) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_BALANCE_DELAY_ERROR),$(BUILD_DIR)/6_dpl.odb))
 $(eval $(call stamp,$(BUILD_DIR)/8_groute,$(BUILD_DIR)/7_taps.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/7_taps.odb))
 $(eval $(call stamp,$(BUILD_DIR)/8_groute_shift,$(BUILD_DIR)/8_groute_func.odb $(FLOW_DIR)/route_shift.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(BUILD_DIR)/8_groute_func.odb))
+# With ROUTE_SETUP_SESSION = 1 (an outline's setting) a functional setup session follows the shift session
+# (flow/route_setup.tcl), and the shift session's database is its input.
+ROUTE_SETUP_SESSION ?= 0
+ifeq ($(ROUTE_SETUP_SESSION),1)
+SHIFT_ODB := $(BUILD_DIR)/8_groute_shift.odb
+$(eval $(call stamp,$(BUILD_DIR)/8_groute_setup,$(SHIFT_ODB) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),$(MAX_ROUTING_LAYER),$(SHIFT_ODB)))
+else
+SHIFT_ODB := $(BUILD_DIR)/final_groute.odb
+endif
 $(eval $(call stamp,$(BUILD_DIR)/8_route,$(BUILD_DIR)/final_groute.odb $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/platform.tcl,$(MAX_ROUTING_LAYER),$(BUILD_DIR)/final_groute.odb))
 $(eval $(call stamp,$(FINAL_DIR)/9_views,$(FINAL_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing_model.tcl $(SCRIPT_DIR)/gds_merge.py constraints/func.sdc constraints/shift.sdc $(MACRO_VIEWS),$(CORNERS),$(FINAL_DIR)/final.odb))
 
@@ -270,11 +279,20 @@ $(BUILD_DIR)/8_groute_func.odb: $(BUILD_DIR)/8_groute.sha
 	cp $(REPORT_DIR)/8_route.txt $(REPORT_DIR)/8_groute_func.txt
 
 # The shift session is a step of its own, so that a change to it leaves the functional session standing.
-$(BUILD_DIR)/final_groute.odb: $(BUILD_DIR)/8_groute_shift.sha
+$(SHIFT_ODB): $(BUILD_DIR)/8_groute_shift.sha
 	cp $(REPORT_DIR)/8_groute_func.txt $(REPORT_DIR)/8_route.txt
-	IN=$(BUILD_DIR)/8_groute_func.odb OUT=$(BUILD_DIR)/final_groute.odb SDC=constraints/shift.sdc REPORT_DIR=$(REPORT_DIR) \
+	IN=$(BUILD_DIR)/8_groute_func.odb OUT=$@ SDC=constraints/shift.sdc REPORT_DIR=$(REPORT_DIR) \
 	    $(TIMED) groute_shift $(OPENROAD) $(FLOW_DIR)/route_shift.tcl > $(BUILD_DIR)/8_groute_shift.log 2>&1 \
-	    || { tail -5 $(BUILD_DIR)/8_groute_shift.log; exit 1; }
+	    || { rm -f $@; tail -5 $(BUILD_DIR)/8_groute_shift.log; exit 1; }
+	cp $(REPORT_DIR)/8_route.txt $(REPORT_DIR)/8_groute_shift.txt
+ifeq ($(ROUTE_SETUP_SESSION),1)
+
+$(BUILD_DIR)/final_groute.odb: $(BUILD_DIR)/8_groute_setup.sha
+	cp $(REPORT_DIR)/8_groute_shift.txt $(REPORT_DIR)/8_route.txt
+	IN=$(SHIFT_ODB) OUT=$@ SDC=$(FLOW_SDC) REPORT_DIR=$(REPORT_DIR) \
+	    $(TIMED) groute_setup $(OPENROAD) $(FLOW_DIR)/route_setup.tcl > $(BUILD_DIR)/8_groute_setup.log 2>&1 \
+	    || { rm -f $@; tail -5 $(BUILD_DIR)/8_groute_setup.log; exit 1; }
+endif
 	$(PYROAD) $(SCRIPT_DIR)/region_report.py $@ $(REPORT_DIR)/8_regions.txt \
 	    > $(BUILD_DIR)/8_regions.log 2>&1 || { tail -5 $(BUILD_DIR)/8_regions.log; exit 1; }
 	{ cat $(REPORT_DIR)/8_route.txt; grep -h "GRT-0096\|^Total \|^M[1-9] " $(BUILD_DIR)/8_groute_func.log | head -12; } \

@@ -34,3 +34,8 @@ ROUTE_THREADS     ?= 12
 # BUFx2 delay cell on this tree (20 to 36 ps); with every early unit delayed, core_clk's registers ended at
 # 279.2 to 376.4 ps, and with this setting at 285.4 to 359.8 ps (trials on the first tree, flow/cts.tcl)
 CLOCK_BALANCE_DELAY_ERROR := 28.0
+
+# A functional setup session follows the shift session at global route (flow/route_setup.tcl): the shift
+# session's fresh route and hold buffers took core_clk at SS from +10.2 ps after the functional repair to
+# -49.3 ps on the global-route estimate (run G7)
+ROUTE_SETUP_SESSION := 1
