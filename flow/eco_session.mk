@@ -17,10 +17,10 @@ ECO_MEMORY_KB           ?= 40000000
 # report folder, 3 1 for a trial that stops after global routing, 4 the routed database read, 5 the prefix of
 # its extracted parasitics (_ss.spef and _ff.spef), 6 its detailed routing report (the count of violations that
 # the session may not exceed), 7 the patch sourced before repair (may be empty), 8 the threads of detailed
-# routing.
+# routing, 9 the constraints read (the flow's constraints when empty).
 define eco_session
 	ulimit -v $(ECO_MEMORY_KB); \
-	IN=$(strip $(4)) OUT=$(1) DEF=$(basename $(1)).def SDC=$(FLOW_SDC) REPORT_DIR=$(2) \
+	IN=$(strip $(4)) OUT=$(1) DEF=$(basename $(1)).def SDC=$(if $(strip $(9)),$(strip $(9)),$(FLOW_SDC)) REPORT_DIR=$(2) \
 	    SPEF_SS=$(5)_ss.spef SPEF_FF=$(5)_ff.spef \
 	    ROUTE_THREADS=$(8) ROUTED_VIOLATIONS=$$(grep -c "violation type" $(6)) \
 	    ECO_PATCH=$(7) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

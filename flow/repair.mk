@@ -35,11 +35,37 @@ $(eval $(call stamp,$(FINAL_DIR)/10_repair,$(REPAIR_INPUTS),$(REPAIR_SETTINGS),$
 
 # The routed database is extracted as the views stage extracts (flow/views.tcl), and the session times every
 # unchanged net from that extraction.
+# With REPAIR_SHIFT_SESSION = 1 (an outline's setting) the session's database is repaired once more by the same
+# script with the shift constraints: the first session repairs hold with both modes' paths free but cannot see
+# shift hold between domains, where all four trees run in phase (flow/hold_shift.tcl); in the compact outline
+# that first session left 7 shift hold misses at FF from ring_clk registers and ring_rst_n, up to -3.1 ps.
+REPAIR_SHIFT_SESSION ?= 0
+ifeq ($(REPAIR_SHIFT_SESSION),1)
+REPAIR_FUNC_ODB := $(FINAL_DIR)/10_repair_func.odb
+else
+REPAIR_FUNC_ODB := $(FINAL_DIR)/final.odb
+endif
+
 repair: $(FINAL_DIR)/final.odb
-$(FINAL_DIR)/final.odb: $(FINAL_DIR)/10_repair.sha
+$(REPAIR_FUNC_ODB): $(FINAL_DIR)/10_repair.sha
 	mkdir -p $(ROUTED_VIEW_DIR) $(FINAL_REPORT_DIR)
 	IN=$(BUILD_DIR)/final.odb VIEW_DIR=$(ROUTED_VIEW_DIR) \
 	    $(TIMED) routed_views $(OPENROAD) $(FLOW_DIR)/views.tcl > $(FINAL_DIR)/10_routed_views.log 2>&1 \
 	    || { tail -5 $(FINAL_DIR)/10_routed_views.log; exit 1; }
 	$(call eco_session,$@,$(FINAL_REPORT_DIR),0,\
 	    $(BUILD_DIR)/final.odb,$(ROUTED_VIEW_DIR)/$(TOP),$(REPORT_DIR)/8_route_drc.rpt,$(REPAIR_PATCH),$(ROUTE_THREADS))
+
+ifeq ($(REPAIR_SHIFT_SESSION),1)
+REPAIRED_VIEW_DIR := $(FINAL_DIR)/repaired_views
+$(eval $(call stamp,$(FINAL_DIR)/10_repair_shift,$(REPAIR_FUNC_ODB) $(filter-out $(BUILD_DIR)/final.odb,$(REPAIR_INPUTS)),$(REPAIR_SETTINGS),$(REPAIR_FUNC_ODB)))
+# The repaired database is extracted again, and the second session reads the shift constraints
+# (flow/shift_case.tcl). Its summary is $(FINAL_REPORT_DIR)/shift/eco.txt, whose 'on func' names the session's
+# own constraints, here the shift constraints.
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/10_repair_shift.sha
+	mkdir -p $(REPAIRED_VIEW_DIR) $(FINAL_REPORT_DIR)/shift
+	IN=$(REPAIR_FUNC_ODB) VIEW_DIR=$(REPAIRED_VIEW_DIR) \
+	    $(TIMED) repaired_views $(OPENROAD) $(FLOW_DIR)/views.tcl > $(FINAL_DIR)/10_repaired_views.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/10_repaired_views.log; exit 1; }
+	$(call eco_session,$@,$(FINAL_REPORT_DIR)/shift,0,\
+	    $(REPAIR_FUNC_ODB),$(REPAIRED_VIEW_DIR)/$(TOP),$(REPORT_DIR)/8_route_drc.rpt,,$(ROUTE_THREADS),constraints/shift.sdc)
+endif

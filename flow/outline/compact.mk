@@ -39,3 +39,8 @@ CLOCK_BALANCE_DELAY_ERROR := 28.0
 # session's fresh route and hold buffers took core_clk at SS from +10.2 ps after the functional repair to
 # -49.3 ps on the global-route estimate (run G7)
 ROUTE_SETUP_SESSION := 1
+
+# The post-route repair runs a second session with the shift constraints (flow/repair.mk): after the first,
+# sign-off found 7 shift hold misses at FF between ring_clk and core_clk and at ring_rst_n, up to -3.1 ps
+# (run S22)
+REPAIR_SHIFT_SESSION := 1
