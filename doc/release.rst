@@ -45,10 +45,16 @@ The standard outline was routed with 0 violations (run R11) and repaired
 after route (run E31), and its sign-off, ``make signoff
 SIGNOFF_ARGS=--record`` started at ``459d598`` (run S21), ended in SIGNOFF
 PASS with 29 checks, every own check passing; its hand-off set was
-written and read back (run D12). The compact outline was taken to global
-route only (run G7), where its core_clk setup at SS is -49.3 ps on the
-global-route estimate; it is not routed or signed off in this release
-(section 5).
+written and read back (run D12). The compact outline, ``make
+OUTLINE=compact signoff SIGNOFF_ARGS=--record`` (run S23), was built from
+synthesis by the same stages with two more sessions that its outline
+file turns on: a functional setup session after the shift session at
+global route (run G8), and a second post-route repair session with the
+shift constraints (run E33). It was routed with 0 violations (run R12)
+and ended in SIGNOFF PASS with 29 checks, setup at SS +24.9 ps and hold
+at FF +5.1 ps; every own check passed but the clock report at SS, where
+core_clk's skew is 85.5 ps and its insertion 370.6 ps against 80 and 350
+ps (section 5). Its hand-off set was written and read back (run D13).
 
 Every figure that passes through a macro rests on the derived macro
 views and is an estimate, and so are IR drop and power, which rest on
@@ -78,6 +84,14 @@ Tree stage                         a tap that the rounds leave outside its limit
                                    goes to the taps stage, which steps its leaf
                                    and judges every tap
 Standard outline                   4 threads a stage and 12 for detailed routing
+Route stage (compact)              a functional setup session after the shift
+                                   session (``flow/route_setup.tcl``): core_clk
+                                   setup at SS on the global-route estimate from
+                                   -49.3 ps (G7) to +3.1 ps (G8)
+Post-route repair (compact)        a second session of ``flow/eco.tcl`` with the
+                                   shift constraints: 7 shift hold misses at FF
+                                   between domains, down to -3.1 ps (S22), mended
+                                   by 16 buffers (E33)
 Documents                          the Interface Specification's reset minimum,
                                    discard interval, device changes and gaps;
                                    Specification 6 and 8 derived again
@@ -168,6 +182,25 @@ SLVT share                               11.0%                  11.1%
 Scan chains                              16, 947 to 949         the same
 =======================================  =====================  =====================
 
+The compact outline's sign-off, run S23, and its own checks, beside
+release 1.4's compact layout, run S19:
+
+=======================================  =====================  =====================
+Figure                                   S19 (1.4, compact)     S23 (1.5, compact)
+=======================================  =====================  =====================
+Setup, func at SS                        +0.7 ps                +24.9 ps
+Hold, FF                                 +3.1 ps                +5.1 ps
+core_clk skew, SS                        92.8 ps                85.5 ps (limit 80)
+core_clk insertion, SS                   364.3 ps               370.6 ps (limit 350)
+Register clock pin slew, SS              -                      60.0 ps (bar 60 at TT)
+Hold buffers                             -                      9,314, 6.12%
+SLVT share                               -                      10.4%
+power_mw (estimate)                      -                      228.3
+ir_drop_pct (estimate)                   -                      2.17
+wire_length_um                           640,616                624,529
+verdict                                  PASS                   PASS
+=======================================  =====================  =====================
+
 5. Open items
 =============
 
@@ -179,19 +212,19 @@ Row                                         Reason
 mutant-survivors                            two surviving mutants, each a reset value that the next
                                             edge in reset overwrites, which no legal use observes
                                             (run B7). The mutants check passes.
-compact-layout                              the compact outline of release 1.5 is at global route
-                                            only (G7): core_clk setup at SS -49.3 ps on the
-                                            global-route estimate, on 251 paths from channel A's FIFO
-                                            output descriptor, whose clock arrives 64 ps after the
-                                            registers' mean, to the shadow's enables and valid bits
+compact-clock-tree                          the compact outline's core_clk tree misses the clock
+                                            report's targets at SS (S23): skew 85.5 ps against 80,
+                                            insertion 370.6 ps against 350; release 1.4's three
+                                            attempts on this outline ended at 92.8 and 364.3 ps
 ==========================================  ==========================================================
 
 The other items below stay open.
 
-- The compact outline needs its own routing run, about 4.5 hours to a
-  sign-off with 29 GB of memory, and a tree that brings channel A's FIFO
-  output clock to the registers' mean; release 1.4 mended its tree with
-  clock edits after routing, which name cells of the old tree.
+- The compact outline's register clock pin slew at SS is 60.0 ps, on the
+  60 ps bar, which is judged at TT (56.4 ps, S23); its clock report at FF
+  notes 22 of 32 macro taps more than 5 ps from their targets.
+- The standard outline was built without the compact outline's setup
+  session and shift repair session; its S21 stands at ``459d598``.
 - The standard outline's register clock pin slew at SS is 59.4 ps against
   the 60 ps bar (S21), and its setup margin at SS 8.2 ps.
 - On the routed database the clock report notes five macro taps at 9.2 to
@@ -219,4 +252,10 @@ back all 28 files. ``.ci/run`` on a
 clean clone of ``a5d4976`` passed in 31 min 24 s beside R11 (run CI6),
 and on ``ee73148`` in 35 min 41 s beside D12 (run CI7).
 
-The compact outline of release 1.5 was not signed off (section 5).
+The compact outline: ``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``,
+started at ``0a2a780`` on G7's route stage and again at ``a64167f`` after
+S22 failed on shift hold, ended in SIGNOFF PASS with 29 checks (run S23);
+every own check passed but the clock report at SS, and
+``runs/signoff.csv`` took its 14 figures. ``make OUTLINE=compact
+handoff`` at ``1936d08`` (run D13) wrote its set with S23's sign-off
+report and read it back.

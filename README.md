@@ -18,6 +18,8 @@ standard outline (run E31), drawn 900 pixels wide with the macros named
 by unit. Channel A lies in the west half and channel B, mirrored, in the
 east. The tag macros (At, Bt) and data macros (Ad, Bd) of each channel's
 shadow stand flush north, and the FIFO macros (Af, Bf) in the middle band.
+The compact outline's repaired database (run E33) is drawn the same way
+in `doc/images/routed_1_5_compact.png`.
 
 ## Status
 
@@ -58,14 +60,22 @@ cell share, clock report, slack and hold reports, floorplan check). Its
 hand-off set was written and read back (run D12). The standard outline
 of release 1.5 is signed off.
 
-The compact outline of release 1.5 was taken to global route only (run
-G7) and is not routed or signed off. Its core_clk setup at SS is -49.3
-ps on the global-route estimate, on 251 paths from channel A's FIFO
-output descriptor to the shadow, where the standard outline's is -2.4
-ps. Detailed routing needs about 29 GB, so the outlines route one at a
-time in 48 GB, and each takes about 4.5 hours to a sign-off; the
-standard outline was routed. The item stands in `signoff/pending`
-(`compact-layout`).
+The compact outline (`make OUTLINE=compact signoff
+SIGNOFF_ARGS=--record`, run S23) was built from synthesis by the same
+stages and two more sessions that its outline file turns on: a
+functional setup session at global route after the shift session
+(`flow/route_setup.tcl`, run G8: core_clk setup at SS from -49.3 ps on
+the global-route estimate after the shift session, G7, to +3.1 ps), and
+a second post-route repair session with the shift constraints (run E33,
+16 hold buffers), since the first (E32) left 7 shift hold misses between
+domains at FF, down to -3.1 ps (run S22). Detailed routing R12 ended
+with 0 violations. Its sign-off ended in **SIGNOFF PASS** with 29
+checks: setup at SS +24.9 ps, hold at FF +5.1 ps. Every own check passed
+but the clock report at SS, where core_clk misses the block's tree
+targets (skew 85.5 ps against 80, insertion 370.6 ps against 350), as
+release 1.4's compact layout did; that stands in `signoff/pending`
+(`compact-clock-tree`). Its hand-off set was written and read back (run
+D13). The compact outline of release 1.5 is signed off, with that miss.
 
 The signed-off layouts of release 1.4 (runs S15 and S17 of release 1.3's
 routed block R7 with its ECO, and S19 and S20 of the compact derivative)
@@ -84,8 +94,8 @@ The rows of `signoff/pending` are:
 - **mutant-survivors**: two mutants survive that no legal use observes,
   each a reset value that the next edge in reset overwrites (run B7);
   the mutants check passes with 28 of 30 and 20 of 20 caught.
-- **compact-layout**: the compact outline of release 1.5 at global
-  route only, above (runs G7 and T21).
+- **compact-clock-tree**: the compact outline's core_clk skew and
+  insertion at SS in the clock report, above (run S23).
 
 **RTL freeze** was declared at commit `a475ace`, lifted for the record
 rule at `1abdd8f`, and lifted again for the mends and the reach of
@@ -97,44 +107,45 @@ one the die of 265.248 x 149.040 um (section 8.1).
 
 The columns give the standard outline of release 1.5, from its sign-off
 run S21 on the repaired database E31 unless the run column names
-another, and the compact outline of release 1.5 as far as it was taken,
-to global route (G7). Misses are in bold.
+another, and the compact outline of release 1.5, from its sign-off run
+S23 on the repaired database E33 unless the run column names another.
+Misses are in bold.
 
-| Target | Specification | Standard outline | Run | Compact outline, global route | Run |
+| Target | Specification | Standard outline | Run | Compact outline | Run |
 |---|---|---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +8.2, cha +87.1, chb +83.1, ring +310.4 ps; TT +165.3 ps or more | S21 | at global route, SS **core -49.3**, cha +24.0, chb +36.9, ring +193.1 ps | G7 |
-| Hold, func, routed | 0 ps | SS +11.5, TT +7.5, FF +5.5 ps | S21 | at global route, SS +10.4 ps | G7 |
-| Hold, shift, routed | 0 ps | SS +11.5, TT +7.5, FF +5.5 ps | S21 | +7.0 ps after the route stage's repair | G7 |
-| Hold at macro inputs, routed | 0 ps | SS +39.5, FF +18.0 ps | S21 | - | |
-| Removal, shift, routed | 0 ps | SS +68.2, TT +42.9, FF +25.7 ps | S21 | - | |
-| Setup, shift, routed | 10 ns | +1,425.1 ps or more | S21 | - | |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +8.2, cha +87.1, chb +83.1, ring +310.4 ps; TT +165.3 ps or more | S21 | SS core +24.9, cha +28.7, chb +59.7, ring +202.3 ps; TT +170.7 ps or more | S23 |
+| Hold, func, routed | 0 ps | SS +11.5, TT +7.5, FF +5.5 ps | S21 | SS +6.6, TT +7.4, FF +5.1 ps | S23 |
+| Hold, shift, routed | 0 ps | SS +11.5, TT +7.5, FF +5.5 ps | S21 | SS +6.6, TT +7.4, FF +5.1 ps | S23 |
+| Hold at macro inputs, routed | 0 ps | SS +39.5, FF +18.0 ps | S21 | SS +42.4, FF +18.0 ps | S23 |
+| Removal, shift, routed | 0 ps | SS +68.2, TT +42.9, FF +25.7 ps | S21 | SS +70.8, TT +42.9, FF +23.1 ps | S23 |
+| Setup, shift, routed | 10 ns | +1,425.1 ps or more | S21 | +4,226.5 ps or more | S23 |
 | Macro views | slow and fast views, factors 1.3 to 1.7 at SS and 0.6 to 0.8 at FF | x1.581 at SS, x0.677 at FF (estimates) | V1 | the same views | V1 |
-| DRC, LVS | clean | pass | S21 | not routed | |
-| Detailed route violations | 0 | 0, and 0 after the repair | R11; E31 | not routed | |
-| Global route overflow | 0 | 0, busiest layer M2 at 32.6% | G6 | 0, busiest layer M2 at 42.0% | G7 |
-| Skew within each domain, SS | 80 ps | core 60.4, cha 46.4, chb 39.9, ring 25.6 ps | S21 | core registers 84.5 ps after the tree stage | T21 |
-| Insertion delay, SS | 350 ps | core 321.2, cha 261.1, chb 250.7, ring 252.6 ps | S21 | - | |
-| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 59.4, TT 53.6, FF 50.8 ps | S21 | - | |
-| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.7, TT 39.5, FF 30.2 ps | S21 | - | |
+| DRC, LVS | clean | pass | S21 | pass | S23 |
+| Detailed route violations | 0 | 0, and 0 after the repair | R11; E31 | 0, and 0 after both repairs | R12; E32, E33 |
+| Global route overflow | 0 | 0, busiest layer M2 at 32.6% | G6 | 0, busiest layer M2 at 42.0%, before the setup session | G7 |
+| Skew within each domain, SS | 80 ps | core 60.4, cha 46.4, chb 39.9, ring 25.6 ps | S21 | **core 85.5**, cha 60.1, chb 44.2, ring 67.9 ps | S23 |
+| Insertion delay, SS | 350 ps | core 321.2, cha 261.1, chb 250.7, ring 252.6 ps | S21 | **core 370.6**, cha 258.7, chb 232.6, ring 305.1 ps | S23 |
+| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 59.4, TT 53.6, FF 50.8 ps | S21 | SS 60.0, TT 56.4, FF 55.6 ps | S23 |
+| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.7, TT 39.5, FF 30.2 ps | S21 | SS 57.0, TT 39.9, FF 30.7 ps | S23 |
 | Macro leaves | BUFx4 or larger | 23 BUFx4, 9 BUFx5 | S21 | - | |
 | Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 14.0 to 23.4 ps, 31 of 32 within 5 ps | T20 | 30 of 32 within 5 ps, all within the limits | T21 |
-| Hold buffers | under 10% of standard-cell area | 5.46% (8,205 buffers) | S21 | - | |
-| SLVT share of cells | at most 35% | 11.1% | S21 | - | |
-| Static IR drop | 3% per rail | 2.01%, 14.1 mV, worst rail (estimate) | S21 | - | |
-| Power, bench workload | recorded | 227.6 mW, of which macros 183.1 mW (estimate) | S21 | - | |
-| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | S21 | - | |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S21 | - | |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S21 | - | |
-| Floorplan and scan check | all items | 16 of 16 on its own placement, the die area item included | S21 | 15 of 15 floorplan items on the floorplan with taps and grid | CI6 |
+| Hold buffers | under 10% of standard-cell area | 5.46% (8,205 buffers) | S21 | 6.12% (9,314 buffers) | S23 |
+| SLVT share of cells | at most 35% | 11.1% | S21 | 10.4% | S23 |
+| Static IR drop | 3% per rail | 2.01%, 14.1 mV, worst rail (estimate) | S21 | 2.17%, 15.2 mV, worst rail (estimate) | S23 |
+| Power, bench workload | recorded | 227.6 mW, of which macros 183.1 mW (estimate) | S21 | 228.3 mW, of which macros 183.3 mW (estimate) | S23 |
+| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | S21 | 16 of 947 to 949 flip-flops | S23 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S21 | 16 of 16 chains pass on the routed netlist | S23 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S21 | passes on the routed netlist | S23 |
+| Floorplan and scan check | all items | 16 of 16 on its own placement, the die area item included | S21 | 16 of 16 on its own placement, the die area item included | S23 |
 | Throughput | 68,000 MB/s | 68,013 MB/s (bench workload, core_clk period 0.941 ns) | S21 | the same RTL | |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | M1, B7 | the same RTL | |
 | Latency reach | 32 to 48 CK | 32 CK (LAT_REACH 34) | B6, B7 | the same RTL | |
-| Line and branch coverage | 90% | 100% and 100% | S21 | the same RTL | |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | S21 | the same RTL | |
+| Line and branch coverage | 90% | 100% and 100% | S21 | 100% and 100% | S23 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | S21 | 28 of 30, 20 of 20 | S23 |
 | Synthesized cells | about 48,000 | 57,538 (Specification, section 8) | Y1 | the same netlist | Y1 |
 | Utilization at floorplan | 54 to 58%; 65 to 67% (compact) | 56.3% | P10 | 65.1% | P11 |
-| Die | 45,550 to 45,600 um2; at most 39,700 um2 (compact) | 45,574 um2 (285.12 x 159.84 um) | S21 | 39,533 um2 (265.248 x 149.040 um) | G7 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass | S21 | not run | |
+| Die | 45,550 to 45,600 um2; at most 39,700 um2 (compact) | 45,574 um2 (285.12 x 159.84 um) | S21 | 39,533 um2 (265.248 x 149.040 um) | S23 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass | S21 | pass | S23 |
 
 Every figure names its record in `runs/runs.rst`. Figures that rest on the
 derived macro views or the typical macro view are estimates, which
