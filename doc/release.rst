@@ -258,4 +258,5 @@ S22 failed on shift hold, ended in SIGNOFF PASS with 29 checks (run S23);
 every own check passed but the clock report at SS, and
 ``runs/signoff.csv`` took its 14 figures. ``make OUTLINE=compact
 handoff`` at ``1936d08`` (run D13) wrote its set with S23's sign-off
-report and read it back.
+report and read it back. ``.ci/run`` on a clean clone of ``8758fe9``
+passed in 27 min 21 s (run CI8).
