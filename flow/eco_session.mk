@@ -20,7 +20,7 @@ ECO_MEMORY_KB           ?= 40000000
 # routing, 9 the constraints read (the flow's constraints when empty).
 define eco_session
 	ulimit -v $(ECO_MEMORY_KB); \
-	IN=$(strip $(4)) OUT=$(1) DEF=$(basename $(1)).def SDC=$(if $(strip $(9)),$(strip $(9)),$(FLOW_SDC)) REPORT_DIR=$(2) \
+	IN=$(strip $(4)) OUT=$(1) DEF=$(basename $(1)).def SDC=$(or $(strip $(9)),$(FLOW_SDC)) REPORT_DIR=$(2) \
 	    SPEF_SS=$(5)_ss.spef SPEF_FF=$(5)_ff.spef \
 	    ROUTE_THREADS=$(8) ROUTED_VIOLATIONS=$$(grep -c "violation type" $(6)) \
 	    ECO_PATCH=$(7) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

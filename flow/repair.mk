@@ -33,8 +33,18 @@ $(FINAL_DIR):
 
 $(eval $(call stamp,$(FINAL_DIR)/10_repair,$(REPAIR_INPUTS),$(REPAIR_SETTINGS),$(FINAL_DIR) $(BUILD_DIR)/final.odb))
 
-# The routed database is extracted as the views stage extracts (flow/views.tcl), and the session times every
-# unchanged net from that extraction.
+# One repair session: the database that it reads is extracted as the views stage extracts (flow/views.tcl), and
+# flow/eco.tcl times every unchanged net from that extraction. Arguments: 1 the database written, 2 the database
+# read, 3 the folder of its extraction, 4 the extraction's name in its log and the stage times, 5 the report
+# folder, 6 the patch sourced before repair (may be empty), 7 the constraints (the flow's when empty).
+define repair_session
+	mkdir -p $(3) $(5)
+	IN=$(2) VIEW_DIR=$(3) \
+	    $(TIMED) $(4) $(OPENROAD) $(FLOW_DIR)/views.tcl > $(FINAL_DIR)/10_$(4).log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/10_$(4).log; exit 1; }
+	$(call eco_session,$(1),$(5),0,$(2),$(3)/$(TOP),$(REPORT_DIR)/8_route_drc.rpt,$(6),$(ROUTE_THREADS),$(7))
+endef
+
 # With REPAIR_SHIFT_SESSION = 1 (an outline's setting) the session's database is repaired once more by the same
 # script with the shift constraints: the first session repairs hold with both modes' paths free but cannot see
 # shift hold between domains, where all four trees run in phase (flow/hold_shift.tcl); in the compact outline
@@ -48,24 +58,14 @@ endif
 
 repair: $(FINAL_DIR)/final.odb
 $(REPAIR_FUNC_ODB): $(FINAL_DIR)/10_repair.sha
-	mkdir -p $(ROUTED_VIEW_DIR) $(FINAL_REPORT_DIR)
-	IN=$(BUILD_DIR)/final.odb VIEW_DIR=$(ROUTED_VIEW_DIR) \
-	    $(TIMED) routed_views $(OPENROAD) $(FLOW_DIR)/views.tcl > $(FINAL_DIR)/10_routed_views.log 2>&1 \
-	    || { tail -5 $(FINAL_DIR)/10_routed_views.log; exit 1; }
-	$(call eco_session,$@,$(FINAL_REPORT_DIR),0,\
-	    $(BUILD_DIR)/final.odb,$(ROUTED_VIEW_DIR)/$(TOP),$(REPORT_DIR)/8_route_drc.rpt,$(REPAIR_PATCH),$(ROUTE_THREADS))
+	$(call repair_session,$@,$(BUILD_DIR)/final.odb,$(ROUTED_VIEW_DIR),routed_views,$(FINAL_REPORT_DIR),$(REPAIR_PATCH))
 
 ifeq ($(REPAIR_SHIFT_SESSION),1)
 REPAIRED_VIEW_DIR := $(FINAL_DIR)/repaired_views
 $(eval $(call stamp,$(FINAL_DIR)/10_repair_shift,$(REPAIR_FUNC_ODB) $(filter-out $(BUILD_DIR)/final.odb,$(REPAIR_INPUTS)),$(REPAIR_SETTINGS),$(REPAIR_FUNC_ODB)))
-# The repaired database is extracted again, and the second session reads the shift constraints
-# (flow/shift_case.tcl). Its summary is $(FINAL_REPORT_DIR)/shift/eco.txt, whose 'on func' names the session's
-# own constraints, here the shift constraints.
+# The second session reads the shift constraints (flow/shift_case.tcl). Its summary is
+# $(FINAL_REPORT_DIR)/shift/eco.txt, whose 'on func' names the session's own constraints, here the shift
+# constraints.
 $(FINAL_DIR)/final.odb: $(FINAL_DIR)/10_repair_shift.sha
-	mkdir -p $(REPAIRED_VIEW_DIR) $(FINAL_REPORT_DIR)/shift
-	IN=$(REPAIR_FUNC_ODB) VIEW_DIR=$(REPAIRED_VIEW_DIR) \
-	    $(TIMED) repaired_views $(OPENROAD) $(FLOW_DIR)/views.tcl > $(FINAL_DIR)/10_repaired_views.log 2>&1 \
-	    || { tail -5 $(FINAL_DIR)/10_repaired_views.log; exit 1; }
-	$(call eco_session,$@,$(FINAL_REPORT_DIR)/shift,0,\
-	    $(REPAIR_FUNC_ODB),$(REPAIRED_VIEW_DIR)/$(TOP),$(REPORT_DIR)/8_route_drc.rpt,,$(ROUTE_THREADS),constraints/shift.sdc)
+	$(call repair_session,$@,$(REPAIR_FUNC_ODB),$(REPAIRED_VIEW_DIR),repaired_views,$(FINAL_REPORT_DIR)/shift,,constraints/shift.sdc)
 endif
