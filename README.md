@@ -61,7 +61,8 @@ hand-off set was written and read back (run D12). The standard outline
 of release 1.5 is signed off.
 
 The compact outline (`make OUTLINE=compact signoff
-SIGNOFF_ARGS=--record`, run S23) was built from synthesis by the same
+SIGNOFF_ARGS=--record`, started at `0a2a780` and, after S22, again at
+`a64167f`, run S23) was built from synthesis by the same
 stages and two more sessions that its outline file turns on: a
 functional setup session at global route after the shift session
 (`flow/route_setup.tcl`, run G8: core_clk setup at SS from -49.3 ps on
