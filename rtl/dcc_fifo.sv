@@ -117,8 +117,8 @@ module dcc_fifo
 
   // Drops that no accepted burst follows leave in an entry of their own, allocated
   // only when every earlier entry has been read, so that they reach counter 8 after
-  // the records of all bursts before them.
-  assign drop_entry      = drops_waiting & empty & ~wr_alloc;
+  // the records of all bursts before them, and never during a reset of the write side.
+  assign drop_entry      = drops_waiting & empty & ~wr_alloc & ~write_reset;
   assign allocate        = wr_accepted | drop_entry;
   assign allocation_next = allocation_pointer + pointer_t'(allocate);
 
@@ -139,14 +139,24 @@ module dcc_fifo
   always_ff @(posedge wr_clk) begin
     if (write_reset) begin
       marker_armed  <= 1'b1;
+    end else if (allocate) begin
+      marker_armed  <= clear_event | (marker_armed & drop_entry);
+    end else begin
+      marker_armed  <= marker_armed | clear_event;
+    end
+  end
+
+  // The drops not yet carried by an entry belong to counter 8, a core counter, so
+  // only the core's reset clears them: drops before a reset of the channel leave
+  // with the first entry allocated after it.
+  always_ff @(posedge wr_clk) begin
+    if (core_reset_sync) begin
       drop_count    <= '0;
       drops_waiting <= 1'b0;
     end else if (allocate) begin
-      marker_armed  <= clear_event | (marker_armed & drop_entry);
       drop_count    <= '0;
       drops_waiting <= 1'b0;
     end else begin
-      marker_armed  <= marker_armed | clear_event;
       drop_count    <= drop_count + DROPS_WIDTH'(dropped);
       drops_waiting <= drops_waiting | dropped;
     end
