@@ -541,7 +541,9 @@ transferred by the first rising edge of ``core_clk`` after ``core_rst_n``
 falls and its last half is sampled at the ports two channel cycles or more
 before the core leaves reset. A burst sampled one to two channel cycles
 before the core leaves reset may be kept or discarded, and later bursts are
-kept and checked against the cleared shadow.
+kept and checked against the cleared shadow. With ``test_mode`` at 1, a
+burst is discarded if its last half is sampled two channel cycles or more
+before ``core_rst_n`` rises, and kept otherwise.
 
 A burst that the core read from channel A's FIFO before it saw a reset of
 channel A still gives its record. If it is looked up after the shadow is
