@@ -353,7 +353,9 @@ core cycles after the burst leaves its FIFO, not counting cycles in which
 in counter 8 with the next accepted burst, or, when no burst is accepted
 after it, once the records of all earlier bursts have left: at most 8
 channel cycles plus 5 core cycles after the record of the channel's last
-accepted burst first appears on ``trace_tdata``.
+accepted burst first appears on ``trace_tdata``. Bursts dropped before a
+reset of their channel are counted too, with the first burst accepted after
+that reset or, when none is, once the channel has left it.
 
 At the ports, the record reaches ``trace_tdata`` at most 7 channel cycles
 plus 12 core cycles after the last EDC bit of the burst is sampled, or 5
