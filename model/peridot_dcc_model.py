@@ -428,15 +428,17 @@ class ChannelModel:
         self.fifo = deque()
         self.cycle = 0
         self.discard = False
+        self.drops = 0
         self.reset()
 
+    # A reset of the channel. The drops not yet carried by an entry belong to
+    # counter 8, a core counter, so only the core's reset clears them.
     def reset(self):
         self.banks.reset()
         self.pending = []
         self.reserved_edc = set()
         self.fifo.clear()
         self.clear_pending = True
-        self.drops = 0
         self.drop_marker = False
         self.protocol_errors = 0
 
@@ -895,6 +897,7 @@ class BlockModel:
     def reset_core(self):
         for channel, core in zip(self.channels, self.cores):
             channel.fifo.clear()
+            channel.drops = 0
             core.reset()
 
     # The core runs faster than either channel and the stream stays ready,

@@ -581,6 +581,22 @@ class ResetTest(unittest.TestCase):
         self.assertEqual((channel.config.rl, channel.config.check_en), (0x09, True))
         self.assertFalse(any(block.cores[0].valid))
 
+    def test_drops_before_a_channel_reset_reach_counter_8(self):
+        block = model.BlockModel()
+        channel = block.channels[0]
+        channel.drops = 5
+        block.reset_channel(0)
+        self.assertEqual(channel.drops, 5)
+        block.step((model.Window(), model.Window()))
+        self.assertEqual((channel.drops, block.cores[0].counters[model.COUNT_DROPPED]), (0, 5))
+
+    def test_core_reset_clears_drops(self):
+        block = model.BlockModel()
+        block.channels[1].drops = 3
+        block.reset_core()
+        block.step((model.Window(), model.Window()))
+        self.assertEqual((block.channels[1].drops, block.cores[1].counters[model.COUNT_DROPPED]), (0, 0))
+
     def test_core_reset_clears_counters_and_shadow(self):
         block = model.BlockModel()
         block.cores[1].counters[model.COUNT_READ_MATCH] = 3
