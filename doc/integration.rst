@@ -16,7 +16,8 @@ their behaviour are given in the Peridot-DCC Interface Specification,
 section 2. Release 1.5 delivers the standard outline, whose die is
 285.12 um x 159.84 um, routed and signed off (section 12). The compact
 outline, whose die is 265.248 um x 149.040 um (section 11), is routed
-and signed off with release 1.5's RTL as well. The ports and the timing
+with release 1.5's RTL as well but is not signed off: its core_clk tree
+misses the skew and insertion targets at SS (section 12). The ports and the timing
 constraints are the same in both.
 
 2. Deliverables
@@ -566,10 +567,11 @@ buffers and scan chain order are new, so a top reads the new timing
 models: core_clk's mean arrival at SS is 274.0 ps against 276.8 ps in
 release 1.4. The compact outline's set (``make OUTLINE=compact
 handoff``) describes the repaired database E33 and carries its sign-off
-report, run S23, SIGNOFF PASS with setup at SS +24.9 ps and hold at FF
-+5.1 ps (Peridot-DCC Runs, section 2.63); it was written and read back as
-run D13. Its core_clk tree misses the block's own targets at SS, as
-release 1.4's did: 85.5 ps of skew and 370.6 ps of insertion against 80
-and 350 ps, and the timing models carry that latency in their arcs. Its
+report, run S23, in which the sign-off command gave SIGNOFF PASS with
+setup at SS +24.9 ps and hold at FF +5.1 ps (Peridot-DCC Runs, section
+2.63); it was written and read back as run D13. The compact outline is
+not signed off: its core_clk tree misses the block's own targets at SS,
+with 85.5 ps of skew and 370.6 ps of insertion against 80 and 350 ps,
+and the timing models carry that latency in their arcs. Its
 setup margin at SS is larger than the standard outline's (24.9 against
 8.2 ps) and its hold margin at FF smaller (5.1 against 5.5 ps).

@@ -50,11 +50,12 @@ OUTLINE=compact signoff SIGNOFF_ARGS=--record`` (run S23), was built from
 synthesis by the same stages with two more sessions that its outline
 file turns on: a functional setup session after the shift session at
 global route (run G8), and a second post-route repair session with the
-shift constraints (run E33). It was routed with 0 violations (run R12)
-and ended in SIGNOFF PASS with 29 checks, setup at SS +24.9 ps and hold
-at FF +5.1 ps; every own check passed but the clock report at SS, where
-core_clk's skew is 85.5 ps and its insertion 370.6 ps against 80 and 350
-ps (section 5). Its hand-off set was written and read back (run D13).
+shift constraints (run E33). It was routed with 0 violations (run R12),
+and the sign-off command gave SIGNOFF PASS with 29 checks, setup at SS
++24.9 ps and hold at FF +5.1 ps; every own check passed but the clock
+report at SS, where core_clk's skew is 85.5 ps and its insertion 370.6 ps
+against 80 and 350 ps (section 5). The compact outline is therefore not
+signed off. Its hand-off set was written and read back (run D13).
 
 Every figure that passes through a macro rests on the derived macro
 views and is an estimate, and so are IR drop and power, which rest on
@@ -212,10 +213,13 @@ Row                                         Reason
 mutant-survivors                            two surviving mutants, each a reset value that the next
                                             edge in reset overwrites, which no legal use observes
                                             (run B7). The mutants check passes.
-compact-clock-tree                          the compact outline's core_clk tree misses the clock
-                                            report's targets at SS (S23): skew 85.5 ps against 80,
-                                            insertion 370.6 ps against 350; release 1.4's three
-                                            attempts on this outline ended at 92.8 and 364.3 ps
+compact-clock-tree                          the compact outline is not signed off: its core_clk
+                                            tree misses the clock report's targets at SS (S23),
+                                            skew 85.5 ps against 80 and insertion 370.6 ps against
+                                            350; the spread is in the tree as built, between the
+                                            ungated registers and the gated ones behind two delay
+                                            buffers and long top-level branches; no attempt has
+                                            been made on this tree
 ==========================================  ==========================================================
 
 The other items below stay open.
@@ -254,8 +258,9 @@ and on ``ee73148`` in 35 min 41 s beside D12 (run CI7).
 
 The compact outline: ``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``,
 started at ``0a2a780`` on G7's route stage and again at ``a64167f`` after
-S22 failed on shift hold, ended in SIGNOFF PASS with 29 checks (run S23);
-every own check passed but the clock report at SS, and
+S22 failed on shift hold, gave SIGNOFF PASS with 29 checks (run S23);
+every own check passed but the clock report at SS, so the target ended
+with status 1 and the outline is not signed off, and
 ``runs/signoff.csv`` took its 14 figures. ``make OUTLINE=compact
 handoff`` at ``1936d08`` (run D13) wrote its set with S23's sign-off
 report and read it back. ``.ci/run`` on a clean clone of ``8758fe9``

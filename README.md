@@ -70,13 +70,15 @@ the global-route estimate after the shift session, G7, to +3.1 ps), and
 a second post-route repair session with the shift constraints (run E33,
 16 hold buffers), since the first (E32) left 7 shift hold misses between
 domains at FF, down to -3.1 ps (run S22). Detailed routing R12 ended
-with 0 violations. Its sign-off ended in **SIGNOFF PASS** with 29
-checks: setup at SS +24.9 ps, hold at FF +5.1 ps. Every own check passed
-but the clock report at SS, where core_clk misses the block's tree
-targets (skew 85.5 ps against 80, insertion 370.6 ps against 350), as
-release 1.4's compact layout did; that stands in `signoff/pending`
-(`compact-clock-tree`). Its hand-off set was written and read back (run
-D13). The compact outline of release 1.5 is signed off, with that miss.
+with 0 violations. The sign-off command gave **SIGNOFF PASS** with 29
+checks (setup at SS +24.9 ps, hold at FF +5.1 ps), and every own check
+passed but the clock report at SS: core_clk misses the block's tree
+targets, with 85.5 ps of skew against 80 and 370.6 ps of insertion
+against 350, so `make OUTLINE=compact signoff` ended with status 1. **The
+compact outline is not signed off**, because its core_clk tree misses the
+skew and insertion targets at SS; the miss stands in `signoff/pending`
+(`compact-clock-tree`) with its cause. Its hand-off set was written and
+read back (run D13).
 
 The signed-off layouts of release 1.4 (runs S15 and S17 of release 1.3's
 routed block R7 with its ECO, and S19 and S20 of the compact derivative)
@@ -95,8 +97,9 @@ The rows of `signoff/pending` are:
 - **mutant-survivors**: two mutants survive that no legal use observes,
   each a reset value that the next edge in reset overwrites (run B7);
   the mutants check passes with 28 of 30 and 20 of 20 caught.
-- **compact-clock-tree**: the compact outline's core_clk skew and
-  insertion at SS in the clock report, above (run S23).
+- **compact-clock-tree**: the compact outline is not signed off, since
+  its core_clk tree misses the skew and insertion targets at SS (85.5
+  and 370.6 ps against 80 and 350, run S23).
 
 **RTL freeze** was declared at commit `a475ace`, lifted for the record
 rule at `1abdd8f`, and lifted again for the mends and the reach of
