@@ -9,6 +9,8 @@
 TOP               := peridot_dcc
 FLOW_DIR          := flow
 SCRIPT_DIR        := scripts
+# Global placement script; the outline may name its own (flow/outline/$(OUTLINE).mk)
+PLACE_SCRIPT      ?= $(FLOW_DIR)/place_global.tcl
 # BUILD_DIR, FINAL_DIR (the routed block, its views and its reports) and the outline's figures come from
 # flow/outline/$(OUTLINE).mk.
 REPORT_DIR        := $(BUILD_DIR)/reports
@@ -78,7 +80,7 @@ $(eval $(call stamp,$(BUILD_DIR)/1_synth,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FL
 $(eval $(call stamp,$(BUILD_DIR)/2_floorplan,$(BUILD_DIR)/1_synth.v $(SCRIPT_DIR)/floorplan.py $(FLOW_DIR)/tapcell.tcl,$(MACRO_HALO) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(FIFO_DATA_GAP) $(PHY_PIN_SPAN),$(BUILD_DIR)/1_synth.odb))
 $(eval $(call stamp,$(BUILD_DIR)/3_pdn,$(BUILD_DIR)/2_floorplan.odb $(SCRIPT_DIR)/pdn.tcl,$(GRID_PITCHES),$(BUILD_DIR)/2_floorplan.odb))
 $(eval $(call stamp,$(BUILD_DIR)/4_scan,$(BUILD_DIR)/3_pdn.odb $(SCRIPT_DIR)/scan_swap.py,,$(BUILD_DIR)/3_pdn.odb))
-$(eval $(call stamp,$(BUILD_DIR)/5_gpl,$(BUILD_DIR)/4_scan.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES) $(MACRO_VIEWS),$(PLACE_DENSITY),$(BUILD_DIR)/4_scan.odb))
+$(eval $(call stamp,$(BUILD_DIR)/5_gpl,$(BUILD_DIR)/4_scan.odb $(PLACE_SCRIPT) $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES) $(MACRO_VIEWS),$(PLACE_DENSITY),$(BUILD_DIR)/4_scan.odb))
 $(eval $(call stamp,$(BUILD_DIR)/5_stitch,$(BUILD_DIR)/5_gpl.odb $(SCRIPT_DIR)/scan_stitch.py,$(SCAN_CHAINS) $(LOCKUP_CELL),$(BUILD_DIR)/5_gpl.odb))
 $(eval $(call stamp,$(BUILD_DIR)/6_dpl,$(BUILD_DIR)/5_stitch.odb $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(SDC_FILES) $(SCRIPT_DIR)/layout_image.py $(FLOW_DIR)/write_def.tcl $(MACRO_VIEWS),,$(BUILD_DIR)/5_stitch.odb))
 VIEW_DIR          := $(FINAL_DIR)/views
@@ -194,7 +196,7 @@ $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.sha
 
 $(BUILD_DIR)/5_gpl.odb: $(BUILD_DIR)/5_gpl.sha
 	IN=$(BUILD_DIR)/4_scan.odb OUT=$@ SDC=$(FLOW_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
-	    $(TIMED) global_place $(OPENROAD) $(FLOW_DIR)/place_global.tcl > $(BUILD_DIR)/5_gpl.log 2>&1
+	    $(TIMED) global_place $(OPENROAD) $(PLACE_SCRIPT) > $(BUILD_DIR)/5_gpl.log 2>&1
 
 $(BUILD_DIR)/5_stitch.odb: $(BUILD_DIR)/5_stitch.sha
 	IN=$(BUILD_DIR)/5_gpl.odb OUT=$@ SCAN_CHAINS=$(SCAN_CHAINS) LOCKUP_CELL=$(LOCKUP_CELL) \

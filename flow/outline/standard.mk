@@ -20,6 +20,8 @@ PHY_PIN_SPAN      := 10.0 125.0
 # Power grid strap pitches, um: M5 and M6, then M7 to M9
 GRID_PITCHES      := 5.4 10.8
 PLACE_DENSITY     ?= 0.62
+# Global placement with a lower density step bound (the script gives the reason)
+PLACE_SCRIPT      := flow/outline/standard_place.tcl
 
 # Floorplan check: utilization band in percent and die area band in um2 (the limits of the outline)
 UTILIZATION_BAND  := 54 58
