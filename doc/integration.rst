@@ -13,12 +13,13 @@ Peridot-DCC Integration Guide
 protocol analyzer ASIC, once per probed GDDR6 device. It contains 22 SRAM
 macros of the platform, with the PHY pins on the south edge. The ports and
 their behaviour are given in the Peridot-DCC Interface Specification,
-section 2. Release 1.5 delivers the standard outline, whose die is
-285.12 um x 159.84 um, routed and signed off (section 12). The compact
+section 2. Release 1.6 delivers the standard outline, whose die is
+285.12 um x 159.84 um, routed and signed off (section 13). The compact
 outline, whose die is 265.248 um x 149.040 um (section 11), is routed
-with release 1.5's RTL as well but is not signed off: its core_clk tree
-misses the skew and insertion targets at SS (section 12). The ports and the timing
-constraints are the same in both.
+with release 1.6's RTL as well but is not signed off: its sign-off
+fails on one ring_clk leaf net's clock pin slew at TT, and its core_clk
+tree misses the skew and insertion targets at SS (section 13). The
+ports and the timing constraints are the same in both.
 
 2. Deliverables
 ===============
@@ -132,23 +133,35 @@ at the block's ports, so the chip must deliver them with matched insertion,
 because the scan chains cross the domains in the order ring, core,
 channel A, channel B. A lockup latch sits at each change of domain.
 
-The trees as built in run R7 (clock report of run S8) are listed below,
+The trees of the delivered layouts are listed below, from the clock
+reports of run S25 (standard outline) and run S24 (compact outline),
 with the insertion from the clock port to the latest sink and the skew
 over all sinks of the domain, the macros' clock pins included.
 
 ==========  ===============  ===============  ===============
-Clock       SS insertion     TT insertion     FF insertion
+Standard    SS insertion     TT insertion     FF insertion
             and skew (ps)    and skew (ps)    and skew (ps)
 ==========  ===============  ===============  ===============
-core_clk    327.5, 59.0      253.6, 51.0      217.7, 52.0
-cha_clk     247.7, 37.2      188.5, 29.9      162.4, 32.7
-chb_clk     237.1, 41.5      176.7, 29.9      149.5, 29.0
-ring_clk    246.0, 27.1      185.6, 18.5      159.6, 17.9
+core_clk    309.4, 63.8      232.6, 45.8      199.9, 45.1
+cha_clk     275.5, 48.8      208.9, 38.6      179.4, 39.8
+chb_clk     234.4, 42.4      181.8, 35.8      155.3, 33.9
+ring_clk    246.3, 25.8      183.2, 16.4      154.3, 16.5
+==========  ===============  ===============  ===============
+
+==========  ===============  ===============  ===============
+Compact     SS insertion     TT insertion     FF insertion
+            and skew (ps)    and skew (ps)    and skew (ps)
+==========  ===============  ===============  ===============
+core_clk    390.0, 98.0      305.7, 81.7      261.9, 76.2
+cha_clk     255.2, 53.9      201.1, 52.9      174.7, 54.6
+chb_clk     248.7, 61.2      191.6, 52.6      163.9, 49.6
+ring_clk    306.6, 81.3      241.9, 76.6      207.5, 72.7
 ==========  ===============  ===============  ===============
 
 In shift the chip must match the four clocks at the block's ports. The
-block's core_clk sinks then arrive on average 62 to 80 ps after those of
-the other three domains at SS.
+block's core_clk sinks then arrive on average 34 to 65 ps after those of
+the other three domains at SS in the standard outline, and 76 to 110 ps
+in the compact one.
 
 The timing models are written from the functional constraints with
 propagated clocks and a source latency of 0, so each arc includes the
@@ -278,12 +291,12 @@ M1 to M7. The abstract obstructs M1 to M9 over the whole block, so the chip
 routes nothing across it. The grid is sized for a static drop of 3% per
 rail with 6 mW per 256x128 macro and 3 mW per other macro. At chip level
 the drop of the chip grid adds to the block's, so the 3% is shared between
-the two levels. In run S6 the bench workload drew 227.3 mW, of which the
-macros took 183.1 mW, VDD dropped 2.01% (14.1 mV) and VSS 1.62%
-(11.3 mV) with ideal supplies on the 26 M9 pin stripes of each rail,
-worst at u_chb/u_fifo/u_ram4. With M8 and M9 at 21.6 um, VDD had dropped
-3.33% at the FIFO row (trial I1). These
-figures rest on the typical-only SRAM views and are estimates.
+the two levels. In run S25 (standard outline) the bench workload drew
+227.0 mW, of which the macros took 183.1 mW, and the worst rail dropped
+2.01% (14.0 mV) with ideal supplies on the 26 M9 pin stripes of each
+rail; in run S24 (compact outline) 229.6 mW and 2.16% (15.1 mV). With M8
+and M9 at 21.6 um, VDD had dropped 3.33% at the FIFO row (trial I1).
+These figures rest on the typical-only SRAM views and are estimates.
 
 7. Hand-off checks
 ==================
@@ -330,7 +343,7 @@ of the block's own constraints for the read-back.
 collecting again. ``make handoff-check HANDOFF_DIR=folder`` runs them on a
 received copy, which must keep its ``manifest.sha256``. The constraint
 check compares with the slack tables that the writing sessions left in
-``build/eco/views/sdc`` (``build/compact/final/views/sdc`` for the
+``build/final/views/sdc`` (``build/compact/final/views/sdc`` for the
 derivative; ``HANDOFF_SDC_DIR``), so it needs the routed database's build.
 The port and constraint checks write their logs next to the folder
 (``build/handoff/peridot_dcc_ports.log``,
@@ -341,12 +354,14 @@ or FAIL, and the constraint check one line for each file.
 8. Open items
 =============
 
-Release 1.1 was signed off (run S8 on R7), release 1.2 (run S14 on the
-ECO database) and release 1.3 (run S15, with the derived macro views),
-each with SIGNOFF PASS. The set's ``pending`` file lists the two
-surviving mutants that no legal use observes and the 20 nets that the
-ECO left with new wires. The runs are recorded in
-Peridot-DCC Runs. The following concern integration directly.
+Release 1.6's standard outline is signed off: run S25 on the repaired
+database E36 gave SIGNOFF PASS, and every own check passed. The compact
+outline's run S24 on E35 gave SIGNOFF FAIL on the clocks check alone,
+and its own clock report failed, so it is not signed off. Each set's
+``pending`` file lists the two surviving mutants that no legal use
+observes and the compact outline's two misses (``compact-clock-tree``,
+``compact-ring-clock-slew``). The runs are recorded in Peridot-DCC Runs.
+The following concern integration directly.
 
 - The hand-off constraints hold for the routed database that they were
   written from. A new layout needs new files from ``make handoff``.
@@ -355,16 +370,22 @@ Peridot-DCC Runs. The following concern integration directly.
   are estimates.
 - The clock slew limits are 60 ps at register clock pins and 227 ps at
   macro clock pins, at every corner (Peridot-DCC Specification, section
-  10). Every macro clock pin is driven by a leaf of BUFx4 or larger. The
-  clock report of run S8 gives the worst pins below, in ps, with those of
-  R6 (run S7) for comparison.
+  10). Every macro clock pin of the standard outline is driven by a leaf
+  of BUFx4 or larger. The clock reports give the worst pins below, in
+  ps.
 
-  ===========  ======  ======  ======  =======  ====================
-  Sink         SS      TT      FF      Limit    R6 at SS / TT / FF
-  ===========  ======  ======  ======  =======  ====================
-  Registers    46.4    42.1    40.2    60       46.8 / 42.5 / 40.6
-  Macros       56.2    39.0    29.9    227      103.7 / 70.5 / 52.5
-  ===========  ======  ======  ======  =======  ====================
+  ====================  ======  ======  ======  =======
+  Sink                  SS      TT      FF      Limit
+  ====================  ======  ======  ======  =======
+  Registers, standard   47.9    44.1    42.6    60
+  Macros, standard      56.6    39.3    30.2    227
+  Registers, compact    121.7   119.1   118.8   60
+  Macros, compact       57.0    39.9    30.8    227
+  ====================  ======  ======  ======  =======
+
+  The compact outline's worst register pins are the eight sinks of the
+  ring_clk leaf net ``net9697``, worst at ``u_ring_reset/u_second/CLK``;
+  its other register pins stand at 34.6 ps or less at SS on core_clk.
 
 9. Scan and hold
 ================
@@ -379,25 +400,29 @@ functional operation. The scan flip-flops (SDFHx1) have only an inverted
 output, so a chain inverts where it passes an odd number of them, which the
 scan simulation of the routed netlist accounts for.
 
-The hold report of the routed database (``make hold-report``, run S15)
-gives the worst hold slack by mode and corner below, in ps, with the
-failing endpoints in parentheses.
+The hold reports of the delivered layouts (``make hold-report``, runs
+S25 and S24) give the worst hold slack by mode and corner below, in ps,
+with the failing endpoints in parentheses.
 
-=====  =============  =============  ==============
-Mode   SS             TT             FF
-=====  =============  =============  ==============
-func   +15.3 (0)      +7.8 (0)       +4.8 (0)
-shift  +15.3 (0)      +7.8 (0)       +4.8 (0)
-=====  =============  =============  ==============
+==================  =============  =============  ==============
+Mode                SS             TT             FF
+==================  =============  =============  ==============
+func, standard      +10.8 (0)      +7.0 (0)       +5.1 (0)
+shift, standard     +10.8 (0)      +7.0 (0)       +5.1 (0)
+func, compact       +17.2 (0)      +11.2 (0)      +5.2 (0)
+shift, compact      +17.2 (0)      +11.2 (0)      +5.2 (0)
+==================  =============  =============  ==============
 
-At FF the worst endpoint is a scan input,
-``u_chb/u_verdict/counter_live[232]`` SI, at +4.8 ps in both modes. Paths
-inside one clock stand at +5.9 ps, register to macro inputs at +15.4 ps
-and reset removal in shift at +16.1 ps (``u_core_reset/u_second``
-RESETN). Crossings carry no hold check in func, since each is bounded by
-``set_max_delay`` and retimed by its synchronizer. Hold buffers take
-5.15% of the standard-cell area (7,710 buffers), 61 of them added by the
-ECO's timing repair of release 1.3 (section 10.3).
+In the standard outline the worst endpoint at FF is a scan input,
+``u_chb/u_fifo/out_desc[52]`` SI, at +5.1 ps in both modes; paths inside
+one clock stand at +5.3 ps, register to macro inputs at +15.8 ps and
+reset removal in shift at +23.5 ps (``u_core_reset/u_second`` RESETN).
+Hold buffers take 5.55% of the standard-cell area (8,328 buffers), 51 of
+them added by the post-route repair E36. In the compact outline the
+worst endpoint at FF stands at +5.2 ps, register to macro inputs at
++18.0 ps and reset removal in shift at +36.2 ps; hold buffers take 6.42%
+(9,852 buffers). Crossings carry no hold check in func, since each is
+bounded by ``set_max_delay`` and retimed by its synchronizer.
 
 10. Release 1.2
 ===============
@@ -511,21 +536,12 @@ and pitch (section 5). Its power grid has the same layers, widths and
 pitches, with 24 M9 pin stripes for each rail; its static drop was
 2.17% on the worst rail (run S16, an estimate).
 
-Its hand-off set is written by ``make OUTLINE=compact handoff`` into
-``build/handoff/peridot_dcc_compact``, with the same files as release
-1.3's and ``peridot_dcc_compact.limits.toml``, and is read back by the
-same four checks. The set describes the repaired database E28, rebuilt
-from an empty build folder as E30 with the same figures, and carries its
-sign-off report, run S20 (run D11), which is SIGNOFF PASS as S19 was,
-with S19's figures: setup at SS +0.7 ps, hold at FF +3.1 ps and the
-worst register clock pin at 40.0 ps at TT (Peridot-DCC Runs, sections
-2.58 and 2.59). Its core_clk tree misses the block's own targets: 92.8 ps of skew and 364.3 ps of insertion at SS
-against 80 and 350 ps, 36.7 ps more latency than release 1.3's 327.6 ps.
-The timing models carry that latency in their arcs, so a top that
-balances its clocks to the models sees it. The block's own margins are
-small: 0.7 ps of setup at SS and 3.1 ps of hold at FF, against 29.1 and
-4.8 ps in release 1.3 (run S15), whose set stays the one with the larger
-margins.
+Release 1.4's compact set described the repaired database E28, rebuilt
+from an empty build folder as E30, with its sign-off report S20, SIGNOFF
+PASS (Peridot-DCC Runs, sections 2.58 and 2.59). Its core_clk tree missed
+the block's own targets, with 92.8 ps of skew and 364.3 ps of insertion
+at SS against 80 and 350 ps. The compact outline is delivered as a new
+layout of release 1.6's netlist (section 13).
 
 12. Release 1.5
 ===============
@@ -557,21 +573,45 @@ core_rst_n minimum                       40 ns or 10 cycles of each channel cloc
 The synthesized netlist has 57,538 cells (run Y1) against 57,409 in
 release 1.4.
 
-Both outlines are new implementations of that netlist, with the same
-ports, pins, outline and power grid as release 1.4 (sections 5 and 11).
-The standard outline's set (``make handoff``) describes the repaired
-database E31 and carries its sign-off report, run S21, SIGNOFF PASS with
-setup at SS +8.2 ps and hold at FF +5.5 ps (Peridot-DCC Runs, section
-2.62); it was written and read back as run D12. Its clock tree, hold
-buffers and scan chain order are new, so a top reads the new timing
-models: core_clk's mean arrival at SS is 274.0 ps against 276.8 ps in
-release 1.4. The compact outline's set (``make OUTLINE=compact
-handoff``) describes the repaired database E33 and carries its sign-off
-report, run S23, in which the sign-off command gave SIGNOFF PASS with
-setup at SS +24.9 ps and hold at FF +5.1 ps (Peridot-DCC Runs, section
-2.63); it was written and read back as run D13. The compact outline is
-not signed off: its core_clk tree misses the block's own targets at SS,
-with 85.5 ps of skew and 370.6 ps of insertion against 80 and 350 ps,
-and the timing models carry that latency in their arcs. Its
-setup margin at SS is larger than the standard outline's (24.9 against
-8.2 ps) and its hold margin at FF smaller (5.1 against 5.5 ps).
+Release 1.5's sets described its repaired databases E31 (standard,
+sign-off S21) and E33 (compact, sign-off S23). Both outlines are
+delivered as new layouts of release 1.6's netlist (section 13).
+
+13. Release 1.6
+===============
+
+Release 1.6 changes the RTL of both implementations in one point. The
+ports, the record and counter formats, the register map, the
+constraints, the clocks and the modes are those of release 1.5. A
+consumer of the counters sees the change below (Peridot-DCC Interface
+Specification, section 4.5).
+
+=======================================  =============================================================
+Change                                   Seen at the ports
+=======================================  =============================================================
+Drops before a channel reset             bursts dropped on a full FIFO before a reset of their
+                                         channel are counted in counter 8, with the first burst
+                                         accepted after that reset or, when none is, once the
+                                         channel has left it; release 1.5 lost them
+=======================================  =============================================================
+
+Section 6.2 of the Interface Specification also states which bursts a
+core reset discards with ``test_mode`` at 1; the block behaves as in
+release 1.5 there.
+
+Both outlines are new implementations of the netlist of 57,562 cells
+(run Y2), with the same ports, pins, outline and power grid as release
+1.5 (sections 5 and 11). The standard outline's set (``make handoff``,
+run D15) describes the repaired database E36 and carries its sign-off
+report, run S25, SIGNOFF PASS with setup at SS +24.2 ps and hold at FF
++5.1 ps (Peridot-DCC Runs, section 2.66). Its clock tree, hold buffers
+and scan chain order are new, so a top reads the new timing models:
+core_clk's mean arrival at SS is 261.8 ps against 274.0 ps in release
+1.5. The compact outline's set (``make OUTLINE=compact handoff``, run
+D14) describes the repaired database E35 and carries its sign-off
+report, run S24, SIGNOFF FAIL on the clocks check with setup at SS +16.6
+ps and hold at FF +5.2 ps (Peridot-DCC Runs, section 2.65). The compact
+outline is not signed off: one ring_clk leaf net gives 119.1 ps of clock
+pin slew at TT against 60, and its core_clk tree misses the block's own
+targets at SS, with 98.0 ps of skew and 390.0 ps of insertion against 80
+and 350 ps; the timing models carry that latency in their arcs.

@@ -1,101 +1,72 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : contents and state of release 1.5
+.. release.rst : contents and state of release 1.6
 .. ----------------------------------------------------------------------------
 
 ==============================
-Peridot-DCC Release 1.5
+Peridot-DCC Release 1.6
 ==============================
 
 1. State
 ========
 
-Release 1.5 mends four defects of release 1.4's RTL, each at its cause,
-and raises the predictor's latency reach to 32 CK (Peridot-DCC Interface
-Specification, sections 4.4, 4.5, 5.2 and 5.3):
+Release 1.6 mends one defect of release 1.5's RTL at its cause, with no
+other change of function (Peridot-DCC Interface Specification, section
+4.5):
 
 =====================================  =================================================
-Defect of release 1.4                  Mend
+Defect of release 1.5                  Mend
 =====================================  =================================================
-A CRC latency load under traffic left  ``dcc_predict`` takes its start offsets from the
-an EDC reservation of the old latency  register copy in the decode cycle, so the flush
-that refused a later legal read        and the switch to new values fall in one window;
-                                       ``dcc_edc`` checks with the CRC latency that
-                                       placed the burst
-A change of DBI_WR_EN left wrongly     the change is a clearing event, carried as a
-restored writes valid in the shadow    marker on the first burst accepted after the load
-Drops after the last accepted burst    a drop entry of the FIFO brings them to counter 8
-never reached counter 8                once the earlier entries have been read
-A reset in the ring cycle that a       the snapshot requests return to zero, the far end
-snapshot completes captured the        captures on the rising request, and a completed
-counters again after SNAPSHOT_DONE     handshake is not armed again
-RL and WL reached 30 CK, below the     LAT_REACH 34: RL and WL take effect up to 32 CK
-accepted 32 to 48
+Drops that a channel's FIFO held on    the write side's drop count and its flag are
+its write side when that channel was   cleared by the core reset, or when an entry
+reset never reached counter 8          carries them, and not by the channel's own
+                                       reset; the drop entry waits while the write
+                                       side is in reset
 =====================================  =================================================
 
-Each mend has directed bench cases that fail on release 1.4's RTL (run
-B6) and pass on this RTL with every other check of the function (run
-B7). The Interface Specification also gives each reset's minimum, the
-bursts that the channels discard around a core reset, the order of
-device setting changes and a dozen smaller points that a reader
-verifying the block from its ports needs, and the resets run exercises the minimum with both channel clocks at 50 MHz.
+The directed case ``channel_reset_drops`` fails on release 1.5's RTL and
+passes on this RTL, with every other check of the function (run B8).
+The Interface Specification also states which bursts a core reset
+discards with ``test_mode`` at 1 (section 6.2), as the block did in
+release 1.5.
 
 Both outlines carry the RTL, so each is a new implementation from
-synthesis by the same stages, with no ECO and no clock edits.
-The standard outline was routed with 0 violations (run R11) and repaired
-after route (run E31), and its sign-off, ``make signoff
-SIGNOFF_ARGS=--record`` started at ``459d598`` (run S21), ended in SIGNOFF
+synthesis by the same stages as release 1.5, with no ECO and no clock
+edits. The standard outline places with a lower density step bound
+(runs P13 to P17), was routed with 0 violations (run R14) and repaired
+after route (run E36), and its sign-off, ``make signoff
+SIGNOFF_ARGS=--record`` started at ``baecc5e`` (run S25), ended in SIGNOFF
 PASS with 29 checks, every own check passing; its hand-off set was
-written and read back (run D12). The compact outline, ``make
-OUTLINE=compact signoff SIGNOFF_ARGS=--record`` (run S23), was built from
-synthesis by the same stages with two more sessions that its outline
-file turns on: a functional setup session after the shift session at
-global route (run G8), and a second post-route repair session with the
-shift constraints (run E33). It was routed with 0 violations (run R12),
-and the sign-off command gave SIGNOFF PASS with 29 checks, setup at SS
-+24.9 ps and hold at FF +5.1 ps; every own check passed but the clock
-report at SS, where core_clk's skew is 85.5 ps and its insertion 370.6 ps
-against 80 and 350 ps (section 5). The compact outline is therefore not
-signed off. Its hand-off set was written and read back (run D13).
+written and read back (run D15). The compact outline, ``make
+OUTLINE=compact signoff SIGNOFF_ARGS=--record`` started at ``da7d59b``
+(run S24), was built with its setup session at global route (G9) and
+its two post-route repair sessions (E34, E35), and routed with 0
+violations (R13). Its sign-off command gave SIGNOFF FAIL: the clocks
+check failed on 119.1 ps of clock pin slew at TT on one ring_clk leaf
+net, and its own clock report fails on that slew and on core_clk's skew
+and insertion at SS (section 5). The compact outline is therefore not
+signed off. Its hand-off set was written and read back (run D14).
 
 Every figure that passes through a macro rests on the derived macro
 views and is an estimate, and so are IR drop and power, which rest on
 the typical view.
 
-2. Changes since 1.4
+2. Changes since 1.5
 ====================
 
 =================================  ===============================================
 Change                             Effect
 =================================  ===============================================
-RTL                                the four mends and LAT_REACH 34 above; 57,538
-                                   synthesized cells against 57,409 (run Y1)
-Bench                              cases for each mend in the errors, latency,
-                                   backpressure, window and resets runs, and the
-                                   local runs dbi_clear and snapshot_reset; the
-                                   channel model decides bursts around a core
-                                   reset from the core's leaving reset
-Reference model                    drop entries; RL and WL clamped at 32
-Flow                               both outlines are new implementations, routed
-                                   by the route stage and repaired after route
-                                   (``flow/repair.mk``); the release 1.1 rebuild,
-                                   the verdict patch, the ECO and the compact
-                                   clock edits leave the build and CI and run at
-                                   ``3992d94``
-Tree stage                         a tap that the rounds leave outside its limits
-                                   goes to the taps stage, which steps its leaf
-                                   and judges every tap
-Standard outline                   4 threads a stage and 12 for detailed routing
-Route stage (compact)              a functional setup session after the shift
-                                   session (``flow/route_setup.tcl``): core_clk
-                                   setup at SS on the global-route estimate from
-                                   -49.3 ps (G7) to +3.1 ps (G8)
-Post-route repair (compact)        a second session of ``flow/eco.tcl`` with the
-                                   shift constraints: 7 shift hold misses at FF
-                                   between domains, down to -3.1 ps (S22), mended
-                                   by 16 buffers (E33)
-Documents                          the Interface Specification's reset minimum,
-                                   discard interval, device changes and gaps;
-                                   Specification 6 and 8 derived again
+RTL                                the mend above in ``rtl/dcc_fifo.sv``; 57,562
+                                   synthesized cells against 57,538 (run Y2)
+Bench                              the case ``channel_reset_drops``, run alone
+                                   and at the end of the backpressure run
+Reference model                    a channel's pending drops stay over its reset
+                                   and a core reset clears them
+Standard outline                   global placement with the density step bound
+                                   at 1.03 (``flow/outline/standard_place.tcl``):
+                                   at the default of 1.05 the netlist's
+                                   placement diverged (runs P13 to P17)
+Documents                          Interface Specification 4.5 and 6.2
 =================================  ===============================================
 
 3. Contents
@@ -114,7 +85,7 @@ committed.
 =========================  ===================================================
 Item                       Content
 =========================  ===================================================
-``rtl/``                   the RTL of release 1.5
+``rtl/``                   the RTL of release 1.6
 ``tb/``, ``sim/``          the self-checking bench and its runs
 ``model/``                 reference model, its unit tests, Murphi models
 ``constraints/``           func, shift and the flow's constraints
@@ -137,32 +108,31 @@ Item                       Content
 4. Figures
 ==========
 
-The figures of the standard outline's sign-off, run S21, beside those of
-release 1.4's signed-off block in the same outline, run S15 (release 1.3's
-routed block R7 with its ECO). Times are in ps.
+The figures of the standard outline's sign-off, run S25, beside those of
+release 1.5's, run S21. Times are in ps.
 
 ==================================  ============  ============
-Figure                              S15 (1.4)     S21 (1.5)
+Figure                              S21 (1.5)     S25 (1.6)
 ==================================  ============  ============
-synth_cells                         57,409        57,538
-placed_cells                        69,083        69,855
-cell_area_um2                       10,913.7      10,960.8
-utilisation_pct                     59.9          60.0
-wire_length_um                      568,155.8     560,788.0
-vias                                748,782       748,682
+synth_cells                         57,538        57,562
+placed_cells                        69,855        69,798
+cell_area_um2                       10,960.8      10,942.4
+utilisation_pct                     60.0          60.0
+wire_length_um                      560,788.0     556,046.2
+vias                                748,682       746,203
 router_violations                   0             0
 drc_violations                      0             0
-power_mw (estimate)                 227.2         227.6
-ir_drop_pct (estimate)              2.009         2.009
-setup_slack_func_SS                 29.1          8.2
-setup_slack_func_TT                 173.3         165.3
-hold_slack_func_FF                  4.8           5.5
-hold_slack_shift_FF                 4.8           5.5
-setup_slack_shift_SS                1,402.5       1,425.1
-clock_arrival_core_clk_func_SS      276.8         274.0
-mutants_percent                     96.7          93.3
-control_mutants_percent             95.0          100.0
-branches_percent                    99.1          100.0
+power_mw (estimate)                 227.6         227.0
+ir_drop_pct (estimate)              2.009         2.006
+setup_slack_func_SS                 8.2           24.2
+setup_slack_func_TT                 165.3         177.4
+hold_slack_func_FF                  5.5           5.1
+hold_slack_shift_FF                 5.5           5.1
+setup_slack_shift_SS                1,425.1       1,416.6
+clock_arrival_core_clk_func_SS      274.0         261.8
+mutants_percent                     93.3          93.3
+control_mutants_percent             100.0         100.0
+branches_percent                    100.0         100.0
 bench_throughput_mbytes_s           68,012.8      68,012.8
 verdict                             PASS          PASS
 ==================================  ============  ============
@@ -170,36 +140,37 @@ verdict                             PASS          PASS
 The own checks give the figures below.
 
 =======================================  =====================  =====================
-Figure                                   S15 (1.4)              S21 (1.5)
+Figure                                   S21 (1.5)              S25 (1.6)
 =======================================  =====================  =====================
-core_clk skew, SS                        58.9 ps                60.4 ps (limit 80)
-core_clk insertion, SS                   327.6 ps               321.2 ps (limit 350)
-Skew cha / chb / ring, SS                37.2 / 41.5 / 27.1 ps  46.4 / 39.9 / 25.6 ps
-Register clock pin slew, SS              46.4 ps                59.4 ps (limit 60)
-Macro clock pin slew, SS                 56.2 ps                56.7 ps
-Setup, core_clk at SS                    +29.1 ps               +8.2 ps
-Hold buffers                             7,710, 5.15%           8,205, 5.46%
-SLVT share                               11.0%                  11.1%
+core_clk skew, SS                        60.4 ps                63.8 ps (limit 80)
+core_clk insertion, SS                   321.2 ps               309.4 ps (limit 350)
+Skew cha / chb / ring, SS                46.4 / 39.9 / 25.6 ps  48.8 / 42.4 / 25.8 ps
+Register clock pin slew, SS              59.4 ps                47.9 ps (limit 60)
+Macro clock pin slew, SS                 56.7 ps                56.6 ps
+Setup, core_clk at SS                    +8.2 ps                +31.6 ps
+Hold buffers                             8,205, 5.46%           8,328, 5.55%
+SLVT share                               11.1%                  10.7%
 Scan chains                              16, 947 to 949         the same
 =======================================  =====================  =====================
 
-The compact outline's sign-off, run S23, and its own checks, beside
-release 1.4's compact layout, run S19:
+The compact outline's sign-off, run S24, and its own checks, beside
+release 1.5's compact layout, run S23:
 
 =======================================  =====================  =====================
-Figure                                   S19 (1.4, compact)     S23 (1.5, compact)
+Figure                                   S23 (1.5, compact)     S24 (1.6, compact)
 =======================================  =====================  =====================
-Setup, func at SS                        +0.7 ps                +24.9 ps
-Hold, FF                                 +3.1 ps                +5.1 ps
-core_clk skew, SS                        92.8 ps                85.5 ps (limit 80)
-core_clk insertion, SS                   364.3 ps               370.6 ps (limit 350)
-Register clock pin slew, SS              -                      60.0 ps (bar 60 at TT)
-Hold buffers                             -                      9,314, 6.12%
-SLVT share                               -                      10.4%
-power_mw (estimate)                      -                      228.3
-ir_drop_pct (estimate)                   -                      2.17
-wire_length_um                           640,616                624,529
-verdict                                  PASS                   PASS
+Setup, func at SS                        +24.9 ps               +16.6 ps
+Hold, FF                                 +5.1 ps                +5.2 ps
+core_clk skew, SS                        85.5 ps                98.0 ps (limit 80)
+core_clk insertion, SS                   370.6 ps               390.0 ps (limit 350)
+ring_clk skew, SS                        67.9 ps                81.3 ps (limit 80)
+Register clock pin slew, TT              56.4 ps                119.1 ps (limit 60)
+Hold buffers                             9,314, 6.12%           9,852, 6.42%
+SLVT share                               10.4%                  10.2%
+power_mw (estimate)                      228.3                  229.6
+ir_drop_pct (estimate)                   2.17                   2.16
+wire_length_um                           624,529                624,794
+verdict                                  PASS                   FAIL
 =======================================  =====================  =====================
 
 5. Open items
@@ -212,28 +183,31 @@ Row                                         Reason
 ==========================================  ==========================================================
 mutant-survivors                            two surviving mutants, each a reset value that the next
                                             edge in reset overwrites, which no legal use observes
-                                            (run B7). The mutants check passes.
+                                            (run B8). The mutants check passes.
 compact-clock-tree                          the compact outline is not signed off: its core_clk
-                                            tree misses the clock report's targets at SS (S23),
-                                            skew 85.5 ps against 80 and insertion 370.6 ps against
-                                            350; the spread is in the tree as built, between the
-                                            ungated registers and the gated ones behind two delay
-                                            buffers and long top-level branches; no attempt has
-                                            been made on this tree
+                                            tree misses the clock report's targets at SS (S24),
+                                            skew 98.0 ps against 80 and insertion 390.0 ps against
+                                            350; the spread is in the tree as built (86.3 ps at
+                                            the tree stage, T22); no attempt has been made on
+                                            this tree
+compact-ring-clock-slew                     the compact outline is not signed off: one ring_clk
+                                            leaf net, built by the tree stage (T22), runs about
+                                            70 um west to the ring reset synchronizer and gives
+                                            119.1 ps of clock pin slew at TT against 60 (S24),
+                                            which fails the sign-off command's clocks check; no
+                                            attempt has been made on it
 ==========================================  ==========================================================
 
 The other items below stay open.
 
-- The compact outline's register clock pin slew at SS is 60.0 ps, on the
-  60 ps bar, which is judged at TT (56.4 ps, S23); its clock report at FF
-  notes 22 of 32 macro taps more than 5 ps from their targets.
+- The compact outline's ring_clk skew at SS is 81.3 ps against 80 (S24),
+  a miss of its own clock report beside the two rows above.
 - The standard outline was built without the compact outline's setup
-  session and shift repair session; its S21 stands at ``459d598``.
-- The standard outline's register clock pin slew at SS is 59.4 ps against
-  the 60 ps bar (S21), and its setup margin at SS 8.2 ps.
-- On the routed database the clock report notes five macro taps at 9.2 to
-  9.8 ps or 26.2 ps, outside the tree stage's 10 to 25 ps, and core_clk's
-  registers spread 47.3 ps over their 40 ps share; the report passes.
+  session and shift repair session.
+- On the standard outline's routed database the clock report notes
+  three macro taps at 25.0, 25.1 and 35.1 ps, outside the tree stage's 10
+  to 25 ps, and core_clk's and cha_clk's registers spread 61.6 and 44.0
+  ps over their 40 ps share; the report passes.
 - The latency bound at the ports of the Interface Specification, section
   4.5, is derived from the pipeline depths; no bench check asserts it.
 - The repair's summary calls the routed database's extraction R7's, as
@@ -246,22 +220,22 @@ The other items below stay open.
 6. Release check
 ================
 
-The standard outline: ``make signoff SIGNOFF_ARGS=--record``, started at
-``459d598`` (run S21), built it from synthesis to GDS and ended in
-SIGNOFF PASS with 29 checks; the four-state and scan simulations, the
+The standard outline: ``make groute``, started at ``8df8182``, and
+``make signoff SIGNOFF_ARGS=--record``, started at ``baecc5e`` on its
+global route (run S25), built it from global placement to GDS and ended
+in SIGNOFF PASS with 29 checks; the four-state and scan simulations, the
 cell share, the clock, slack and hold reports and the floorplan check
 passed, and ``runs/signoff.csv`` took its 14 figures. ``make handoff``
-at ``ee73148`` (run D12) wrote its set with S21's sign-off report and read
-back all 28 files. ``.ci/run`` on a
-clean clone of ``a5d4976`` passed in 31 min 24 s beside R11 (run CI6),
-and on ``ee73148`` in 35 min 41 s beside D12 (run CI7).
+at ``75e3abf`` (run D15) wrote its set with S25's sign-off report and
+read it back. ``.ci/run`` on a clean clone of ``baecc5e`` passed in 27
+min 4 s (run CI10); the commits after it change the pending list,
+records, documents and the picture.
 
 The compact outline: ``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``,
-started at ``0a2a780`` on G7's route stage and again at ``a64167f`` after
-S22 failed on shift hold, gave SIGNOFF PASS with 29 checks (run S23);
-every own check passed but the clock report at SS, so the target ended
-with status 1 and the outline is not signed off, and
+started at ``da7d59b`` on G9's route stage, gave SIGNOFF FAIL with 28
+checks passed and the clocks check failed (run S24); the clock report
+failed at SS, TT and FF and the other own checks passed, so the target
+ended with status 1 and the outline is not signed off, and
 ``runs/signoff.csv`` took its 14 figures. ``make OUTLINE=compact
-handoff`` at ``1936d08`` (run D13) wrote its set with S23's sign-off
-report and read it back. ``.ci/run`` on a clean clone of ``8758fe9``
-passed in 27 min 21 s (run CI8).
+handoff`` at ``75e3abf`` (run D14) wrote its set with S24's sign-off
+report and read it back.
