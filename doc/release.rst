@@ -201,7 +201,8 @@ compact-ring-clock-slew                     the compact outline is not signed of
 The other items below stay open.
 
 - The compact outline's ring_clk skew at SS is 81.3 ps against 80 (S24),
-  a miss of its own clock report beside the two rows above.
+  a miss of its own clock report, listed in the row compact-clock-tree;
+  its cause has not been read.
 - The standard outline was built without the compact outline's setup
   session and shift repair session.
 - On the standard outline's routed database the clock report notes

@@ -44,8 +44,7 @@ netlist's placement diverged (runs P13 to P17).
 
 The standard outline (`make groute` at `8df8182`, then `make signoff
 SIGNOFF_ARGS=--record` at `baecc5e`, run S25) was built from synthesis
-on: placement P18, global
-route G10, detailed routing R14 with 0 violations, and the post-route
+on: placement P18, global route G10, detailed routing R14 with 0 violations, and the post-route
 repair E36, which added 51 hold buffers and routed 104 nets with 0
 violations. Its sign-off ended in **SIGNOFF PASS** with 29 checks:
 setup at SS +24.2 ps, hold at FF +5.1 ps, DRC, LVS, equivalence,
@@ -66,11 +65,12 @@ Detailed routing R13 ended with 0 violations. The sign-off command gave
 ps against 60 at `u_ring_reset/u_second/CLK`, one of the eight sinks of
 a ring_clk leaf net that the tree stage stretched about 70 um west to
 the ring reset synchronizer. The own clock report fails at every corner
-on that slew, and at SS on core_clk (skew 98.0 ps against 80, insertion
-390.0 ps against 350) and ring_clk (skew 81.3 ps); the other own checks
-passed. **The compact outline is not signed off.** Both misses stand in
-`signoff/pending` with their causes, and no attempt has been made on
-this layout. Its hand-off set was written and read back (run D14) and
+on that slew, at SS on core_clk (skew 98.0 ps against 80, insertion
+390.0 ps against 350) and ring_clk (skew 81.3 ps), and at TT on
+core_clk's skew (81.7 ps); the other own checks passed. **The compact
+outline is not signed off.** The misses stand in `signoff/pending` with
+their figures (the ring_clk skew's cause not yet read), and no attempt
+has been made on this layout. Its hand-off set was written and read back (run D14) and
 carries the failing sign-off report.
 
 The signed-off layouts of earlier releases carry earlier RTL and are not
@@ -91,7 +91,8 @@ The rows of `signoff/pending` are:
   the mutants check passes with 28 of 30 and 20 of 20 caught.
 - **compact-clock-tree**: the compact outline is not signed off, since
   its core_clk tree misses the skew and insertion targets at SS (98.0
-  and 390.0 ps against 80 and 350, run S24).
+  and 390.0 ps against 80 and 350, run S24), and its ring_clk skew at SS
+  is 81.3 ps against 80.
 - **compact-ring-clock-slew**: the compact outline's ring_clk leaf net
   `net9697` gives 119.1 ps of clock pin slew at TT against 60 (run S24),
   which fails the sign-off command's clocks check.
