@@ -94,7 +94,7 @@ Bits       Field           Meaning
 [26:21]    column          column
 [30:27]    edc_fail        failed EDC half-lanes
 [31]       marker          clear the shadow before this burst
-[63:32]    drops           bursts dropped since the previous entry, wrapping
+[63:32]    drops           bursts dropped since the core reset, wrapping
 =========  ==============  ================================================
 
 The data macros are written when the burst arrives, so no 256-bit delay
@@ -103,10 +103,21 @@ its EDC result joins, and the write pointer is published only then. A CRC
 latency of at most 15 CK with one burst per window keeps at most 9 bursts
 pending, so the table never fills.
 
+Every entry carries the channel's running total of drops, which only the
+core reset clears, and the core adds to counter 8 what the total gained
+since the entry that it checked before. A drop count therefore survives
+until the core has taken it, whichever entry carries it: drops carried by
+entries that a reset of the channel discards are taken with the first
+entry after that reset.
+
 Drops that no accepted burst follows leave in a drop entry of their own.
 It is allocated once the write side sees the FIFO empty and no burst
 arrives in that cycle, so it follows the records of every earlier burst.
-It carries the drop count and no marker, takes no EDC result, and gives
+It is also allocated after a reset of the channel when no burst arrives
+first and an entry that carried new drops may have been discarded, that is
+when the write side had not yet seen the FIFO empty since that entry; when
+the entry had been read after all, the drop entry adds nothing to counter
+8. It carries the drop total and no marker, takes no EDC result, and gives
 no record, while the shadow clearing of the drops stays with the next
 accepted burst. A drop entry holds one of the 64 places until the core
 reads it.

@@ -36,7 +36,7 @@ module dcc_fifo
   localparam int POINTER_WIDTH = 7;
   localparam int DEPTH         = 64;
   localparam int SLOTS         = 16;
-  // The drop count is as wide as its counter, so that a long stall is still counted exactly.
+  // The drop total is as wide as its counter, so that a long stall is still counted exactly.
   localparam int DROPS_WIDTH   = 32;
   localparam int STATIC_WIDTH  = DROPS_WIDTH + 28;
 
@@ -79,11 +79,12 @@ module dcc_fifo
   logic                    empty;
   logic                    dropped;
   logic                    drops_waiting;
+  logic                    drops_unread;
   logic                    drop_entry;
   logic                    allocate;
   logic                    clear_event;
   logic                    marker_armed;
-  logic [DROPS_WIDTH-1:0]  drop_count;
+  logic [DROPS_WIDTH-1:0]  drops_total;
   logic [2:0]              new_kind;
   logic [STATIC_WIDTH-1:0] new_static;
   logic [STATIC_WIDTH-1:0] slot_static [SLOTS];
@@ -146,19 +147,32 @@ module dcc_fifo
     end
   end
 
-  // The drops not yet carried by an entry belong to counter 8, a core counter, so
-  // only the core's reset clears them: drops before a reset of the channel leave
-  // with the first entry allocated after it.
+  // Drops belong to counter 8, a core counter, so only the core's reset clears
+  // their count. Every entry carries the running total of drops since that reset,
+  // and the core adds the difference to the total that it took last, so a count
+  // survives until the core has taken it, whichever entry carries it.
+  // drops_waiting: drops that no allocated entry carries yet.
+  // drops_unread:  an entry that carries new drops may not have been read yet; it
+  //                is cleared once the FIFO is empty, since every entry read
+  //                reaches the core. A channel reset discards the unread entries,
+  //                so their drops wait again for the first entry after the reset.
   always_ff @(posedge wr_clk) begin
     if (core_reset_sync) begin
-      drop_count    <= '0;
+      drops_total   <= '0;
       drops_waiting <= 1'b0;
-    end else if (allocate) begin
-      drop_count    <= '0;
-      drops_waiting <= 1'b0;
+      drops_unread  <= 1'b0;
     end else begin
-      drop_count    <= drop_count + DROPS_WIDTH'(dropped);
-      drops_waiting <= drops_waiting | dropped;
+      drops_total <= drops_total + DROPS_WIDTH'(dropped);
+      if (write_reset) begin
+        drops_waiting <= drops_waiting | drops_unread;
+        drops_unread  <= 1'b0;
+      end else if (allocate) begin
+        drops_waiting <= 1'b0;
+        drops_unread  <= drops_unread | drops_waiting;
+      end else begin
+        drops_waiting <= drops_waiting | dropped;
+        drops_unread  <= drops_unread & ~empty;
+      end
     end
   end
 
@@ -209,7 +223,7 @@ module dcc_fifo
 
   // Pending table
   assign new_kind   = drop_entry ? KIND_DROPS : wr_kind;
-  assign new_static = {drop_count, marker_armed & ~drop_entry, wr_column, wr_row, wr_bank, new_kind};
+  assign new_static = {drops_total, marker_armed & ~drop_entry, wr_column, wr_row, wr_bank, new_kind};
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic                    load;

@@ -282,6 +282,18 @@ module dcc_shadow
     end
   end
 
+  // Each entry carries the running total of its channel's drops since the core
+  // reset; the entry's share is what that total gained since the entry before.
+  logic [31:0] drops_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drops_taken <= '0;
+    end else if (stage3_valid) begin
+      drops_taken <= stage3_fields.drops;
+    end
+  end
+
   dcc_clock_gate u_check_gate (
     .clk         (clk),
     .enable      (stage3_valid),
@@ -295,7 +307,7 @@ module dcc_shadow
     check_row      <= stage3_fields.row;
     check_column   <= stage3_fields.column;
     check_edc_fail <= stage3_fields.edc_fail;
-    check_drops    <= stage3_fields.drops;
+    check_drops    <= stage3_fields.drops - drops_taken;
     check_inside   <= stage3_inside;
     check_tracked  <= stage3_tracked;
   end
