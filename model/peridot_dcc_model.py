@@ -431,12 +431,15 @@ class ChannelModel:
         self.drops = 0
         self.reset()
 
-    # A reset of the channel. The drops not yet carried by an entry belong to
-    # counter 8, a core counter, so only the core's reset clears them.
+    # A reset of the channel. Drops belong to counter 8, a core counter, so only
+    # the core's reset clears them: those that no entry carries yet and those
+    # carried by the entries that the reset discards wait for the next entry.
     def reset(self):
         self.banks.reset()
         self.pending = []
         self.reserved_edc = set()
+        for entry in self.fifo:
+            self.drops = (self.drops + entry.drops) & WORD_MASK
         self.fifo.clear()
         self.clear_pending = True
         self.drop_marker = False

@@ -590,6 +590,17 @@ class ResetTest(unittest.TestCase):
         block.step((model.Window(), model.Window()))
         self.assertEqual((channel.drops, block.cores[0].counters[model.COUNT_DROPPED]), (0, 5))
 
+    def test_drops_carried_by_a_discarded_entry_reach_counter_8(self):
+        block = model.BlockModel()
+        channel = block.channels[0]
+        channel.fifo.append(model.FifoEntry(kind=model.DROPS, bank=0, row=0, column=0, known=True, data=0,
+                                            edc_fail=0, marker=False, drops=7, slot=0))
+        channel.drops = 2
+        block.reset_channel(0)
+        self.assertEqual((len(channel.fifo), channel.drops), (0, 9))
+        block.step((model.Window(), model.Window()))
+        self.assertEqual((channel.drops, block.cores[0].counters[model.COUNT_DROPPED]), (0, 9))
+
     def test_core_reset_clears_drops(self):
         block = model.BlockModel()
         block.channels[1].drops = 3
