@@ -11,6 +11,8 @@ FLOW_DIR          := flow
 SCRIPT_DIR        := scripts
 # Global placement script; the outline may name its own (flow/outline/$(OUTLINE).mk)
 PLACE_SCRIPT      ?= $(FLOW_DIR)/place_global.tcl
+# Macro tap trim script of the taps stage; the outline may name its own
+TAP_TRIM_SCRIPT   ?= $(FLOW_DIR)/macro_tap_trim.tcl
 # BUILD_DIR, FINAL_DIR (the routed block, its views and its reports) and the outline's figures come from
 # flow/outline/$(OUTLINE).mk.
 REPORT_DIR        := $(BUILD_DIR)/reports
@@ -233,11 +235,11 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.sha
 # The repairs of the tree stage move the launching registers' arrival, so each macro tap outside its advance
 # limits, or within the guard of one, steps its leaf buffer's drive size (flow/macro_tap_trim.tcl); then the
 # tap report judges every tap, and the slack by clock is reported.
-$(eval $(call stamp,$(BUILD_DIR)/7_taps,$(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/macro_tap_trim.tcl $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),,$(BUILD_DIR)/7_cts.odb))
+$(eval $(call stamp,$(BUILD_DIR)/7_taps,$(BUILD_DIR)/7_cts.odb $(TAP_TRIM_SCRIPT) $(FLOW_DIR)/tap_report.tcl $(FLOW_DIR)/macro_taps.tcl $(FLOW_DIR)/report_mode.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(MACRO_VIEWS),,$(BUILD_DIR)/7_cts.odb))
 taps: $(BUILD_DIR)/7_taps.odb
 $(BUILD_DIR)/7_taps.odb: $(BUILD_DIR)/7_taps.sha
 	IN=$(BUILD_DIR)/7_cts.odb OUT=$@ SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
-	    $(TIMED) tap_trim $(OPENROAD) $(FLOW_DIR)/macro_tap_trim.tcl > $(BUILD_DIR)/7_tap_trim.log 2>&1 \
+	    $(TIMED) tap_trim $(OPENROAD) $(TAP_TRIM_SCRIPT) > $(BUILD_DIR)/7_tap_trim.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/7_tap_trim.log; rm -f $@; exit 1; }
 	cat $(REPORT_DIR)/7_macro_tap_trim.txt
 	for mode in $(MODES); do \

@@ -22,6 +22,9 @@ GRID_PITCHES      := 5.4 10.8
 PLACE_DENSITY     ?= 0.62
 # Global placement with a lower density step bound (the script gives the reason)
 PLACE_SCRIPT      := flow/outline/standard_place.tcl
+# Macro taps trimmed one leaf step at a time with every tap re-measured after detailed placement, since on
+# release 1.6's tree the taps stage of flow/macro_tap_trim.tcl left two taps outside their limits
+TAP_TRIM_SCRIPT   := flow/outline/standard_tap_trim.tcl
 
 # Floorplan check: utilization band in percent and die area band in um2 (the limits of the outline)
 UTILIZATION_BAND  := 54 58
