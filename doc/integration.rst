@@ -13,12 +13,17 @@ Peridot-DCC Integration Guide
 protocol analyzer ASIC, once per probed GDDR6 device. It contains 22 SRAM
 macros of the platform, with the PHY pins on the south edge. The ports and
 their behaviour are given in the Peridot-DCC Interface Specification,
-section 2. Release 1.6 delivers the standard outline, whose die is
-285.12 um x 159.84 um, routed and signed off (section 13). The compact
-outline, whose die is 265.248 um x 149.040 um (section 11), is routed
-with release 1.6's RTL as well but is not signed off: its sign-off
-fails on one ring_clk leaf net's clock pin slew at TT, and its core_clk
-tree misses the skew and insertion targets at SS (section 13). The
+section 2. The hand-off sets of release 1.6 describe layouts of the RTL
+of ``2468b28``, which loses the drops that a FIFO entry carries when a
+reset of its channel discards the entry (Peridot-DCC Interface
+Specification, section 4.5). The RTL of release 1.6 mends that, but no
+layout of it has been finished or signed off yet (section 13), and a
+set of the mended block is needed to replace each set. The standard outline, whose
+die is 285.12 um x 159.84 um, is routed and signed off in set D15. The
+compact outline, whose die is 265.248 um x 149.040 um (section 11), is
+routed in set D14 but not signed off: its sign-off fails on one
+ring_clk leaf net's clock pin slew at TT, and its core_clk tree misses
+the skew and insertion targets at SS (section 13). The
 ports and the timing constraints are the same in both.
 
 2. Deliverables
@@ -354,13 +359,17 @@ or FAIL, and the constraint check one line for each file.
 8. Open items
 =============
 
-Release 1.6's standard outline is signed off: run S25 on the repaired
-database E36 gave SIGNOFF PASS, and every own check passed. The compact
-outline's run S24 on E35 gave SIGNOFF FAIL on the clocks check alone,
-and its own clock report failed, so it is not signed off. Each set's
-``pending`` file lists the two surviving mutants that no legal use
-observes and the compact outline's two misses (``compact-clock-tree``,
-``compact-ring-clock-slew``). The runs are recorded in Peridot-DCC Runs.
+No layout of release 1.6's RTL is finished or signed off (section 13).
+Of the delivered layouts, of the RTL of ``2468b28``, the standard
+outline's run S25 on the repaired database E36 gave SIGNOFF PASS, and
+every own check passed; the compact outline's run S24 on E35 gave
+SIGNOFF FAIL on the clocks check alone, and its own clock report
+failed, so it is not signed off. Each delivered set's ``pending`` file
+lists the two surviving mutants that no legal use observes and the
+compact outline's two misses (``compact-clock-tree``,
+``compact-ring-clock-slew``); the repository's list also holds the
+unfinished layouts of the mended RTL (``standard-mend-layout``,
+``compact-mend-layout``). The runs are recorded in Peridot-DCC Runs.
 The following concern integration directly.
 
 - The hand-off constraints hold for the routed database that they were
@@ -580,7 +589,7 @@ delivered as new layouts of release 1.6's netlist (section 13).
 13. Release 1.6
 ===============
 
-Release 1.6 changes the RTL of both implementations in one point. The
+Release 1.6 changes the RTL in one point. The
 ports, the record and counter formats, the register map, the
 constraints, the clocks and the modes are those of release 1.5. A
 consumer of the counters sees the change below (Peridot-DCC Interface
@@ -599,13 +608,15 @@ Section 6.2 of the Interface Specification also states which bursts a
 core reset discards with ``test_mode`` at 1; the block behaves as in
 release 1.5 there.
 
-Both outlines are new implementations of the netlist of 57,562 cells
-(run Y2), with the same ports, pins, outline and power grid as release
-1.5 (sections 5 and 11). The standard outline's set (``make handoff``,
-run D15) describes the repaired database E36 and carries its sign-off
-report, run S25, SIGNOFF PASS with setup at SS +24.2 ps and hold at FF
-+5.1 ps (Peridot-DCC Runs, section 2.66). Its clock tree, hold buffers
-and scan chain order are new, so a top reads the new timing models:
+The delivered sets are layouts of the netlist of 57,562 cells (run Y2)
+of the RTL of ``2468b28``, which has release 1.6's ports, pins, outline
+and power grid but not the whole mend above: drops that a FIFO entry
+carries are still lost when a reset of the channel discards that entry.
+The standard outline's set (``make handoff``, run D15) describes the
+repaired database E36 and carries its sign-off report, run S25, SIGNOFF
+PASS with setup at SS +24.2 ps and hold at FF +5.1 ps (Peridot-DCC Runs,
+section 2.66). Its clock tree, hold buffers and scan chain order are
+new against release 1.5, so a top reads the new timing models:
 core_clk's mean arrival at SS is 261.8 ps against 274.0 ps in release
 1.5. The compact outline's set (``make OUTLINE=compact handoff``, run
 D14) describes the repaired database E35 and carries its sign-off
@@ -615,3 +626,11 @@ outline is not signed off: one ring_clk leaf net gives 119.1 ps of clock
 pin slew at TT against 60, and its core_clk tree misses the block's own
 targets at SS, with 98.0 ps of skew and 390.0 ps of insertion against 80
 and 350 ps; the timing models carry that latency in their arcs.
+
+The RTL of release 1.6 synthesizes to 57,968 cells (run Y3), with the
+same ports. Its layouts were begun from synthesis and reached global
+route in both outlines (runs G11 and G12, Peridot-DCC Runs, section
+2.67); their clock trees (runs T26 and T25) already differ from those of
+D15 and D14, so the trees, hold reports and slew table of
+sections 3, 8 and 9 stand for the delivered sets only, and a top reads
+the new set's timing models when it comes.

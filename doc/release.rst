@@ -16,35 +16,36 @@ other change of function (Peridot-DCC Interface Specification, section
 =====================================  =================================================
 Defect of release 1.5                  Mend
 =====================================  =================================================
-Drops that a channel's FIFO held on    the write side's drop count and its flag are
-its write side when that channel was   cleared by the core reset, or when an entry
-reset never reached counter 8          carries them, and not by the channel's own
-                                       reset; the drop entry waits while the write
-                                       side is in reset
+Bursts dropped on a full FIFO before   every FIFO entry carries the channel's running
+a reset of their channel never         drop total, which only the core reset clears;
+reached counter 8, whether the write   the shadow's check stage adds to counter 8 what
+side held their count or a FIFO entry  the total gained since the entry checked before;
+that the reset discards carried it     after a channel reset a drop entry follows when
+                                       an entry with new drops may have been discarded
+                                       and no burst arrives
 =====================================  =================================================
 
-The directed case ``channel_reset_drops`` fails on release 1.5's RTL and
-passes on this RTL, with every other check of the function (run B8).
-The Interface Specification also states which bursts a core reset
-discards with ``test_mode`` at 1 (section 6.2), as the block did in
-release 1.5.
+The directed case ``carried_drops_reset`` fails on the RTL of
+``da7d59b`` and passes on this RTL, and ``channel_reset_drops`` fails on
+release 1.5's RTL (run B8) and passes on this RTL; the bench, coverage
+and mutants pass (run B9). The Interface Specification also states
+which bursts a core reset discards with ``test_mode`` at 1 (section
+6.2), as the block did in release 1.5.
 
-Both outlines carry the RTL, so each is a new implementation from
-synthesis by the same stages as release 1.5, with no ECO and no clock
-edits. The standard outline places with a lower density step bound
-(runs P13 to P17), was routed with 0 violations (run R14) and repaired
-after route (run E36), and its sign-off, ``make signoff
-SIGNOFF_ARGS=--record`` started at ``baecc5e`` (run S25), ended in SIGNOFF
-PASS with 29 checks, every own check passing; its hand-off set was
-written and read back (run D15). The compact outline, ``make
-OUTLINE=compact signoff SIGNOFF_ARGS=--record`` started at ``da7d59b``
-(run S24), was built with its setup session at global route (G9) and
-its two post-route repair sessions (E34, E35), and routed with 0
-violations (R13). Its sign-off command gave SIGNOFF FAIL: the clocks
-check failed on 119.1 ps of clock pin slew at TT on one ring_clk leaf
-net, and its own clock report fails on that slew and on core_clk's skew
-and insertion at SS (section 5). The compact outline is therefore not
-signed off. Its hand-off set was written and read back (run D14).
+No layout carries this RTL yet, and neither outline of it is signed
+off. Its implementation pass from synthesis (``ff29e49``) reached the
+route stage in both outlines, global route G11 (standard) and G12
+(compact), both with overflow 0; the standard outline's detailed
+routing ended with 0 violations (run R16) and its post-route repair had
+not finished, and the compact outline's
+has not been run. The last finished layouts, and the hand-off sets
+that describe them, are of earlier RTL that loses the drops carried by
+a FIFO entry that a channel reset discards: the standard outline's
+sign-off S25 (SIGNOFF PASS with 29 checks, every own check passing) on
+the repaired database E36 and its set D15, of the RTL of ``2468b28``,
+and the compact outline's sign-off S24 (SIGNOFF FAIL on the clocks
+check, and its own clock report failing, section 5) on E35 and its set
+D14, built at ``da7d59b`` from the same RTL.
 
 Every figure that passes through a macro rests on the derived macro
 views and is an estimate, and so are IR drop and power, which rest on
@@ -56,17 +57,25 @@ the typical view.
 =================================  ===============================================
 Change                             Effect
 =================================  ===============================================
-RTL                                the mend above in ``rtl/dcc_fifo.sv``; 57,562
-                                   synthesized cells against 57,538 (run Y2)
-Bench                              the case ``channel_reset_drops``, run alone
-                                   and at the end of the backpressure run
-Reference model                    a channel's pending drops stay over its reset
-                                   and a core reset clears them
+RTL                                the mend above in ``rtl/dcc_fifo.sv`` and
+                                   ``rtl/dcc_shadow.sv``; 57,968 synthesized
+                                   cells against 57,538 (run Y3)
+Bench                              the cases ``channel_reset_drops`` and
+                                   ``carried_drops_reset``, each run alone and
+                                   at the end of the backpressure run
+Reference model                    a channel's pending drops stay over its reset,
+                                   the counts of entries that the reset discards
+                                   return to them, and a core reset clears them
 Standard outline                   global placement with the density step bound
                                    at 1.03 (``flow/outline/standard_place.tcl``):
                                    at the default of 1.05 the netlist's
-                                   placement diverged (runs P13 to P17)
-Documents                          Interface Specification 4.5 and 6.2
+                                   placement diverged (runs P13 to P17); macro
+                                   taps trimmed one leaf step at a time with
+                                   every tap measured after detailed placement
+                                   (``flow/outline/standard_tap_trim.tcl``, run
+                                   T26)
+Documents                          Interface Specification 4.5 and 6.2;
+                                   Specification 3.1
 =================================  ===============================================
 
 3. Contents
@@ -108,8 +117,11 @@ Item                       Content
 4. Figures
 ==========
 
-The figures of the standard outline's sign-off, run S25, beside those of
-release 1.5's, run S21. Times are in ps.
+The figures below are of the last finished layouts, of the RTL of
+``2468b28``, which lacks this release's mend of carried drops (section
+1); no layout of this release's RTL has been signed off. The figures of
+the standard outline's sign-off, run S25, beside those of release 1.5's,
+run S21. Times are in ps.
 
 ==================================  ============  ============
 Figure                              S21 (1.5)     S25 (1.6)
@@ -183,19 +195,31 @@ Row                                         Reason
 ==========================================  ==========================================================
 mutant-survivors                            two surviving mutants, each a reset value that the next
                                             edge in reset overwrites, which no legal use observes
-                                            (run B8). The mutants check passes.
-compact-clock-tree                          the compact outline is not signed off: its core_clk
-                                            tree misses the clock report's targets at SS (S24),
+                                            (run B9). The mutants check passes.
+standard-mend-layout                        the standard outline of this release's RTL is not laid
+                                            out or signed off: its pass from synthesis reached the
+                                            route stage (G11, overflow 0) and detailed routing (R16,
+                                            0 violations); the repair had not finished; S25 and D15 are of the RTL of
+                                            ``2468b28``
+compact-mend-layout                         the compact outline of this release's RTL is not laid
+                                            out or signed off: its pass reached the route stage
+                                            (G12, overflow 0, setup 8.5 ps short on the flow
+                                            constraints), and detailed routing has not been run;
+                                            S24 and D14 are of the RTL of ``2468b28``
+compact-clock-tree                          in the compact outline's last routed layout (S24) the
+                                            core_clk tree misses the clock report's targets at SS,
                                             skew 98.0 ps against 80 and insertion 390.0 ps against
-                                            350; the spread is in the tree as built (86.3 ps at
-                                            the tree stage, T22); no attempt has been made on
-                                            this tree
-compact-ring-clock-slew                     the compact outline is not signed off: one ring_clk
-                                            leaf net, built by the tree stage (T22), runs about
-                                            70 um west to the ring reset synchronizer and gives
-                                            119.1 ps of clock pin slew at TT against 60 (S24),
-                                            which fails the sign-off command's clocks check; no
+                                            350, and ring_clk's skew at SS is 81.3 ps against 80;
+                                            the spread is in the tree as built (86.3 ps at the tree
+                                            stage, T22; 79.8 ps on the new netlist's tree, T25); no
                                             attempt has been made on it
+compact-ring-clock-slew                     in the compact outline's last routed layout (S24) one
+                                            ring_clk leaf net, built by the tree stage (T22), runs
+                                            about 70 um west to the ring reset synchronizer and
+                                            gives 119.1 ps of clock pin slew at TT against 60, which
+                                            fails the sign-off command's clocks check; the new
+                                            netlist's tree (T25) drives that synchronizer from a
+                                            leaf of its own, not yet measured routed
 ==========================================  ==========================================================
 
 The other items below stay open.
@@ -205,7 +229,7 @@ The other items below stay open.
   its cause has not been read.
 - The standard outline was built without the compact outline's setup
   session and shift repair session.
-- On the standard outline's routed database the clock report notes
+- On the standard outline's routed database (S25) the clock report notes
   three macro taps at 25.0, 25.1 and 35.1 ps, outside the tree stage's 10
   to 25 ps, and core_clk's and cha_clk's registers spread 61.6 and 44.0
   ps over their 40 ps share; the report passes.
@@ -220,6 +244,19 @@ The other items below stay open.
 
 6. Release check
 ================
+
+This release's RTL: ``make signoff SIGNOFF_ARGS=--record`` (standard)
+and ``make OUTLINE=compact groute``, started side by side at
+``ff29e49``, ran synthesis (Y3), placement (P19, P20), the tree stages
+(T26, T25) and global route (G11, G12). The standard outline's detailed
+routing R15 was ended in its second pass, and its restart R16 routed
+with 0 violations in 11,001 s; the post-route repair E37 had not
+finished (Peridot-DCC Runs, section 2.67). ``.ci/run`` on a clean clone
+of ``ff29e49`` passed in 55 min 0 s at nice 19, with the function
+checks (bench, coverage and mutants) passing (run CI12).
+
+The last finished layouts, of the RTL of ``2468b28``, were checked as
+follows.
 
 The standard outline: ``make groute``, started at ``8df8182``, and
 ``make signoff SIGNOFF_ARGS=--record``, started at ``baecc5e`` on its

@@ -11,67 +11,74 @@ configures it and reads its counters. The block is one flat level,
 (`core_clk` at 1.0625 GHz, `cha_clk` and `chb_clk` up to 1.0 GHz, `ring_clk`
 at 100 MHz).
 
-![Routed layout, release 1.6](doc/images/routed_1_6.png)
+![Routed layout, standard outline, run E36](doc/images/routed_1_6.png)
 
-The picture shows release 1.6's routed and repaired database in the
-standard outline (run E36), drawn 900 pixels wide with the macros named
+The picture shows the standard outline's last routed and repaired
+database (run E36, of the RTL of `2468b28`, which lacks this release's
+mend; see Status), drawn 900 pixels wide with the macros named
 by unit. Channel A lies in the west half and channel B, mirrored, in the
 east. The tag macros (At, Bt) and data macros (Ad, Bd) of each channel's
 shadow stand flush north, and the FIFO macros (Af, Bf) in the middle band.
-The compact outline's repaired database (run E35) is drawn the same way
-in `doc/images/routed_1_6_compact.png`.
+The compact outline's last repaired database (run E35, of the same
+RTL) is drawn the same way in `doc/images/routed_1_6_compact.png`.
 
 ## Status
 
-This is release 1.6. It mends one defect of release 1.5's RTL, with no
+This is release 1.6. Its RTL mends one defect of release 1.5's, with no
 other change of function (Peridot-DCC Interface Specification, section
 4.5): bursts dropped on a full FIFO before a reset of their channel are
-counted in counter 8. Release 1.5 cleared the FIFO's pending drop count
-with the channel's own reset, so such drops were lost; the count is now
-cleared by the core reset alone, as counter 8 itself is, or when an
-entry carries it (`rtl/dcc_fifo.sv`). The directed bench case
-`channel_reset_drops` fails on release 1.5's RTL (counter 8 did not
-move where 318 drops were certain) and passes on this RTL, with every
-other check of the function (run B8). The Interface Specification also
-states which bursts a core reset discards with `test_mode` at 1
-(section 6.2).
+counted in counter 8, whether the write side still held their count or
+a FIFO entry that the reset discards carried it. Every FIFO entry
+carries the channel's running drop total, which only the core reset
+clears (`drops_total` in `rtl/dcc_fifo.sv`), and the shadow's check
+stage adds to counter 8 what the total gained since the entry checked
+before (`drops_taken` in `rtl/dcc_shadow.sv`); after a channel reset a
+drop entry follows when an entry with new drops may have been discarded
+and no burst arrives (Peridot-DCC Specification, section 3.1). The
+directed bench case `carried_drops_reset` fails on the RTL of `da7d59b`
+(counter 8 rose by 316 where 564 drops were certain) and passes on this
+RTL (620); `channel_reset_drops` fails on release 1.5's RTL (run B8)
+and passes on this one; the bench, coverage and mutants pass (run B9).
+The Interface Specification also states which bursts a core reset
+discards with `test_mode` at 1 (section 6.2).
 
-Both outlines carry the new RTL, so each is a new implementation from
-synthesis, by the same stages as release 1.5. The standard outline's
-global placement lowers the placer's density step bound to 1.03
-(`flow/outline/standard_place.tcl`), since at the default the new
-netlist's placement diverged (runs P13 to P17).
+**No layout carries this RTL yet, and neither outline of it is signed
+off.** The one implementation pass that takes it to both outlines has
+begun from synthesis and has not finished:
 
-The standard outline (`make groute` at `8df8182`, then `make signoff
-SIGNOFF_ARGS=--record` at `baecc5e`, run S25) was built from synthesis
-on: placement P18, global route G10, detailed routing R14 with 0 violations, and the post-route
-repair E36, which added 51 hold buffers and routed 104 nets with 0
-violations. Its sign-off ended in **SIGNOFF PASS** with 29 checks:
-setup at SS +24.2 ps, hold at FF +5.1 ps, DRC, LVS, equivalence,
-gate-level runs, IR drop and the bench among them. Every own check
-passed (four-state and scan simulation, cell share, clock report, slack
-and hold reports, floorplan check). Its hand-off set was written and
-read back (run D15). The standard outline of release 1.6 is signed off.
+- Standard outline (`make signoff SIGNOFF_ARGS=--record` at `ff29e49`):
+  synthesis Y3 (57,968 cells), placement P19, the tree stage T26, whose
+  macro taps pass with `flow/outline/standard_tap_trim.tcl`, and global
+  route G11 (overflow 0, setup +12.8 ps and hold +4.2 ps after its
+  repair on the flow constraints). Detailed routing R15 was ended after
+  87 minutes, in its second pass, by a process-watching script of the
+  build whose pattern also matched the CI clone's sign-off command; its
+  restart R16 routed G11's database with 0 violations in 11,001 s
+  (peak 31.9 GB). The post-route repair E37 that followed had not
+  finished when this was written, and no sign-off or hand-off of this
+  RTL has been run.
+- Compact outline (`make OUTLINE=compact groute` at `ff29e49`):
+  placement P20, the tree stage T25, and the route stage G12 with its
+  setup session (overflow 0, setup 8.5 ps short on the flow constraints
+  after it). Its detailed routing has not been run.
 
-The compact outline (`make OUTLINE=compact place groute` at `2468b28`,
-then `make OUTLINE=compact signoff SIGNOFF_ARGS=--record` at `da7d59b`,
-run S24) was built from
-synthesis by the same stages and the two more sessions that its outline
-file turns on: the setup session at global route (G9) and the second
-post-route repair session with the shift constraints (E35, after E34).
-Detailed routing R13 ended with 0 violations. The sign-off command gave
-**SIGNOFF FAIL**: 28 checks passed (setup at SS +16.6 ps, hold at FF
-+5.2 ps) and the clocks check failed on the clock pin slew at TT, 119.1
-ps against 60 at `u_ring_reset/u_second/CLK`, one of the eight sinks of
-a ring_clk leaf net that the tree stage stretched about 70 um west to
-the ring reset synchronizer. The own clock report fails at every corner
-on that slew, at SS on core_clk (skew 98.0 ps against 80, insertion
-390.0 ps against 350) and ring_clk (skew 81.3 ps), and at TT on
-core_clk's skew (81.7 ps); the other own checks passed. **The compact
-outline is not signed off.** The misses stand in `signoff/pending` with
-their figures (the ring_clk skew's cause not yet read), and no attempt
-has been made on this layout. Its hand-off set was written and read back (run D14) and
-carries the failing sign-off report.
+The last finished layouts are of earlier RTL, which loses the drops
+that a FIFO entry discarded by a channel reset carries:
+
+- Standard outline: sign-off S25, **SIGNOFF PASS** with 29 checks
+  (setup at SS +24.2 ps, hold at FF +5.1 ps) and every own check
+  passing, on the repaired database E36, and hand-off set D15, built at
+  `baecc5e` from the RTL of `2468b28`.
+- Compact outline: sign-off S24, **SIGNOFF FAIL** on the clocks check
+  (119.1 ps of clock pin slew at TT against 60 on one ring_clk leaf
+  net), with its own clock report missing core_clk's skew and insertion
+  at SS (98.0 and 390.0 ps against 80 and 350) and ring_clk's skew at SS
+  (81.3 ps against 80), on the repaired database E35, and hand-off set
+  D14, built at `da7d59b` from the same RTL.
+
+The targets table below gives those two layouts. The pictures
+`doc/images/routed_1_6.png` (E36) and `doc/images/routed_1_6_compact.png`
+(E35) are of them.
 
 The signed-off layouts of earlier releases carry earlier RTL and are not
 this release. The scripts that made release 1.4's layouts and that the
@@ -87,15 +94,28 @@ are estimates (Specification, section 7.1).
 The rows of `signoff/pending` are:
 
 - **mutant-survivors**: two mutants survive that no legal use observes,
-  each a reset value that the next edge in reset overwrites (run B8);
+  each a reset value that the next edge in reset overwrites (run B9);
   the mutants check passes with 28 of 30 and 20 of 20 caught.
-- **compact-clock-tree**: the compact outline is not signed off, since
-  its core_clk tree misses the skew and insertion targets at SS (98.0
-  and 390.0 ps against 80 and 350, run S24), and its ring_clk skew at SS
-  is 81.3 ps against 80.
-- **compact-ring-clock-slew**: the compact outline's ring_clk leaf net
-  `net9697` gives 119.1 ps of clock pin slew at TT against 60 (run S24),
-  which fails the sign-off command's clocks check.
+- **standard-mend-layout**: the standard outline of this RTL is not
+  laid out or signed off; the route stage (G11) ended with overflow 0,
+  and detailed routing R16 ended with 0 violations; the post-route
+  repair (E37) had not finished. Its last signed-off
+  layout (S25, D15) is of the RTL of `2468b28`.
+- **compact-mend-layout**: the compact outline of this RTL is not laid
+  out or signed off; the route stage (G12) ended with overflow 0 and
+  setup 8.5 ps short on the flow constraints, and detailed routing has
+  not been run. Its last finished layout (S24, D14) is of the RTL of
+  `2468b28`.
+- **compact-clock-tree**: in the compact outline's last routed layout
+  (S24) the core_clk tree misses the skew and insertion targets at SS
+  (98.0 and 390.0 ps against 80 and 350), and ring_clk's skew at SS is
+  81.3 ps against 80; the new tree (T25) leaves core_clk's registers
+  79.8 ps apart on its estimate.
+- **compact-ring-clock-slew**: in the compact outline's last routed
+  layout (S24) the ring_clk leaf net `net9697` gives 119.1 ps of clock
+  pin slew at TT against 60, which fails the sign-off command's clocks
+  check; the new tree (T25) drives that synchronizer from a leaf beside
+  it, not yet measured routed.
 
 **RTL freeze** was declared at commit `a475ace`, lifted for the record
 rule at `1abdd8f`, and lifted again for the mends and the reach of
@@ -106,11 +126,12 @@ the die of 285.12 x 159.84 um around a core of 280.80 x 155.52 um
 
 ## Targets and results
 
-The columns give the standard outline of release 1.6, from its sign-off
-run S25 on the repaired database E36 unless the run column names
-another, and the compact outline of release 1.6, from its sign-off run
-S24 on the repaired database E35 unless the run column names another.
-Misses are in bold.
+The columns give the last finished layouts, which are of earlier RTL
+than this release's (see Status): the standard outline from its
+sign-off run S25 on the repaired database E36 (RTL of `2468b28`) unless
+the run column names another, and the compact outline from its sign-off
+run S24 on the repaired database E35 (the same RTL) unless the run
+column names another. Misses are in bold.
 
 | Target | Specification | Standard outline | Run | Compact outline | Run |
 |---|---|---|---|---|---|
@@ -148,7 +169,9 @@ Misses are in bold.
 | Die | 45,550 to 45,600 um2; at most 39,700 um2 (compact) | 45,574 um2 (285.12 x 159.84 um) | S25 | 39,533 um2 (265.248 x 149.040 um) | S24 |
 | Equivalence, RTL comparison, gate-level runs | pass | pass | S25 | pass | S24 |
 
-Every figure names its record in `runs/runs.rst`. Figures that rest on the
+This release's RTL gives 57,968 synthesized cells (run Y3), 68,013 MB/s
+of throughput on the bench workload, and 28 of 30 and 20 of 20 mutants
+caught, with the bench and coverage passing (run B9). Every figure names its record in `runs/runs.rst`. Figures that rest on the
 derived macro views or the typical macro view are estimates, which
 includes every timing figure on a path through a macro, the power and the
 IR drop.
