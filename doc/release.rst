@@ -198,9 +198,9 @@ mutant-survivors                            two surviving mutants, each a reset 
                                             (run B9). The mutants check passes.
 standard-mend-layout                        the standard outline of this release's RTL is not laid
                                             out or signed off: its pass from synthesis reached the
-                                            route stage (G11, overflow 0) and detailed routing (R16,
-                                            0 violations); the repair had not finished; S25 and D15 are of the RTL of
-                                            ``2468b28``
+                                            route stage (G11, overflow 0) and detailed routing
+                                            (R16, 0 violations); the repair (E37) had not
+                                            finished; S25 and D15 are of the RTL of ``2468b28``
 compact-mend-layout                         the compact outline of this release's RTL is not laid
                                             out or signed off: its pass reached the route stage
                                             (G12, overflow 0, setup 8.5 ps short on the flow

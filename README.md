@@ -96,11 +96,11 @@ The rows of `signoff/pending` are:
 - **mutant-survivors**: two mutants survive that no legal use observes,
   each a reset value that the next edge in reset overwrites (run B9);
   the mutants check passes with 28 of 30 and 20 of 20 caught.
-- **standard-mend-layout**: the standard outline of this RTL is not
-  laid out or signed off; the route stage (G11) ended with overflow 0,
-  and detailed routing R16 ended with 0 violations; the post-route
-  repair (E37) had not finished. Its last signed-off
-  layout (S25, D15) is of the RTL of `2468b28`.
+- **standard-mend-layout**: the standard outline of this RTL is not laid
+  out or signed off; the route stage (G11) ended with overflow 0, and
+  detailed routing R16 ended with 0 violations; the post-route repair
+  (E37) had not finished. Its last signed-off layout (S25, D15) is of
+  the RTL of `2468b28`.
 - **compact-mend-layout**: the compact outline of this RTL is not laid
   out or signed off; the route stage (G12) ended with overflow 0 and
   setup 8.5 ps short on the flow constraints, and detailed routing has
@@ -169,12 +169,12 @@ column names another. Misses are in bold.
 | Die | 45,550 to 45,600 um2; at most 39,700 um2 (compact) | 45,574 um2 (285.12 x 159.84 um) | S25 | 39,533 um2 (265.248 x 149.040 um) | S24 |
 | Equivalence, RTL comparison, gate-level runs | pass | pass | S25 | pass | S24 |
 
-This release's RTL gives 57,968 synthesized cells (run Y3), 68,013 MB/s
-of throughput on the bench workload, and 28 of 30 and 20 of 20 mutants
-caught, with the bench and coverage passing (run B9). Every figure names its record in `runs/runs.rst`. Figures that rest on the
-derived macro views or the typical macro view are estimates, which
-includes every timing figure on a path through a macro, the power and the
-IR drop.
+This release's RTL gives 57,968 synthesized cells (run Y3), 68,013 MB/s of
+throughput on the bench workload, and 28 of 30 and 20 of 20 mutants
+caught, with the bench and coverage passing (run B9). Every figure names
+its record in `runs/runs.rst`. Figures that rest on the derived macro
+views or the typical macro view are estimates, which includes every timing
+figure on a path through a macro, the power and the IR drop.
 
 ## Using the repository
 
