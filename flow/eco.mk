@@ -59,9 +59,9 @@ patch: $(BUILD_DIR)/1_synth.odb release-1.1
 # =============================================================================
 
 ECO_INPUTS := $(START_DIR)/final.odb $(START_DIR)/views/$(TOP)_ss.spef $(START_DIR)/views/$(TOP)_ff.spef \
-              $(START_DIR)/reports/8_route_drc.rpt $(FLOW_DIR)/eco.tcl $(PATCH) $(FLOW_DIR)/platform.tcl \
-              $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(SCRIPT_DIR)/wire_shapes.tcl \
-              $(FLOW_DIR)/route_margin.tcl \
+              $(START_DIR)/reports/8_route_drc.rpt $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/cut_ends.tcl $(PATCH) \
+              $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl \
+              $(SCRIPT_DIR)/wire_shapes.tcl $(FLOW_DIR)/route_margin.tcl \
               $(SDC_FILES) $(MACRO_VIEWS)
 
 $(FINAL_DIR):

@@ -816,131 +816,15 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 # end-of-line and spacing faults between routed and held nets, and its DRC 14, where the router had reported
 # none. Every wired net is therefore open to the router again, as in E12, and only the nets below are held.
 #
-# The route stage cuts each wire where it crosses the edge of one of its routing windows (7 gcells) and
-# stores the cut end without extension, which a new router session reads as a pin contact. Where such an
-# end lies on a pin that reaches into the next first-pass window, the first pass takes the pin into that
-# window, finds none of its access points there and stops with DRT-1231 (runs E6 to E8). Such a net is held
-# while the router runs: its wire is copied aside and detached, the same shapes stand in as special wires,
-# which the router keeps as fixed metal and does not route, and its stored guides are set aside, since the
-# router reads them for special nets as well and stops (DRT-0218). The stored access points go, since their
-# write-back after routing crashed with held nets (E14). After routing, each held net is a signal net again
-# with its copy attached.
-# Routing windows of the router's first pass holding a coordinate, two where it lies on an edge
-proc first_pass_windows {coordinate origin width} {
-    set index [expr {($coordinate - $origin) / $width}]
-    if {($coordinate - $origin) % $width == 0 && $index > 0} {
-        return [list [expr {$index - 1}] $index]
-    }
-    return [list $index]
-}
-
-# Nets whose stored wire ends, without a via, on a gcell line over one of their pins, in a first-pass
-# routing window that does not hold the pin's preferred access point
-proc window_cut_nets {block} {
-    set grid [$block getGCellGrid]
-    set lines_x [$grid getGridX]
-    set lines_y [$grid getGridY]
-    set origin_x [lindex $lines_x 0]
-    set origin_y [lindex $lines_y 0]
-    set width_x [expr {7 * ([lindex $lines_x 1] - $origin_x)}]
-    set width_y [expr {7 * ([lindex $lines_y 1] - $origin_y)}]
-    set on_line {}
-    foreach x $lines_x {
-        dict set on_line x$x 1
-    }
-    foreach y $lines_y {
-        dict set on_line y$y 1
-    }
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set found {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-
-        # Wire ends on gcell lines that carry no via
-        set ends {}
-        set vias {}
-        $iterator begin [$net getWire]
-        while {[$iterator getNextPath $path]} {
-            set point [$path cget -point]
-            lappend ends [list [[$path cget -layer] getName] [$point getX] [$point getY]]
-            while {[$iterator getNextShape $path_shape]} {
-                set point [$path_shape cget -point]
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-                        dict set vias [list [$layer getName] [$point getX] [$point getY]] 1
-                    }
-                } else {
-                    lappend ends [list [[$shape getTechLayer] getName] [$point getX] [$point getY]]
-                }
-            }
-        }
-        set cuts {}
-        foreach end $ends {
-            lassign $end layer x y
-            if {![dict exists $vias $end] && ([dict exists $on_line x$x] || [dict exists $on_line y$y])} {
-                lappend cuts $end
-            }
-        }
-        if {[llength $cuts] == 0} {
-            continue
-        }
-
-        # Pins under those ends, and the windows of their preferred access points
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            # A pin inside one window cannot be taken into another
-            set columns [lsort -unique [concat [first_pass_windows [$box xMin] $origin_x $width_x] \
-                                           [first_pass_windows [$box xMax] $origin_x $width_x]]]
-            set rows [lsort -unique [concat [first_pass_windows [$box yMin] $origin_y $width_y] \
-                                        [first_pass_windows [$box yMax] $origin_y $width_y]]]
-            if {[llength $columns] == 1 && [llength $rows] == 1} {
-                continue
-            }
-            set layers {}
-            foreach mpin [[$iterm getMTerm] getMPins] {
-                foreach geometry [$mpin getGeometry] {
-                    if {[$geometry getTechLayer] ne "NULL"} {
-                        dict set layers [[$geometry getTechLayer] getName] 1
-                    }
-                }
-            }
-            lassign [[$iterm getInst] getLocation] inst_x inst_y
-            set access_windows {}
-            foreach access_point [$iterm getPrefAccessPoints] {
-                lassign [$access_point getPoint] x y
-                foreach column [first_pass_windows [expr {$inst_x + $x}] $origin_x $width_x] {
-                    foreach row [first_pass_windows [expr {$inst_y + $y}] $origin_y $width_y] {
-                        dict set access_windows "$column $row" 1
-                    }
-                }
-            }
-            foreach cut $cuts {
-                lassign $cut layer x y
-                if {![dict exists $layers $layer] || $x < [$box xMin] || $x > [$box xMax]
-                    || $y < [$box yMin] || $y > [$box yMax]} {
-                    continue
-                }
-                foreach column [first_pass_windows $x $origin_x $width_x] {
-                    foreach row [first_pass_windows $y $origin_y $width_y] {
-                        if {![dict exists $access_windows "$column $row"]} {
-                            dict set found [$net getName] "[$iterm getName] $layer ($x $y)"
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return $found
-}
+# The route stage stores each wire cut where it crosses the edge of one of its routing windows, and a new router
+# session reads a cut end that lies on one of the net's own pins as a contact with that pin; where none of the
+# pin's access points lies in the window that holds the end, the pass stops with DRT-1231 (runs E6 to E8). Every
+# net with such an end (flow/cut_ends.tcl) is held while the router runs: its wire is copied aside and detached,
+# the same shapes stand in as special wires, which the router keeps as fixed metal and does not route, and its
+# stored guides are set aside, since the router reads them for special nets as well and stops (DRT-0218). The
+# stored access points go, since their write-back after routing crashed with held nets (E14). After routing,
+# each held net is a signal net again with its copy attached.
+source $::env(FLOW_DIR)/cut_ends.tcl
 
 # A copy of a net's wire, made on a holder net and detached, so that the router does not see it
 proc wire_copy {block net} {
@@ -952,7 +836,7 @@ proc wire_copy {block net} {
     return $copy
 }
 
-set window_cuts [window_cut_nets $block]
+set window_cuts [cut_end_nets $block]
 set held_wires {}
 set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -987,7 +871,7 @@ dict for {name where} $window_cuts {
 foreach access_point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $access_point
 }
-puts $summary "cut ends:  [dict size $window_cuts] nets with a wire cut on a pin at a routing window edge held while routing"
+puts $summary "cut ends:  [dict size $window_cuts] nets with a wire cut on one of their pins at a gcell line held while routing"
 set channel [open $report_dir/eco_window_cuts.txt w]
 dict for {name where} $window_cuts {
     puts $channel "$name $where"

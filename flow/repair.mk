@@ -24,9 +24,9 @@ ROUTED_VIEW_DIR         := $(FINAL_DIR)/routed_views
 # =============================================================================
 
 REPAIR_INPUTS := $(BUILD_DIR)/final.odb $(REPORT_DIR)/8_route_drc.rpt $(REPAIR_PATCH) $(FLOW_DIR)/views.tcl \
-                 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/shift_case.tcl \
-                 $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/route_margin.tcl $(SCRIPT_DIR)/wire_shapes.tcl \
-                 $(SDC_FILES) $(MACRO_VIEWS)
+                 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/cut_ends.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/timing.tcl \
+                 $(FLOW_DIR)/shift_case.tcl $(FLOW_DIR)/hold_share.tcl $(FLOW_DIR)/route_margin.tcl \
+                 $(SCRIPT_DIR)/wire_shapes.tcl $(SDC_FILES) $(MACRO_VIEWS)
 
 $(FINAL_DIR):
 	mkdir -p $@ $(FINAL_REPORT_DIR)
