@@ -704,8 +704,11 @@ flush $summary
 # Fill
 # =============================================================================
 
-# New fill closes the gaps that removed cells, taken-out fill and legalization left.
+# New fill closes the gaps that removed cells, taken-out fill and legalization left. The detailed placer works
+# on the rows as it last read them, which repair reads before the new cells take their places and their fill
+# comes out, so filler placement alone finds no gap; checking the placement reads the rows again first.
 set fill_before [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? $inst : [continue]}}]]
+check_placement
 filler_placement $fill_masters
 global_connect
 set fill_after [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? $inst : [continue]}}]]
