@@ -1,18 +1,18 @@
 name,figure,value
 peridot_dcc,bench_throughput_mbytes_s,68012.8
-peridot_dcc,cell_area_um2,10942.4
+peridot_dcc,cell_area_um2,10953.5
 peridot_dcc,core_area_um2,43670
 peridot_dcc,die_area_um2,45573.6
 peridot_dcc,excepted_endpoints,544
 peridot_dcc,exceptions,26
-peridot_dcc,hold_slack_ns,0.005064
+peridot_dcc,hold_slack_ns,0.005337
 peridot_dcc,max_delays_ns,0.941
 peridot_dcc,period_ns,0.941
-peridot_dcc,power_mw,226.96
-peridot_dcc,setup_slack_ns,0.024171
-peridot_dcc,synth_cells,57562
-peridot_dcc,timed_endpoints,65796
-peridot_dcc,wire_length_um,556046
+peridot_dcc,power_mw,226.928
+peridot_dcc,setup_slack_ns,0.021571
+peridot_dcc,synth_cells,57968
+peridot_dcc,timed_endpoints,66088
+peridot_dcc,wire_length_um,551073
 peridot_dcc_compact,bench_throughput_mbytes_s,68012.8
 peridot_dcc_compact,cell_area_um2,11213
 peridot_dcc_compact,core_area_um2,37761.5
