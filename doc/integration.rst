@@ -10,21 +10,20 @@ Peridot-DCC Integration Guide
 ========
 
 ``peridot_dcc`` is one hardened block in ASAP7, placed four times on the
-protocol analyzer ASIC, once per probed GDDR6 device. It contains 22 SRAM
-macros of the platform, with the PHY pins on the south edge. The ports and
-their behaviour are given in the Peridot-DCC Interface Specification,
-section 2. The hand-off sets of release 1.6 describe layouts of the RTL
-of ``2468b28``, which loses the drops that a FIFO entry carries when a
-reset of its channel discards the entry (Peridot-DCC Interface
-Specification, section 4.5). The RTL of release 1.6 mends that, but no
-layout of it has been finished or signed off yet (section 13), and a
-set of the mended block is needed to replace each set. The standard outline, whose
-die is 285.12 um x 159.84 um, is routed and signed off in set D15. The
-compact outline, whose die is 265.248 um x 149.040 um (section 11), is
-routed in set D14 but not signed off: its sign-off fails on one
-ring_clk leaf net's clock pin slew at TT, and its core_clk tree misses
-the skew and insertion targets at SS (section 13). The
-ports and the timing constraints are the same in both.
+protocol analyzer ASIC, once per probed GDDR6 device. It contains 22
+SRAM macros of the platform, with the PHY pins on the south edge. The
+ports and their behaviour are given in the Peridot-DCC Interface
+Specification, section 2. The standard outline of release 1.6, whose die
+is 285.12 um x 159.84 um, is routed and signed off in set D16, a layout
+of the mended RTL (section 13). The compact outline, whose die is
+265.248 um x 149.040 um (section 11), has no finished layout of the
+mended RTL: its set D14 is a layout of the RTL of ``2468b28``, which
+loses the drops that a FIFO entry carries when a reset of its channel
+discards the entry (Peridot-DCC Interface Specification, section 4.5),
+and is not signed off: its sign-off fails on one ring_clk leaf net's
+clock pin slew at TT, and its core_clk tree misses the skew and
+insertion targets at SS (section 13). The ports and the timing
+constraints are the same in both.
 
 2. Deliverables
 ===============
@@ -139,7 +138,7 @@ because the scan chains cross the domains in the order ring, core,
 channel A, channel B. A lockup latch sits at each change of domain.
 
 The trees of the delivered layouts are listed below, from the clock
-reports of run S25 (standard outline) and run S24 (compact outline),
+reports of run S26 (standard outline) and run S24 (compact outline),
 with the insertion from the clock port to the latest sink and the skew
 over all sinks of the domain, the macros' clock pins included.
 
@@ -147,10 +146,10 @@ over all sinks of the domain, the macros' clock pins included.
 Standard    SS insertion     TT insertion     FF insertion
             and skew (ps)    and skew (ps)    and skew (ps)
 ==========  ===============  ===============  ===============
-core_clk    309.4, 63.8      232.6, 45.8      199.9, 45.1
-cha_clk     275.5, 48.8      208.9, 38.6      179.4, 39.8
-chb_clk     234.4, 42.4      181.8, 35.8      155.3, 33.9
-ring_clk    246.3, 25.8      183.2, 16.4      154.3, 16.5
+core_clk    308.6, 60.0      241.4, 51.5      206.7, 48.9
+cha_clk     254.7, 40.4      199.4, 39.5      171.3, 42.4
+chb_clk     238.0, 45.9      183.3, 39.6      158.2, 40.9
+ring_clk    237.1, 27.6      184.6, 29.6      159.2, 32.4
 ==========  ===============  ===============  ===============
 
 ==========  ===============  ===============  ===============
@@ -164,7 +163,7 @@ ring_clk    306.6, 81.3      241.9, 76.6      207.5, 72.7
 ==========  ===============  ===============  ===============
 
 In shift the chip must match the four clocks at the block's ports. The
-block's core_clk sinks then arrive on average 34 to 65 ps after those of
+block's core_clk sinks then arrive on average 47 to 68 ps after those of
 the other three domains at SS in the standard outline, and 76 to 110 ps
 in the compact one.
 
@@ -296,9 +295,9 @@ M1 to M7. The abstract obstructs M1 to M9 over the whole block, so the chip
 routes nothing across it. The grid is sized for a static drop of 3% per
 rail with 6 mW per 256x128 macro and 3 mW per other macro. At chip level
 the drop of the chip grid adds to the block's, so the 3% is shared between
-the two levels. In run S25 (standard outline) the bench workload drew
-227.0 mW, of which the macros took 183.1 mW, and the worst rail dropped
-2.01% (14.0 mV) with ideal supplies on the 26 M9 pin stripes of each
+the two levels. In run S26 (standard outline) the bench workload drew
+226.9 mW, of which the macros took 183.1 mW, and the worst rail dropped
+2.01% (14.1 mV) with ideal supplies on the 26 M9 pin stripes of each
 rail; in run S24 (compact outline) 229.6 mW and 2.16% (15.1 mV). With M8
 and M9 at 21.6 um, VDD had dropped 3.33% at the FIFO row (trial I1).
 These figures rest on the typical-only SRAM views and are estimates.
@@ -359,18 +358,17 @@ or FAIL, and the constraint check one line for each file.
 8. Open items
 =============
 
-No layout of release 1.6's RTL is finished or signed off (section 13).
-Of the delivered layouts, of the RTL of ``2468b28``, the standard
-outline's run S25 on the repaired database E36 gave SIGNOFF PASS, and
-every own check passed; the compact outline's run S24 on E35 gave
-SIGNOFF FAIL on the clocks check alone, and its own clock report
-failed, so it is not signed off. Each delivered set's ``pending`` file
-lists the two surviving mutants that no legal use observes and the
-compact outline's two misses (``compact-clock-tree``,
-``compact-ring-clock-slew``); the repository's list also holds the
-unfinished layouts of the mended RTL (``standard-mend-layout``,
-``compact-mend-layout``). The runs are recorded in Peridot-DCC Runs.
-The following concern integration directly.
+The standard outline of release 1.6's RTL gave SIGNOFF PASS in run S26
+on the repaired database E39, and every own check passed (section 13).
+The compact outline has no finished layout of that RTL; its delivered
+layout, of the RTL of ``2468b28``, gave SIGNOFF FAIL in run S24 on E35
+on the clocks check alone, and its own clock report failed, so it is not
+signed off. D16's ``pending`` file lists the two surviving mutants that
+no legal use observes, the compact outline's two misses
+(``compact-clock-tree``, ``compact-ring-clock-slew``) and its unfinished
+layout of the mended RTL (``compact-mend-layout``); D14's lists the
+mutants and the compact outline's misses. The runs are recorded in
+Peridot-DCC Runs. The following concern integration directly.
 
 - The hand-off constraints hold for the routed database that they were
   written from. A new layout needs new files from ``make handoff``.
@@ -386,8 +384,8 @@ The following concern integration directly.
   ====================  ======  ======  ======  =======
   Sink                  SS      TT      FF      Limit
   ====================  ======  ======  ======  =======
-  Registers, standard   47.9    44.1    42.6    60
-  Macros, standard      56.6    39.3    30.2    227
+  Registers, standard   32.6    28.2    26.6    60
+  Macros, standard      64.5    43.2    32.0    227
   Registers, compact    121.7   119.1   118.8   60
   Macros, compact       57.0    39.9    30.8    227
   ====================  ======  ======  ======  =======
@@ -410,24 +408,24 @@ output, so a chain inverts where it passes an odd number of them, which the
 scan simulation of the routed netlist accounts for.
 
 The hold reports of the delivered layouts (``make hold-report``, runs
-S25 and S24) give the worst hold slack by mode and corner below, in ps,
+S26 and S24) give the worst hold slack by mode and corner below, in ps,
 with the failing endpoints in parentheses.
 
 ==================  =============  =============  ==============
 Mode                SS             TT             FF
 ==================  =============  =============  ==============
-func, standard      +10.8 (0)      +7.0 (0)       +5.1 (0)
-shift, standard     +10.8 (0)      +7.0 (0)       +5.1 (0)
+func, standard      +11.0 (0)      +8.3 (0)       +5.3 (0)
+shift, standard     +11.0 (0)      +8.3 (0)       +5.3 (0)
 func, compact       +17.2 (0)      +11.2 (0)      +5.2 (0)
 shift, compact      +17.2 (0)      +11.2 (0)      +5.2 (0)
 ==================  =============  =============  ==============
 
-In the standard outline the worst endpoint at FF is a scan input,
-``u_chb/u_fifo/out_desc[52]`` SI, at +5.1 ps in both modes; paths inside
-one clock stand at +5.3 ps, register to macro inputs at +15.8 ps and
-reset removal in shift at +23.5 ps (``u_core_reset/u_second`` RESETN).
-Hold buffers take 5.55% of the standard-cell area (8,328 buffers), 51 of
-them added by the post-route repair E36. In the compact outline the
+In the standard outline the worst endpoint at FF, +5.3 ps in both modes,
+is inside one clock (``u_chb/u_shadow/stage3_data[233]`` D); scan inputs
+stand at +6.2 ps, register to macro inputs at +17.2 ps and reset removal
+in shift at +18.7 ps (``u_core_reset/u_second`` RESETN). Hold buffers
+take 5.21% of the standard-cell area (7,821 buffers), 131 of them added
+by the post-route repair E39. In the compact outline the
 worst endpoint at FF stands at +5.2 ps, register to macro inputs at
 +18.0 ps and reset removal in shift at +36.2 ps; hold buffers take 6.42%
 (9,852 buffers). Crossings carry no hold check in func, since each is
@@ -608,29 +606,27 @@ Section 6.2 of the Interface Specification also states which bursts a
 core reset discards with ``test_mode`` at 1; the block behaves as in
 release 1.5 there.
 
-The delivered sets are layouts of the netlist of 57,562 cells (run Y2)
-of the RTL of ``2468b28``, which has release 1.6's ports, pins, outline
-and power grid but not the whole mend above: drops that a FIFO entry
-carries are still lost when a reset of the channel discards that entry.
-The standard outline's set (``make handoff``, run D15) describes the
-repaired database E36 and carries its sign-off report, run S25, SIGNOFF
-PASS with setup at SS +24.2 ps and hold at FF +5.1 ps (Peridot-DCC Runs,
-section 2.66). Its clock tree, hold buffers and scan chain order are
-new against release 1.5, so a top reads the new timing models:
-core_clk's mean arrival at SS is 261.8 ps against 274.0 ps in release
-1.5. The compact outline's set (``make OUTLINE=compact handoff``, run
-D14) describes the repaired database E35 and carries its sign-off
-report, run S24, SIGNOFF FAIL on the clocks check with setup at SS +16.6
-ps and hold at FF +5.2 ps (Peridot-DCC Runs, section 2.65). The compact
-outline is not signed off: one ring_clk leaf net gives 119.1 ps of clock
-pin slew at TT against 60, and its core_clk tree misses the block's own
-targets at SS, with 98.0 ps of skew and 390.0 ps of insertion against 80
-and 350 ps; the timing models carry that latency in their arcs.
+The standard outline's set (``make handoff``, run D16) is a layout of
+the RTL of release 1.6, synthesized to 57,968 cells (run Y3): it
+describes the repaired database E39 and carries its sign-off report, run
+S26, SIGNOFF PASS with setup at SS +21.6 ps and hold at FF +5.3 ps
+(Peridot-DCC Runs, section 2.68). Its clock tree, hold buffers and scan
+chain order differ from those of the earlier set D15, so a top reads
+D16's timing models: core_clk's mean arrival at SS is 263.5 ps
+against 261.8 ps in D15's run S25.
 
-The RTL of release 1.6 synthesizes to 57,968 cells (run Y3), with the
-same ports. Its layouts were begun from synthesis and reached global
-route in both outlines (runs G11 and G12, Peridot-DCC Runs, section
-2.67); their clock trees (runs T26 and T25) already differ from those of
-D15 and D14, so the trees, hold reports and slew table of
-sections 3, 8 and 9 stand for the delivered sets only, and a top reads
-the new set's timing models when it comes.
+The compact outline's set (``make OUTLINE=compact handoff``, run D14) is
+a layout of the netlist of 57,562 cells (run Y2) of the RTL of
+``2468b28``, which has release 1.6's ports, pins, outline and power grid
+but not the whole mend above: drops that a FIFO entry carries are still
+lost when a reset of the channel discards that entry. It describes the
+repaired database E35 and carries its sign-off report, run S24, SIGNOFF
+FAIL on the clocks check with setup at SS +16.6 ps and hold at FF +5.2
+ps (Peridot-DCC Runs, section 2.65). The compact outline is not signed
+off: one ring_clk leaf net gives 119.1 ps of clock pin slew at TT against
+60, and its core_clk tree misses the block's own targets at SS, with 98.0
+ps of skew and 390.0 ps of insertion against 80 and 350 ps; the timing
+models carry that latency in their arcs. Its layout of the mended RTL
+repeated the route stage G12 (overflow 0) and its detailed routing (run R18) had not finished when this was written; its
+tree (run T25) differs from D14's, so a top reads the new set's timing
+models when it comes.

@@ -32,20 +32,19 @@ and mutants pass (run B9). The Interface Specification also states
 which bursts a core reset discards with ``test_mode`` at 1 (section
 6.2), as the block did in release 1.5.
 
-No layout carries this RTL yet, and neither outline of it is signed
-off. Its implementation pass from synthesis (``ff29e49``) reached the
-route stage in both outlines, global route G11 (standard) and G12
-(compact), both with overflow 0; the standard outline's detailed
-routing ended with 0 violations (run R16) and its post-route repair had
-not finished, and the compact outline's
-has not been run. The last finished layouts, and the hand-off sets
-that describe them, are of earlier RTL that loses the drops carried by
-a FIFO entry that a channel reset discards: the standard outline's
-sign-off S25 (SIGNOFF PASS with 29 checks, every own check passing) on
-the repaired database E36 and its set D15, of the RTL of ``2468b28``,
-and the compact outline's sign-off S24 (SIGNOFF FAIL on the clocks
-check, and its own clock report failing, section 5) on E35 and its set
-D14, built at ``da7d59b`` from the same RTL.
+The standard outline of this RTL is signed off: ``make signoff
+SIGNOFF_ARGS=--record``, started at ``5f19df9`` with the post-route
+repair of ``f9d6440``, built it from synthesis (Y3) through global route
+G11, detailed routing R17 (0 violations) and the post-route repair E39
+to sign-off S26, SIGNOFF PASS with 29 checks and every own check passing, and hand-off set D16 describes it. The
+compact outline of this RTL is not signed off: its pass from synthesis
+(``1d8021d``) repeated the route stage G12 (overflow 0, setup 8.5 ps
+short on the flow constraints after its setup session), and
+its detailed routing (run R18) had not finished when this was written. Its last finished layout and hand-off set are of earlier
+RTL that loses the drops carried by a FIFO entry that a channel reset
+discards: sign-off S24 (SIGNOFF FAIL on the clocks check, and its own
+clock report failing, section 5) on E35 and its set D14, built at
+``da7d59b`` from the RTL of ``2468b28``.
 
 Every figure that passes through a macro rests on the derived macro
 views and is an estimate, and so are IR drop and power, which rest on
@@ -74,6 +73,12 @@ Standard outline                   global placement with the density step bound
                                    every tap measured after detailed placement
                                    (``flow/outline/standard_tap_trim.tcl``, run
                                    T26)
+Post-route repair                  every net whose stored wire ends on one of
+                                   its own pins at a gcell line is held while
+                                   the router runs (``flow/cut_ends.tcl``),
+                                   where only first-pass window edges were
+                                   looked at; the rows are read again before
+                                   new fill goes in (runs E38, E39)
 Documents                          Interface Specification 4.5 and 6.2;
                                    Specification 3.1
 =================================  ===============================================
@@ -117,52 +122,51 @@ Item                       Content
 4. Figures
 ==========
 
-The figures below are of the last finished layouts, of the RTL of
-``2468b28``, which lacks this release's mend of carried drops (section
-1); no layout of this release's RTL has been signed off. The figures of
-the standard outline's sign-off, run S25, beside those of release 1.5's,
-run S21. Times are in ps.
+The figures below are of the standard outline's sign-off of this
+release's RTL, run S26, beside those of the last one of the RTL of
+``2468b28``, run S25, which lacks this release's mend of carried drops
+(section 1). Times are in ps.
 
-==================================  ============  ============
-Figure                              S21 (1.5)     S25 (1.6)
-==================================  ============  ============
-synth_cells                         57,538        57,562
-placed_cells                        69,855        69,798
-cell_area_um2                       10,960.8      10,942.4
-utilisation_pct                     60.0          60.0
-wire_length_um                      560,788.0     556,046.2
-vias                                748,682       746,203
-router_violations                   0             0
-drc_violations                      0             0
-power_mw (estimate)                 227.6         227.0
-ir_drop_pct (estimate)              2.009         2.006
-setup_slack_func_SS                 8.2           24.2
-setup_slack_func_TT                 165.3         177.4
-hold_slack_func_FF                  5.5           5.1
-hold_slack_shift_FF                 5.5           5.1
-setup_slack_shift_SS                1,425.1       1,416.6
-clock_arrival_core_clk_func_SS      274.0         261.8
-mutants_percent                     93.3          93.3
-control_mutants_percent             100.0         100.0
-branches_percent                    100.0         100.0
-bench_throughput_mbytes_s           68,012.8      68,012.8
-verdict                             PASS          PASS
-==================================  ============  ============
+==================================  ==================  ============
+Figure                              S25 (``2468b28``)   S26 (1.6)
+==================================  ==================  ============
+synth_cells                         57,562              57,968
+placed_cells                        69,798              69,556
+cell_area_um2                       10,942.4            10,953.5
+utilisation_pct                     60.0                60.0
+wire_length_um                      556,046.2           551,073.2
+vias                                746,203             739,482
+router_violations                   0                   0
+drc_violations                      0                   0
+power_mw (estimate)                 227.0               226.9
+ir_drop_pct (estimate)              2.006               2.009
+setup_slack_func_SS                 24.2                21.6
+setup_slack_func_TT                 177.4               181.7
+hold_slack_func_FF                  5.1                 5.3
+hold_slack_shift_FF                 5.1                 5.3
+setup_slack_shift_SS                1,416.6             1,350.5
+clock_arrival_core_clk_func_SS      261.8               263.5
+mutants_percent                     93.3                93.3
+control_mutants_percent             100.0               100.0
+branches_percent                    100.0               100.0
+bench_throughput_mbytes_s           68,012.8            68,012.8
+verdict                             PASS                PASS
+==================================  ==================  ============
 
 The own checks give the figures below.
 
 =======================================  =====================  =====================
-Figure                                   S21 (1.5)              S25 (1.6)
+Figure                                   S25 (``2468b28``)      S26 (1.6)
 =======================================  =====================  =====================
-core_clk skew, SS                        60.4 ps                63.8 ps (limit 80)
-core_clk insertion, SS                   321.2 ps               309.4 ps (limit 350)
-Skew cha / chb / ring, SS                46.4 / 39.9 / 25.6 ps  48.8 / 42.4 / 25.8 ps
-Register clock pin slew, SS              59.4 ps                47.9 ps (limit 60)
-Macro clock pin slew, SS                 56.7 ps                56.6 ps
-Setup, core_clk at SS                    +8.2 ps                +31.6 ps
-Hold buffers                             8,205, 5.46%           8,328, 5.55%
-SLVT share                               11.1%                  10.7%
-Scan chains                              16, 947 to 949         the same
+core_clk skew, SS                        63.8 ps                60.0 ps (limit 80)
+core_clk insertion, SS                   309.4 ps               308.6 ps (limit 350)
+Skew cha / chb / ring, SS                48.8 / 42.4 / 25.8 ps  40.4 / 45.9 / 27.6 ps
+Register clock pin slew, SS              47.9 ps                32.6 ps (limit 60)
+Macro clock pin slew, SS                 56.6 ps                64.5 ps (limit 227)
+Setup, core_clk at SS                    +31.6 ps               +21.6 ps
+Hold buffers                             8,328, 5.55%           7,821, 5.21%
+SLVT share                               10.7%                  10.0%
+Scan chains                              16, 947 to 949         16, 951 to 953
 =======================================  =====================  =====================
 
 The compact outline's sign-off, run S24, and its own checks, beside
@@ -196,16 +200,11 @@ Row                                         Reason
 mutant-survivors                            two surviving mutants, each a reset value that the next
                                             edge in reset overwrites, which no legal use observes
                                             (run B9). The mutants check passes.
-standard-mend-layout                        the standard outline of this release's RTL is not laid
-                                            out or signed off: its pass from synthesis reached the
-                                            route stage (G11, overflow 0) and detailed routing
-                                            (R16, 0 violations); the repair (E37) had not
-                                            finished; S25 and D15 are of the RTL of ``2468b28``
 compact-mend-layout                         the compact outline of this release's RTL is not laid
-                                            out or signed off: its pass reached the route stage
+                                            out or signed off: its pass repeated the route stage
                                             (G12, overflow 0, setup 8.5 ps short on the flow
-                                            constraints), and detailed routing has not been run;
-                                            S24 and D14 are of the RTL of ``2468b28``
+                                            constraints), and its detailed routing (R18) had not
+                                            finished; S24 and D14 are of the RTL of ``2468b28``
 compact-clock-tree                          in the compact outline's last routed layout (S24) the
                                             core_clk tree misses the clock report's targets at SS,
                                             skew 98.0 ps against 80 and insertion 390.0 ps against
@@ -229,10 +228,14 @@ The other items below stay open.
   its cause has not been read.
 - The standard outline was built without the compact outline's setup
   session and shift repair session.
-- On the standard outline's routed database (S25) the clock report notes
-  three macro taps at 25.0, 25.1 and 35.1 ps, outside the tree stage's 10
-  to 25 ps, and core_clk's and cha_clk's registers spread 61.6 and 44.0
-  ps over their 40 ps share; the report passes.
+- On the standard outline's routed database (S26) the clock report notes
+  macro taps outside the tree stage's 10 to 25 ps (22 of 32 within 5 ps
+  of their targets at SS, worst error 16.4 ps), core_clk's registers
+  spread 42.3 ps at SS over their 40 ps share, and core_clk's macro clock
+  pin slew of 64.5 ps at SS over the tree's 60 ps target (limit 227 ps);
+  the report passes.
+- The post-route repair holds 248 nets of R17 while its router runs
+  (``flow/cut_ends.tcl``); a net so held keeps its route stage wire.
 - The latency bound at the ports of the Interface Specification, section
   4.5, is derived from the pipeline depths; no bench check asserts it.
 - The repair's summary calls the routed database's extraction R7's, as
@@ -245,17 +248,24 @@ The other items below stay open.
 6. Release check
 ================
 
-This release's RTL: ``make signoff SIGNOFF_ARGS=--record`` (standard)
-and ``make OUTLINE=compact groute``, started side by side at
-``ff29e49``, ran synthesis (Y3), placement (P19, P20), the tree stages
-(T26, T25) and global route (G11, G12). The standard outline's detailed
-routing R15 was ended in its second pass, and its restart R16 routed
-with 0 violations in 11,001 s; the post-route repair E37 had not
-finished (Peridot-DCC Runs, section 2.67). ``.ci/run`` on a clean clone
-of ``ff29e49`` passed in 55 min 0 s at nice 19, with the function
+This release's RTL, standard outline: ``make signoff
+SIGNOFF_ARGS=--record``, started at ``5f19df9`` on a replaced machine,
+ran synthesis, placement, the tree stage and global route again (the
+figures of Y3, P19, T26 and G11), detailed routing R17 (0 violations),
+and the post-route repair with the flow of ``1d8021d`` (E38, whose
+sign-off failed the lvs check on two n-wells without a tap and was not
+recorded) and then of ``f9d6440`` (E39), the views, the sign-off S26
+(SIGNOFF PASS with 29 checks) and every own check, which passed; the
+target ended with status 0, and ``runs/signoff.csv`` took its 14
+figures. ``make handoff`` at ``e10e5c4`` (run D16) wrote the set with
+S26's sign-off report and read it back (Peridot-DCC Runs, section 2.68).
+Compact outline: ``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``,
+started at ``1d8021d``, repeated P20, T25 and G12; its detailed routing
+R18 had not finished when this was written. ``.ci/run`` on a clean
+clone of ``ff29e49`` passed in 55 min 0 s at nice 19, with the function
 checks (bench, coverage and mutants) passing (run CI12).
 
-The last finished layouts, of the RTL of ``2468b28``, were checked as
+The earlier layouts, of the RTL of ``2468b28``, were checked as
 follows.
 
 The standard outline: ``make groute``, started at ``8df8182``, and
@@ -263,8 +273,8 @@ The standard outline: ``make groute``, started at ``8df8182``, and
 global route (run S25), built it from global placement to GDS and ended
 in SIGNOFF PASS with 29 checks; the four-state and scan simulations, the
 cell share, the clock, slack and hold reports and the floorplan check
-passed, and ``runs/signoff.csv`` took its 14 figures. ``make handoff``
-at ``75e3abf`` (run D15) wrote its set with S25's sign-off report and
+passed, and ``runs/signoff.csv`` took its 14 figures, which S26's
+replaced. ``make handoff`` at ``75e3abf`` (run D15) wrote its set with S25's sign-off report and
 read it back. ``.ci/run`` on a clean clone of ``baecc5e`` passed in 27
 min 4 s (run CI10); the commits after it change the pending list,
 records, documents and the picture.

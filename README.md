@@ -11,16 +11,17 @@ configures it and reads its counters. The block is one flat level,
 (`core_clk` at 1.0625 GHz, `cha_clk` and `chb_clk` up to 1.0 GHz, `ring_clk`
 at 100 MHz).
 
-![Routed layout, standard outline, run E36](doc/images/routed_1_6.png)
+![Routed layout, standard outline, run E39](doc/images/routed_1_6.png)
 
-The picture shows the standard outline's last routed and repaired
-database (run E36, of the RTL of `2468b28`, which lacks this release's
-mend; see Status), drawn 900 pixels wide with the macros named
-by unit. Channel A lies in the west half and channel B, mirrored, in the
-east. The tag macros (At, Bt) and data macros (Ad, Bd) of each channel's
-shadow stand flush north, and the FIFO macros (Af, Bf) in the middle band.
-The compact outline's last repaired database (run E35, of the same
-RTL) is drawn the same way in `doc/images/routed_1_6_compact.png`.
+The picture shows the standard outline's routed and repaired database of
+this release's RTL (run E39, signed off in run S26), drawn 900 pixels
+wide with the macros named by unit. Channel A lies in the west half and
+channel B, mirrored, in the east. The tag macros (At, Bt) and data
+macros (Ad, Bd) of each channel's shadow stand flush north, and the FIFO
+macros (Af, Bf) in the middle band. The compact outline's last repaired
+database (run E35, of the RTL of `2468b28`, which lacks this release's
+mend; see Status) is drawn the same way in
+`doc/images/routed_1_6_compact.png`.
 
 ## Status
 
@@ -42,43 +43,37 @@ and passes on this one; the bench, coverage and mutants pass (run B9).
 The Interface Specification also states which bursts a core reset
 discards with `test_mode` at 1 (section 6.2).
 
-**No layout carries this RTL yet, and neither outline of it is signed
-off.** The one implementation pass that takes it to both outlines has
-begun from synthesis and has not finished:
+**The standard outline of this RTL is signed off; the compact outline
+of it is not.**
 
-- Standard outline (`make signoff SIGNOFF_ARGS=--record` at `ff29e49`):
-  synthesis Y3 (57,968 cells), placement P19, the tree stage T26, whose
-  macro taps pass with `flow/outline/standard_tap_trim.tcl`, and global
-  route G11 (overflow 0, setup +12.8 ps and hold +4.2 ps after its
-  repair on the flow constraints). Detailed routing R15 was ended after
-  87 minutes, in its second pass, by a process-watching script of the
-  build whose pattern also matched the CI clone's sign-off command; its
-  restart R16 routed G11's database with 0 violations in 11,001 s
-  (peak 31.9 GB). The post-route repair E37 that followed had not
-  finished when this was written, and no sign-off or hand-off of this
-  RTL has been run.
-- Compact outline (`make OUTLINE=compact groute` at `ff29e49`):
-  placement P20, the tree stage T25, and the route stage G12 with its
-  setup session (overflow 0, setup 8.5 ps short on the flow constraints
-  after it). Its detailed routing has not been run.
+- Standard outline: `make signoff SIGNOFF_ARGS=--record`, started at
+  `5f19df9` with the post-route repair of `f9d6440`: synthesis Y3
+  (57,968 cells), placement P19, the tree stage T26, global route G11
+  (overflow 0), detailed routing R17 (0 violations), the post-route
+  repair E39 (0 violations, 131 hold buffers) and sign-off S26,
+  **SIGNOFF PASS** with 29 checks (setup at SS +21.6 ps, hold at FF +5.3
+  ps) and every own check passing. Hand-off set D16 describes it (`make
+  handoff` at `e10e5c4`). The repair holds every net whose stored wire
+  ends on one of its own pins at a gcell line while its router runs
+  (`flow/cut_ends.tcl`), and reads the rows again before new fill goes
+  in (Peridot-DCC Runs, section 2.68).
+- Compact outline: `make OUTLINE=compact signoff SIGNOFF_ARGS=--record`,
+  started at `1d8021d`, repeated placement P20, the tree stage T25 and
+  the route stage G12 with its setup session (overflow 0, setup 8.5 ps
+  short on the flow constraints after it). Its detailed routing R18 had
+  not finished when this was written (25,053 violations after its first
+  pass). Its last finished layout is of earlier RTL, which loses the
+  drops that a FIFO entry discarded by a channel reset carries: sign-off
+  S24, **SIGNOFF FAIL** on the clocks check (119.1 ps of clock pin slew
+  at TT against 60 on one ring_clk leaf net), with its own clock report
+  missing core_clk's skew and insertion at SS (98.0 and 390.0 ps against
+  80 and 350) and ring_clk's skew at SS (81.3 ps against 80), on the
+  repaired database E35, and hand-off set D14, built at `da7d59b` from
+  the RTL of `2468b28`.
 
-The last finished layouts are of earlier RTL, which loses the drops
-that a FIFO entry discarded by a channel reset carries:
-
-- Standard outline: sign-off S25, **SIGNOFF PASS** with 29 checks
-  (setup at SS +24.2 ps, hold at FF +5.1 ps) and every own check
-  passing, on the repaired database E36, and hand-off set D15, built at
-  `baecc5e` from the RTL of `2468b28`.
-- Compact outline: sign-off S24, **SIGNOFF FAIL** on the clocks check
-  (119.1 ps of clock pin slew at TT against 60 on one ring_clk leaf
-  net), with its own clock report missing core_clk's skew and insertion
-  at SS (98.0 and 390.0 ps against 80 and 350) and ring_clk's skew at SS
-  (81.3 ps against 80), on the repaired database E35, and hand-off set
-  D14, built at `da7d59b` from the same RTL.
-
-The targets table below gives those two layouts. The pictures
-`doc/images/routed_1_6.png` (E36) and `doc/images/routed_1_6_compact.png`
-(E35) are of them.
+The targets table below gives the standard outline's S26 and the
+compact outline's S24. The pictures `doc/images/routed_1_6.png` (E39)
+and `doc/images/routed_1_6_compact.png` (E35) are of them.
 
 The signed-off layouts of earlier releases carry earlier RTL and are not
 this release. The scripts that made release 1.4's layouts and that the
@@ -96,16 +91,11 @@ The rows of `signoff/pending` are:
 - **mutant-survivors**: two mutants survive that no legal use observes,
   each a reset value that the next edge in reset overwrites (run B9);
   the mutants check passes with 28 of 30 and 20 of 20 caught.
-- **standard-mend-layout**: the standard outline of this RTL is not laid
-  out or signed off; the route stage (G11) ended with overflow 0, and
-  detailed routing R16 ended with 0 violations; the post-route repair
-  (E37) had not finished. Its last signed-off layout (S25, D15) is of
-  the RTL of `2468b28`.
 - **compact-mend-layout**: the compact outline of this RTL is not laid
-  out or signed off; the route stage (G12) ended with overflow 0 and
-  setup 8.5 ps short on the flow constraints, and detailed routing has
-  not been run. Its last finished layout (S24, D14) is of the RTL of
-  `2468b28`.
+  out or signed off; its pass repeated the route stage (G12: overflow 0,
+  setup 8.5 ps short on the flow constraints), and its detailed routing
+  (R18) had not finished. Its last finished layout (S24, D14) is of the
+  RTL of `2468b28`.
 - **compact-clock-tree**: in the compact outline's last routed layout
   (S24) the core_clk tree misses the skew and insertion targets at SS
   (98.0 and 390.0 ps against 80 and 350), and ring_clk's skew at SS is
@@ -126,48 +116,47 @@ the die of 285.12 x 159.84 um around a core of 280.80 x 155.52 um
 
 ## Targets and results
 
-The columns give the last finished layouts, which are of earlier RTL
-than this release's (see Status): the standard outline from its
-sign-off run S25 on the repaired database E36 (RTL of `2468b28`) unless
-the run column names another, and the compact outline from its sign-off
-run S24 on the repaired database E35 (the same RTL) unless the run
-column names another. Misses are in bold.
+The standard outline's column gives its sign-off run S26 on the repaired
+database E39, a layout of this release's RTL, unless the run column names
+another. The compact outline's column gives its last finished layout,
+sign-off run S24 on the repaired database E35, of the RTL of `2468b28`
+(see Status), unless the run column names another. Misses are in bold.
 
 | Target | Specification | Standard outline | Run | Compact outline | Run |
 |---|---|---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +31.6, cha +24.2, chb +54.3, ring +311.2 ps; TT +177.4 ps or more | S25 | SS core +17.7, cha +16.6, chb +89.9, ring +213.9 ps; TT +178.9 ps or more | S24 |
-| Hold, func, routed | 0 ps | SS +10.8, TT +7.0, FF +5.1 ps | S25 | SS +17.2, TT +11.2, FF +5.2 ps | S24 |
-| Hold, shift, routed | 0 ps | SS +10.8, TT +7.0, FF +5.1 ps | S25 | SS +17.2, TT +11.2, FF +5.2 ps | S24 |
-| Hold at macro inputs, routed | 0 ps | SS +41.0, FF +15.8 ps | S25 | SS +47.0, FF +18.0 ps | S24 |
-| Removal, shift, routed | 0 ps | SS +74.6, TT +43.2, FF +23.5 ps | S25 | SS +85.6, TT +56.4, FF +36.2 ps | S24 |
-| Setup, shift, routed | 10 ns | +1,416.6 ps or more | S25 | +1,358.9 ps or more | S24 |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +21.6, cha +57.8, chb +32.1, ring +339.7 ps; TT +181.7 ps or more | S26 | SS core +17.7, cha +16.6, chb +89.9, ring +213.9 ps; TT +178.9 ps or more | S24 |
+| Hold, func, routed | 0 ps | SS +11.0, TT +8.3, FF +5.3 ps | S26 | SS +17.2, TT +11.2, FF +5.2 ps | S24 |
+| Hold, shift, routed | 0 ps | SS +11.0, TT +8.3, FF +5.3 ps | S26 | SS +17.2, TT +11.2, FF +5.2 ps | S24 |
+| Hold at macro inputs, routed | 0 ps | SS +33.1, FF +17.2 ps | S26 | SS +47.0, FF +18.0 ps | S24 |
+| Removal, shift, routed | 0 ps | SS +56.5, TT +33.6, FF +18.7 ps | S26 | SS +85.6, TT +56.4, FF +36.2 ps | S24 |
+| Setup, shift, routed | 10 ns | +1,350.5 ps or more | S26 | +1,358.9 ps or more | S24 |
 | Macro views | slow and fast views, factors 1.3 to 1.7 at SS and 0.6 to 0.8 at FF | x1.581 at SS, x0.677 at FF (estimates) | V1 | the same views | V1 |
-| DRC, LVS | clean | pass | S25 | pass | S24 |
-| Detailed route violations | 0 | 0, and 0 after the repair | R14; E36 | 0, and 0 after both repairs | R13; E34, E35 |
-| Global route overflow | 0 | 0, busiest layer M2 at 33.9% | G10 | 0, busiest layer M2 at 42.5% | G9 |
-| Skew within each domain, SS | 80 ps | core 63.8, cha 48.8, chb 42.4, ring 25.8 ps | S25 | **core 98.0**, cha 53.9, chb 61.2, **ring 81.3** ps | S24 |
-| Insertion delay, SS | 350 ps | core 309.4, cha 275.5, chb 234.4, ring 246.3 ps | S25 | **core 390.0**, cha 255.2, chb 248.7, ring 306.6 ps | S24 |
-| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 47.9, TT 44.1, FF 42.6 ps | S25 | **SS 121.7, TT 119.1, FF 118.8 ps** (ring_clk, one leaf net) | S24 |
-| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 56.6, TT 39.3, FF 30.2 ps | S25 | SS 57.0, TT 39.9, FF 30.8 ps | S24 |
-| Macro leaves | BUFx4 or larger | 26 BUFx4, 2 BUFx5, 3 BUFx6f, 1 BUFx12f | S25 | - | |
-| Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 14.0 to 24.1 ps, 31 of 32 within 5 ps | T23 | 12.2 to 24.8 ps, 30 of 32 within 5 ps | T22 |
-| Hold buffers | under 10% of standard-cell area | 5.55% (8,328 buffers) | S25 | 6.42% (9,852 buffers) | S24 |
-| SLVT share of cells | at most 35% | 10.7% | S25 | 10.2% | S24 |
-| Static IR drop | 3% per rail | 2.01%, 14.0 mV, worst rail (estimate) | S25 | 2.16%, 15.1 mV, worst rail (estimate) | S24 |
-| Power, bench workload | recorded | 227.0 mW, of which macros 183.1 mW (estimate) | S25 | 229.6 mW, of which macros 183.3 mW (estimate) | S24 |
-| Scan chains | 16 of similar length | 16 of 947 to 949 flip-flops | S25 | 16 of 947 to 949 flip-flops | S24 |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S25 | 16 of 16 chains pass on the routed netlist | S24 |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S25 | passes on the routed netlist | S24 |
-| Floorplan and scan check | all items | 16 of 16 on its own placement, the die area item included | S25 | 16 of 16 on its own placement, the die area item included | S24 |
-| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload, core_clk period 0.941 ns) | S25 | the same RTL | |
+| DRC, LVS | clean | pass | S26 | pass | S24 |
+| Detailed route violations | 0 | 0, and 0 after the repair | R17; E39 | 0, and 0 after both repairs | R13; E34, E35 |
+| Global route overflow | 0 | 0, busiest layer M2 at 32.4% | G11 | 0, busiest layer M2 at 42.5% | G9 |
+| Skew within each domain, SS | 80 ps | core 60.0, cha 40.4, chb 45.9, ring 27.6 ps | S26 | **core 98.0**, cha 53.9, chb 61.2, **ring 81.3** ps | S24 |
+| Insertion delay, SS | 350 ps | core 308.6, cha 254.7, chb 238.0, ring 237.1 ps | S26 | **core 390.0**, cha 255.2, chb 248.7, ring 306.6 ps | S24 |
+| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 32.6, TT 28.2, FF 26.6 ps | S26 | **SS 121.7, TT 119.1, FF 118.8 ps** (ring_clk, one leaf net) | S24 |
+| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 64.5, TT 43.2, FF 32.0 ps | S26 | SS 57.0, TT 39.9, FF 30.8 ps | S24 |
+| Macro leaves | BUFx4 or larger | 21 BUFx4, 8 BUFx5, 3 BUFx8 | S26 | - | |
+| Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 31 of 32 within 5 ps, worst error 5.0 ps | T26 | 12.2 to 24.8 ps, 30 of 32 within 5 ps | T22 |
+| Hold buffers | under 10% of standard-cell area | 5.21% (7,821 buffers) | S26 | 6.42% (9,852 buffers) | S24 |
+| SLVT share of cells | at most 35% | 10.0% | S26 | 10.2% | S24 |
+| Static IR drop | 3% per rail | 2.01%, 14.1 mV, worst rail (estimate) | S26 | 2.16%, 15.1 mV, worst rail (estimate) | S24 |
+| Power, bench workload | recorded | 226.9 mW, of which macros 183.1 mW (estimate) | S26 | 229.6 mW, of which macros 183.3 mW (estimate) | S24 |
+| Scan chains | 16 of similar length | 16 of 951 to 953 flip-flops | S26 | 16 of 947 to 949 flip-flops | S24 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S26 | 16 of 16 chains pass on the routed netlist | S24 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S26 | passes on the routed netlist | S24 |
+| Floorplan and scan check | all items | 16 of 16 on its own placement, the die area item included | S26 | 16 of 16 on its own placement, the die area item included | S24 |
+| Throughput | 68,000 MB/s | 68,013 MB/s (bench workload, core_clk period 0.941 ns) | S26 | the same RTL | |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | M1, B8 | the same RTL | |
 | Latency reach | 32 to 48 CK | 32 CK (LAT_REACH 34) | B6, B8 | the same RTL | |
-| Line and branch coverage | 90% | 100% and 100% | S25 | 100% and 100% | S24 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | S25 | 28 of 30, 20 of 20 | S24 |
-| Synthesized cells | about 48,000 | 57,562 (Specification, section 8) | Y2 | the same netlist | Y2 |
-| Utilization at floorplan | 54 to 58%; 65 to 67% (compact) | 56.3% | S25 | 65.1% | S24 |
-| Die | 45,550 to 45,600 um2; at most 39,700 um2 (compact) | 45,574 um2 (285.12 x 159.84 um) | S25 | 39,533 um2 (265.248 x 149.040 um) | S24 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass | S25 | pass | S24 |
+| Line and branch coverage | 90% | 100% and 100% | S26 | 100% and 100% | S24 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | S26 | 28 of 30, 20 of 20 | S24 |
+| Synthesized cells | about 48,000 | 57,968 (Specification, section 8) | Y3 | 57,562 | Y2 |
+| Utilization at floorplan | 54 to 58%; 65 to 67% (compact) | 56.5% | S26 | 65.1% | S24 |
+| Die | 45,550 to 45,600 um2; at most 39,700 um2 (compact) | 45,574 um2 (285.12 x 159.84 um) | S26 | 39,533 um2 (265.248 x 149.040 um) | S24 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass | S26 | pass | S24 |
 
 This release's RTL gives 57,968 synthesized cells (run Y3), 68,013 MB/s of
 throughput on the bench workload, and 28 of 30 and 20 of 20 mutants
