@@ -627,6 +627,7 @@ off: one ring_clk leaf net gives 119.1 ps of clock pin slew at TT against
 60, and its core_clk tree misses the block's own targets at SS, with 98.0
 ps of skew and 390.0 ps of insertion against 80 and 350 ps; the timing
 models carry that latency in their arcs. Its layout of the mended RTL
-repeated the route stage G12 (overflow 0) and its detailed routing (run R18) had not finished when this was written; its
-tree (run T25) differs from D14's, so a top reads the new set's timing
+repeated the route stage G12 (overflow 0), routed with 0 violations
+(run R18) and was repaired (runs E40 and E41); its sign-off (run S27)
+had not finished when this was written. Its tree (run T25) differs from D14's, so a top reads the new set's timing
 models when it comes.

@@ -39,8 +39,10 @@ G11, detailed routing R17 (0 violations) and the post-route repair E39
 to sign-off S26, SIGNOFF PASS with 29 checks and every own check passing, and hand-off set D16 describes it. The
 compact outline of this RTL is not signed off: its pass from synthesis
 (``1d8021d``) repeated the route stage G12 (overflow 0, setup 8.5 ps
-short on the flow constraints after its setup session), and
-its detailed routing (run R18) had not finished when this was written. Its last finished layout and hand-off set are of earlier
+short on the flow constraints after its setup session), detailed
+routing R18 (0 violations) and the post-route repair sessions E40 and
+E41 (0 violations each), and its sign-off S27 had not finished when this
+was written. Its last finished layout and hand-off set are of earlier
 RTL that loses the drops carried by a FIFO entry that a channel reset
 discards: sign-off S24 (SIGNOFF FAIL on the clocks check, and its own
 clock report failing, section 5) on E35 and its set D14, built at
@@ -203,7 +205,8 @@ mutant-survivors                            two surviving mutants, each a reset 
 compact-mend-layout                         the compact outline of this release's RTL is not laid
                                             out or signed off: its pass repeated the route stage
                                             (G12, overflow 0, setup 8.5 ps short on the flow
-                                            constraints), and its detailed routing (R18) had not
+                                            constraints), detailed routing (R18) and both repair
+                                            sessions (E40, E41); its sign-off (S27) had not
                                             finished; S24 and D14 are of the RTL of ``2468b28``
 compact-clock-tree                          in the compact outline's last routed layout (S24) the
                                             core_clk tree misses the clock report's targets at SS,
@@ -260,10 +263,12 @@ target ended with status 0, and ``runs/signoff.csv`` took its 14
 figures. ``make handoff`` at ``e10e5c4`` (run D16) wrote the set with
 S26's sign-off report and read it back (Peridot-DCC Runs, section 2.68).
 Compact outline: ``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``,
-started at ``1d8021d``, repeated P20, T25 and G12; its detailed routing
-R18 had not finished when this was written. ``.ci/run`` on a clean
-clone of ``ff29e49`` passed in 55 min 0 s at nice 19, with the function
-checks (bench, coverage and mutants) passing (run CI12).
+started at ``1d8021d``, repeated P20, T25 and G12, routed with 0
+violations (R18) and repaired with 0 violations in both sessions (E40,
+E41); its sign-off S27 had not finished when this was written.
+``.ci/run`` on a clean clone of ``40c19c5`` passed in 27 min 14 s at
+nice 19, with the function checks (bench, coverage and mutants) passing
+(run CI13).
 
 The earlier layouts, of the RTL of ``2468b28``, were checked as
 follows.
