@@ -36,14 +36,15 @@ The standard outline of this RTL is signed off: ``make signoff
 SIGNOFF_ARGS=--record``, started at ``5f19df9`` with the post-route
 repair of ``f9d6440``, built it from synthesis (Y3) through global route
 G11, detailed routing R17 (0 violations) and the post-route repair E39
-to sign-off S26, SIGNOFF PASS with 29 checks and every own check passing, and hand-off set D16 describes it. The
-compact outline of this RTL is not signed off: its pass from synthesis
-(``1d8021d``) repeated the route stage G12 (overflow 0, setup 8.5 ps
-short on the flow constraints after its setup session), detailed
+to sign-off S26, SIGNOFF PASS with 29 checks and every own check
+passing, and hand-off set D16 describes it. The compact outline of this
+RTL is not signed off: its pass from synthesis (``1d8021d``) repeated
+the route stage G12 (overflow 0, setup 8.5 ps short on the flow
+constraints after its setup session) and went on through detailed
 routing R18 (0 violations) and the post-route repair sessions E40 and
-E41 (0 violations each), and its sign-off S27 had not finished when this
-was written. Its last finished layout and hand-off set are of earlier
-RTL that loses the drops carried by a FIFO entry that a channel reset
+E41 (0 violations each); its sign-off S27 had not finished when this was
+written. Its last finished layout and hand-off set are of earlier RTL
+that loses the drops carried by a FIFO entry that a channel reset
 discards: sign-off S24 (SIGNOFF FAIL on the clocks check, and its own
 clock report failing, section 5) on E35 and its set D14, built at
 ``da7d59b`` from the RTL of ``2468b28``.

@@ -60,9 +60,10 @@ of it is not.**
 - Compact outline: `make OUTLINE=compact signoff SIGNOFF_ARGS=--record`,
   started at `1d8021d`, repeated placement P20, the tree stage T25 and
   the route stage G12 with its setup session (overflow 0, setup 8.5 ps
-  short on the flow constraints after it), detailed routing R18 (0
-  violations) and its two post-route repair sessions E40 and E41 (0
-  violations each, hold at +5.2 ps after the second); its sign-off S27
+  short on the flow constraints after it), and went on through detailed
+  routing R18 (0 violations) and its two post-route repair sessions E40
+  and E41 (0 violations each, hold at +5.2 ps after the second); its
+  sign-off S27
   had not finished when this was written. Its last finished layout is of earlier RTL, which loses the
   drops that a FIFO entry discarded by a channel reset carries: sign-off
   S24, **SIGNOFF FAIL** on the clocks check (119.1 ps of clock pin slew
@@ -94,9 +95,9 @@ The rows of `signoff/pending` are:
   the mutants check passes with 28 of 30 and 20 of 20 caught.
 - **compact-mend-layout**: the compact outline of this RTL is not laid
   out or signed off; its pass repeated the route stage (G12: overflow 0,
-  setup 8.5 ps short on the flow constraints), detailed routing (R18)
-  and both repair sessions (E40, E41), and its sign-off (S27) had not
-  finished. Its last finished layout (S24, D14) is of the RTL of
+  setup 8.5 ps short on the flow constraints), and went on through
+  detailed routing (R18) and both repair sessions (E40, E41); its
+  sign-off (S27) had not finished. Its last finished layout (S24, D14) is of the RTL of
   `2468b28`.
 - **compact-clock-tree**: in the compact outline's last routed layout
   (S24) the core_clk tree misses the skew and insertion targets at SS
