@@ -63,15 +63,15 @@ of it is not.**
   short on the flow constraints after it), and went on through detailed
   routing R18 (0 violations) and its two post-route repair sessions E40
   and E41 (0 violations each, hold at +5.2 ps after the second); its
-  sign-off S27
-  had not finished when this was written. Its last finished layout is of earlier RTL, which loses the
-  drops that a FIFO entry discarded by a channel reset carries: sign-off
-  S24, **SIGNOFF FAIL** on the clocks check (119.1 ps of clock pin slew
-  at TT against 60 on one ring_clk leaf net), with its own clock report
-  missing core_clk's skew and insertion at SS (98.0 and 390.0 ps against
-  80 and 350) and ring_clk's skew at SS (81.3 ps against 80), on the
-  repaired database E35, and hand-off set D14, built at `da7d59b` from
-  the RTL of `2468b28`.
+  sign-off S27 had not finished when this was written. Its last finished
+  layout is of earlier RTL, which loses the drops that a FIFO entry
+  discarded by a channel reset carries: sign-off S24, **SIGNOFF FAIL**
+  on the clocks check (119.1 ps of clock pin slew at TT against 60 on
+  one ring_clk leaf net), with its own clock report missing core_clk's
+  skew and insertion at SS (98.0 and 390.0 ps against 80 and 350) and
+  ring_clk's skew at SS (81.3 ps against 80), on the repaired database
+  E35, and hand-off set D14, built at `da7d59b` from the RTL of
+  `2468b28`.
 
 The targets table below gives the standard outline's S26 and the
 compact outline's S24. The pictures `doc/images/routed_1_6.png` (E39)
