@@ -16,14 +16,12 @@ ports and their behaviour are given in the Peridot-DCC Interface
 Specification, section 2. The standard outline of release 1.6, whose die
 is 285.12 um x 159.84 um, is routed and signed off in set D16, a layout
 of the mended RTL (section 13). The compact outline, whose die is
-265.248 um x 149.040 um (section 11), has no finished layout of the
-mended RTL: its set D14 is a layout of the RTL of ``2468b28``, which
-loses the drops that a FIFO entry carries when a reset of its channel
-discards the entry (Peridot-DCC Interface Specification, section 4.5),
-and is not signed off: its sign-off fails on one ring_clk leaf net's
-clock pin slew at TT, and its core_clk tree misses the skew and
-insertion targets at SS (section 13). The ports and the timing
-constraints are the same in both.
+265.248 um x 149.040 um (section 11), is routed in set D17, a layout of
+the same RTL that passes the sign-off command but is not signed off:
+its core_clk tree misses the block's own skew and insertion targets at
+SS, and one cha_clk leaf misses the clock pin slew limit at SS by 0.05
+ps (section 13). The ports and the timing constraints are the same in
+both.
 
 2. Deliverables
 ===============
@@ -138,7 +136,7 @@ because the scan chains cross the domains in the order ring, core,
 channel A, channel B. A lockup latch sits at each change of domain.
 
 The trees of the delivered layouts are listed below, from the clock
-reports of run S26 (standard outline) and run S24 (compact outline),
+reports of run S26 (standard outline) and run S27 (compact outline),
 with the insertion from the clock port to the latest sink and the skew
 over all sinks of the domain, the macros' clock pins included.
 
@@ -156,15 +154,15 @@ ring_clk    237.1, 27.6      184.6, 29.6      159.2, 32.4
 Compact     SS insertion     TT insertion     FF insertion
             and skew (ps)    and skew (ps)    and skew (ps)
 ==========  ===============  ===============  ===============
-core_clk    390.0, 98.0      305.7, 81.7      261.9, 76.2
-cha_clk     255.2, 53.9      201.1, 52.9      174.7, 54.6
-chb_clk     248.7, 61.2      191.6, 52.6      163.9, 49.6
-ring_clk    306.6, 81.3      241.9, 76.6      207.5, 72.7
+core_clk    408.7, 112.1     326.6, 101.2     284.1, 95.7
+cha_clk     237.0, 45.1      182.7, 38.3      156.5, 37.8
+chb_clk     257.7, 65.1      199.8, 56.2      170.7, 53.2
+ring_clk    308.0, 77.4      238.0, 67.7      204.7, 65.2
 ==========  ===============  ===============  ===============
 
 In shift the chip must match the four clocks at the block's ports. The
 block's core_clk sinks then arrive on average 47 to 68 ps after those of
-the other three domains at SS in the standard outline, and 76 to 110 ps
+the other three domains at SS in the standard outline, and 86 to 133 ps
 in the compact one.
 
 The timing models are written from the functional constraints with
@@ -298,7 +296,8 @@ the drop of the chip grid adds to the block's, so the 3% is shared between
 the two levels. In run S26 (standard outline) the bench workload drew
 226.9 mW, of which the macros took 183.1 mW, and the worst rail dropped
 2.01% (14.1 mV) with ideal supplies on the 26 M9 pin stripes of each
-rail; in run S24 (compact outline) 229.6 mW and 2.16% (15.1 mV). With M8
+rail; in run S27 (compact outline) 229.9 mW, of which the macros took
+183.4 mW, and 2.17% (15.2 mV). With M8
 and M9 at 21.6 um, VDD had dropped 3.33% at the FIFO row (trial I1).
 These figures rest on the typical-only SRAM views and are estimates.
 
@@ -360,15 +359,15 @@ or FAIL, and the constraint check one line for each file.
 
 The standard outline of release 1.6's RTL gave SIGNOFF PASS in run S26
 on the repaired database E39, and every own check passed (section 13).
-The compact outline has no finished layout of that RTL; its delivered
-layout, of the RTL of ``2468b28``, gave SIGNOFF FAIL in run S24 on E35
-on the clocks check alone, and its own clock report failed, so it is not
-signed off. D16's ``pending`` file lists the two surviving mutants that
-no legal use observes, the compact outline's two misses
-(``compact-clock-tree``, ``compact-ring-clock-slew``) and its unfinished
-layout of the mended RTL (``compact-mend-layout``); D14's lists the
-mutants and the compact outline's misses. The runs are recorded in
-Peridot-DCC Runs. The following concern integration directly.
+The compact outline's layout of that RTL gave SIGNOFF PASS in run S27
+on the repaired database E41, and its own clock report failed at SS, TT
+and FF, so it is not signed off. D17's ``pending`` file lists the two
+surviving mutants that no legal use observes and the compact outline's
+two misses, ``compact-clock-tree`` (core_clk skew 112.1 ps and
+insertion 408.7 ps at SS against 80 and 350 ps) and
+``compact-cha-clock-slew`` (60.05 ps at one lock-up latch's clock pin
+at SS against 60 ps); D16's lists the same rows as they stood at
+``e10e5c4``. The runs are recorded in Peridot-DCC Runs. The following concern integration directly.
 
 - The hand-off constraints hold for the routed database that they were
   written from. A new layout needs new files from ``make handoff``.
@@ -386,21 +385,23 @@ Peridot-DCC Runs. The following concern integration directly.
   ====================  ======  ======  ======  =======
   Registers, standard   32.6    28.2    26.6    60
   Macros, standard      64.5    43.2    32.0    227
-  Registers, compact    121.7   119.1   118.8   60
-  Macros, compact       57.0    39.9    30.8    227
+  Registers, compact    60.05   55.3    53.2    60
+  Macros, compact       56.3    39.2    30.0    227
   ====================  ======  ======  ======  =======
 
-  The compact outline's worst register pins are the eight sinks of the
-  ring_clk leaf net ``net9697``, worst at ``u_ring_reset/u_second/CLK``;
-  its other register pins stand at 34.6 ps or less at SS on core_clk.
+  The compact outline's worst register pin at every corner is the clock
+  pin of the lock-up latch ``scan_lockup_8_chb_clk`` on the cha_clk leaf
+  net ``clknet_leaf_68_cha_clk_regs``; the worst register pins of the
+  other three domains stand at 45.4 ps or less at SS.
 
 9. Scan and hold
 ================
 
-Scan uses 16 chains of 947 to 949 flip-flops, 15,168 in all, from
+Scan uses 16 chains of 951 to 953 flip-flops, 15,230 in all, from
 ``scan_in[0:15]`` on the east edge to ``scan_out[0:15]``. Each chain runs
 through the ring, core, channel A and channel B domains in that order,
-with a DLLx1 lockup latch at each change of clock, and each ``scan_out``
+with a lockup latch at each change of clock (DLLx1 as stitched, some
+resized to DLLx2 or DLLx3 by the repairs), and each ``scan_out``
 is gated by ``scan_en`` so that it stays 0 in functional operation. The
 chip holds ``scan_en`` and ``test_mode`` at 1 to shift and at 0 for
 functional operation. The scan flip-flops (SDFHx1) have only an inverted
@@ -408,7 +409,7 @@ output, so a chain inverts where it passes an odd number of them, which the
 scan simulation of the routed netlist accounts for.
 
 The hold reports of the delivered layouts (``make hold-report``, runs
-S26 and S24) give the worst hold slack by mode and corner below, in ps,
+S26 and S27) give the worst hold slack by mode and corner below, in ps,
 with the failing endpoints in parentheses.
 
 ==================  =============  =============  ==============
@@ -416,8 +417,8 @@ Mode                SS             TT             FF
 ==================  =============  =============  ==============
 func, standard      +11.0 (0)      +8.3 (0)       +5.3 (0)
 shift, standard     +11.0 (0)      +8.3 (0)       +5.3 (0)
-func, compact       +17.2 (0)      +11.2 (0)      +5.2 (0)
-shift, compact      +17.2 (0)      +11.2 (0)      +5.2 (0)
+func, compact       +14.0 (0)      +9.9 (0)       +5.2 (0)
+shift, compact      +14.0 (0)      +9.9 (0)       +5.2 (0)
 ==================  =============  =============  ==============
 
 In the standard outline the worst endpoint at FF, +5.3 ps in both modes,
@@ -426,9 +427,10 @@ stand at +6.2 ps, register to macro inputs at +17.2 ps and reset removal
 in shift at +18.7 ps (``u_core_reset/u_second`` RESETN). Hold buffers
 take 5.21% of the standard-cell area (7,821 buffers), 131 of them added
 by the post-route repair E39. In the compact outline the
-worst endpoint at FF stands at +5.2 ps, register to macro inputs at
-+18.0 ps and reset removal in shift at +36.2 ps; hold buffers take 6.42%
-(9,852 buffers). Crossings carry no hold check in func, since each is
+worst endpoint at FF stands at +5.2 ps in both modes, register to macro
+inputs at +18.2 ps and reset removal in shift at +37.1 ps; hold buffers
+take 6.48% (10,041 buffers), 96 of them added by the post-route repair
+sessions E40 and E41. Crossings carry no hold check in func, since each is
 bounded by ``set_max_delay`` and retimed by its synchronizer.
 
 10. Release 1.2
@@ -615,19 +617,16 @@ chain order differ from those of the earlier set D15, so a top reads
 D16's timing models: core_clk's mean arrival at SS is 263.5 ps
 against 261.8 ps in D15's run S25.
 
-The compact outline's set (``make OUTLINE=compact handoff``, run D14) is
-a layout of the netlist of 57,562 cells (run Y2) of the RTL of
-``2468b28``, which has release 1.6's ports, pins, outline and power grid
-but not the whole mend above: drops that a FIFO entry carries are still
-lost when a reset of the channel discards that entry. It describes the
-repaired database E35 and carries its sign-off report, run S24, SIGNOFF
-FAIL on the clocks check with setup at SS +16.6 ps and hold at FF +5.2
-ps (Peridot-DCC Runs, section 2.65). The compact outline is not signed
-off: one ring_clk leaf net gives 119.1 ps of clock pin slew at TT against
-60, and its core_clk tree misses the block's own targets at SS, with 98.0
-ps of skew and 390.0 ps of insertion against 80 and 350 ps; the timing
-models carry that latency in their arcs. Its layout of the mended RTL
-repeated the route stage G12 (overflow 0), routed with 0 violations
-(run R18) and was repaired (runs E40 and E41); its sign-off (run S27)
-had not finished when this was written. Its tree (run T25) differs from D14's, so a top reads the new set's timing
-models when it comes.
+The compact outline's set (``make OUTLINE=compact handoff``, run D17) is
+a layout of the same RTL, synthesized to 57,968 cells: it describes the
+repaired database E41 and carries its sign-off report, run S27, SIGNOFF
+PASS with setup at SS +14.0 ps and hold at FF +5.2 ps (Peridot-DCC
+Runs, section 2.69). The compact outline is not signed off: its core_clk
+tree misses the block's own targets at SS, with 112.1 ps of skew and
+408.7 ps of insertion against 80 and 350 ps, and one cha_clk leaf gives
+60.05 ps of clock pin slew at SS against 60 ps (55.3 ps at TT, the
+sign-off command's bar); the timing models carry the tree's latency in
+their arcs. Its tree (run T25), hold buffers and scan chain order differ
+from those of the earlier set D14, a layout of the RTL of ``2468b28``,
+so a top reads D17's timing models: core_clk's mean arrival at SS is
+325.3 ps.

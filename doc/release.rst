@@ -38,16 +38,15 @@ repair of ``f9d6440``, built it from synthesis (Y3) through global route
 G11, detailed routing R17 (0 violations) and the post-route repair E39
 to sign-off S26, SIGNOFF PASS with 29 checks and every own check
 passing, and hand-off set D16 describes it. The compact outline of this
-RTL is not signed off: its pass from synthesis (``1d8021d``) repeated
-the route stage G12 (overflow 0, setup 8.5 ps short on the flow
-constraints after its setup session) and went on through detailed
-routing R18 (0 violations) and the post-route repair sessions E40 and
-E41 (0 violations each); its sign-off S27 had not finished when this was
-written. Its last finished layout and hand-off set are of earlier RTL
-that loses the drops carried by a FIFO entry that a channel reset
-discards: sign-off S24 (SIGNOFF FAIL on the clocks check, and its own
-clock report failing, section 5) on E35 and its set D14, built at
-``da7d59b`` from the RTL of ``2468b28``.
+RTL is laid out and passes the sign-off command, but is not signed off:
+``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``, started at
+``1d8021d`` with the post-route repair of ``f9d6440``, built it through
+the route stage G12 (overflow 0), detailed routing R18 (0 violations)
+and the post-route repair sessions E40 and E41 (0 violations each) to
+sign-off S27, SIGNOFF PASS with 29 checks, and its own clock report
+fails (section 5): core_clk's skew is 112.1 ps and its insertion 408.7
+ps at SS against 80 and 350 ps, and one cha_clk leaf gives 60.05 ps of
+clock pin slew at SS against 60 ps. Hand-off set D17 describes it.
 
 Every figure that passes through a macro rests on the derived macro
 views and is an estimate, and so are IR drop and power, which rest on
@@ -172,24 +171,29 @@ SLVT share                               10.7%                  10.0%
 Scan chains                              16, 947 to 949         16, 951 to 953
 =======================================  =====================  =====================
 
-The compact outline's sign-off, run S24, and its own checks, beside
-release 1.5's compact layout, run S23:
+The compact outline's sign-off of this release's RTL, run S27, and its
+own checks, beside those of the last one of the RTL of ``2468b28``, run
+S24:
 
 =======================================  =====================  =====================
-Figure                                   S23 (1.5, compact)     S24 (1.6, compact)
+Figure                                   S24 (``2468b28``)      S27 (1.6)
 =======================================  =====================  =====================
-Setup, func at SS                        +24.9 ps               +16.6 ps
-Hold, FF                                 +5.1 ps                +5.2 ps
-core_clk skew, SS                        85.5 ps                98.0 ps (limit 80)
-core_clk insertion, SS                   370.6 ps               390.0 ps (limit 350)
-ring_clk skew, SS                        67.9 ps                81.3 ps (limit 80)
-Register clock pin slew, TT              56.4 ps                119.1 ps (limit 60)
-Hold buffers                             9,314, 6.12%           9,852, 6.42%
-SLVT share                               10.4%                  10.2%
-power_mw (estimate)                      228.3                  229.6
-ir_drop_pct (estimate)                   2.17                   2.16
-wire_length_um                           624,529                624,794
-verdict                                  PASS                   FAIL
+Setup, func at SS                        +16.6 ps               +14.0 ps
+Setup, func at TT                        +178.9 ps              +179.4 ps
+Hold, FF                                 +5.2 ps                +5.2 ps
+core_clk skew, SS                        98.0 ps                112.1 ps (limit 80)
+core_clk insertion, SS                   390.0 ps               408.7 ps (limit 350)
+Skew cha / chb / ring, SS                53.9 / 61.2 / 81.3 ps  45.1 / 65.1 / 77.4 ps
+Register clock pin slew, SS              121.7 ps               60.05 ps (limit 60)
+Register clock pin slew, TT              119.1 ps               55.3 ps (limit 60)
+Macro clock pin slew, SS                 57.0 ps                56.3 ps (limit 227)
+Hold buffers                             9,852, 6.42%           10,041, 6.48%
+SLVT share                               10.2%                  9.8%
+Scan chains                              16, 947 to 949         16, 951 to 953
+power_mw (estimate)                      229.6                  229.9
+ir_drop_pct (estimate)                   2.16                   2.17
+wire_length_um                           624,794                645,421
+verdict                                  FAIL                   PASS
 =======================================  =====================  =====================
 
 5. Open items
@@ -203,33 +207,27 @@ Row                                         Reason
 mutant-survivors                            two surviving mutants, each a reset value that the next
                                             edge in reset overwrites, which no legal use observes
                                             (run B9). The mutants check passes.
-compact-mend-layout                         the compact outline of this release's RTL is not laid
-                                            out or signed off: its pass repeated the route stage
-                                            (G12, overflow 0, setup 8.5 ps short on the flow
-                                            constraints), detailed routing (R18) and both repair
-                                            sessions (E40, E41); its sign-off (S27) had not
-                                            finished; S24 and D14 are of the RTL of ``2468b28``
-compact-clock-tree                          in the compact outline's last routed layout (S24) the
-                                            core_clk tree misses the clock report's targets at SS,
-                                            skew 98.0 ps against 80 and insertion 390.0 ps against
-                                            350, and ring_clk's skew at SS is 81.3 ps against 80;
-                                            the spread is in the tree as built (86.3 ps at the tree
-                                            stage, T22; 79.8 ps on the new netlist's tree, T25); no
-                                            attempt has been made on it
-compact-ring-clock-slew                     in the compact outline's last routed layout (S24) one
-                                            ring_clk leaf net, built by the tree stage (T22), runs
-                                            about 70 um west to the ring reset synchronizer and
-                                            gives 119.1 ps of clock pin slew at TT against 60, which
-                                            fails the sign-off command's clocks check; the new
-                                            netlist's tree (T25) drives that synchronizer from a
-                                            leaf of its own, not yet measured routed
+compact-clock-tree                          in the compact outline's layout (S27) the core_clk tree
+                                            misses the own clock report's targets, skew 112.1 ps at
+                                            SS against 80 (101.2 at TT, 95.7 at FF) and insertion
+                                            408.7 ps at SS against 350. The latest registers are
+                                            ungated ones in the east, which the tree stage puts
+                                            behind eight delay buffers to meet the gated branches,
+                                            under long branches that route 27 to 34 ps slower than
+                                            their estimate; the registers' spread grew from 74.9 ps
+                                            on the estimate to 96.9 ps routed. No attempt has been
+                                            made on this tree
+compact-cha-clock-slew                      in the compact outline's layout (S27) one cha_clk leaf
+                                            net gives 60.05 ps of clock pin slew at SS at the
+                                            lock-up latch ``scan_lockup_8_chb_clk``, 25.9 um from
+                                            its BUFx8 driver, against the 60 ps that the own clock
+                                            report holds at every corner (55.3 ps at TT, the
+                                            sign-off command's bar); its routed wire has 3.0 kohm
+                                            and 13.3 fF in the SS extraction
 ==========================================  ==========================================================
 
 The other items below stay open.
 
-- The compact outline's ring_clk skew at SS is 81.3 ps against 80 (S24),
-  a miss of its own clock report, listed in the row compact-clock-tree;
-  its cause has not been read.
 - The standard outline was built without the compact outline's setup
   session and shift repair session.
 - On the standard outline's routed database (S26) the clock report notes
@@ -266,7 +264,14 @@ S26's sign-off report and read it back (Peridot-DCC Runs, section 2.68).
 Compact outline: ``make OUTLINE=compact signoff SIGNOFF_ARGS=--record``,
 started at ``1d8021d``, repeated P20, T25 and G12, routed with 0
 violations (R18) and repaired with 0 violations in both sessions (E40,
-E41); its sign-off S27 had not finished when this was written.
+E41); the stop of that session cut off its views stage, and the same
+target, started again at ``954c9c3`` on the same build folder, ran the
+views, the sign-off S27 (SIGNOFF PASS with 29 checks) and the own
+checks, of which the clock report failed at SS, TT and FF and the others
+passed; the target ended with status 1, and ``runs/signoff.csv`` took
+its 14 figures. ``make OUTLINE=compact handoff`` at ``b3e2dde`` (run
+D17) wrote the set with S27's sign-off report and read it back
+(Peridot-DCC Runs, section 2.69).
 ``.ci/run`` on a clean clone of ``40c19c5`` passed in 27 min 14 s at
 nice 19, with the function checks (bench, coverage and mutants) passing
 (run CI13).

@@ -18,10 +18,9 @@ this release's RTL (run E39, signed off in run S26), drawn 900 pixels
 wide with the macros named by unit. Channel A lies in the west half and
 channel B, mirrored, in the east. The tag macros (At, Bt) and data
 macros (Ad, Bd) of each channel's shadow stand flush north, and the FIFO
-macros (Af, Bf) in the middle band. The compact outline's last repaired
-database (run E35, of the RTL of `2468b28`, which lacks this release's
-mend; see Status) is drawn the same way in
-`doc/images/routed_1_6_compact.png`.
+macros (Af, Bf) in the middle band. The compact outline's repaired
+database of this release's RTL (run E41, sign-off S27) is drawn the same
+way in `doc/images/routed_1_6_compact.png`.
 
 ## Status
 
@@ -43,8 +42,9 @@ and passes on this one; the bench, coverage and mutants pass (run B9).
 The Interface Specification also states which bursts a core reset
 discards with `test_mode` at 1 (section 6.2).
 
-**The standard outline of this RTL is signed off; the compact outline
-of it is not.**
+**Both outlines are laid out with this RTL. The standard outline is
+signed off; the compact outline passes the sign-off command but misses
+two targets of its own clock report, so it is not signed off.**
 
 - Standard outline: `make signoff SIGNOFF_ARGS=--record`, started at
   `5f19df9` with the post-route repair of `f9d6440`: synthesis Y3
@@ -58,24 +58,22 @@ of it is not.**
   (`flow/cut_ends.tcl`), and reads the rows again before new fill goes
   in (Peridot-DCC Runs, section 2.68).
 - Compact outline: `make OUTLINE=compact signoff SIGNOFF_ARGS=--record`,
-  started at `1d8021d`, repeated placement P20, the tree stage T25 and
-  the route stage G12 with its setup session (overflow 0, setup 8.5 ps
-  short on the flow constraints after it), and went on through detailed
-  routing R18 (0 violations) and its two post-route repair sessions E40
-  and E41 (0 violations each, hold at +5.2 ps after the second); its
-  sign-off S27 had not finished when this was written. Its last finished
-  layout is of earlier RTL, which loses the drops that a FIFO entry
-  discarded by a channel reset carries: sign-off S24, **SIGNOFF FAIL**
-  on the clocks check (119.1 ps of clock pin slew at TT against 60 on
-  one ring_clk leaf net), with its own clock report missing core_clk's
-  skew and insertion at SS (98.0 and 390.0 ps against 80 and 350) and
-  ring_clk's skew at SS (81.3 ps against 80), on the repaired database
-  E35, and hand-off set D14, built at `da7d59b` from the RTL of
-  `2468b28`.
+  started at `1d8021d` with the post-route repair of `f9d6440`: placement
+  P20, the tree stage T25, global route G12 (overflow 0), detailed
+  routing R18 (0 violations), the post-route repair sessions E40 and E41
+  (0 violations each) and sign-off S27, **SIGNOFF PASS** with 29 checks
+  (setup at SS +14.0 ps, hold at FF +5.2 ps). Of its own checks, the
+  clock report fails at SS, TT and FF: core_clk's skew is 112.1 ps at SS
+  against 80 (101.2 at TT, 95.7 at FF) and its insertion 408.7 ps at SS
+  against 350, and one cha_clk leaf gives 60.05 ps of clock pin slew at
+  SS against 60 (pending rows `compact-clock-tree` and
+  `compact-cha-clock-slew`); the other own checks pass, and the target
+  ends with status 1. Hand-off set D17 describes it (`make OUTLINE=compact
+  handoff` at `b3e2dde`; Peridot-DCC Runs, section 2.69).
 
 The targets table below gives the standard outline's S26 and the
-compact outline's S24. The pictures `doc/images/routed_1_6.png` (E39)
-and `doc/images/routed_1_6_compact.png` (E35) are of them.
+compact outline's S27. The pictures `doc/images/routed_1_6.png` (E39)
+and `doc/images/routed_1_6_compact.png` (E41) are of them.
 
 The signed-off layouts of earlier releases carry earlier RTL and are not
 this release. The scripts that made release 1.4's layouts and that the
@@ -93,22 +91,21 @@ The rows of `signoff/pending` are:
 - **mutant-survivors**: two mutants survive that no legal use observes,
   each a reset value that the next edge in reset overwrites (run B9);
   the mutants check passes with 28 of 30 and 20 of 20 caught.
-- **compact-mend-layout**: the compact outline of this RTL is not laid
-  out or signed off; its pass repeated the route stage (G12: overflow 0,
-  setup 8.5 ps short on the flow constraints), and went on through
-  detailed routing (R18) and both repair sessions (E40, E41); its
-  sign-off (S27) had not finished. Its last finished layout (S24, D14) is of the RTL of
-  `2468b28`.
-- **compact-clock-tree**: in the compact outline's last routed layout
-  (S24) the core_clk tree misses the skew and insertion targets at SS
-  (98.0 and 390.0 ps against 80 and 350), and ring_clk's skew at SS is
-  81.3 ps against 80; the new tree (T25) leaves core_clk's registers
-  79.8 ps apart on its estimate.
-- **compact-ring-clock-slew**: in the compact outline's last routed
-  layout (S24) the ring_clk leaf net `net9697` gives 119.1 ps of clock
-  pin slew at TT against 60, which fails the sign-off command's clocks
-  check; the new tree (T25) drives that synchronizer from a leaf beside
-  it, not yet measured routed.
+- **compact-clock-tree**: in the compact outline's layout (S27) the
+  core_clk tree misses the own clock report's targets, skew 112.1 ps at
+  SS against 80 (101.2 at TT, 95.7 at FF) and insertion 408.7 ps at SS
+  against 350. The latest register sits on the ungated registers'
+  branch, which the tree stage puts behind eight delay buffers to meet
+  the gated branches, under a branch 131.7 um wide that routes 27.2 ps
+  slower than its estimate; routing widened the registers' spread from
+  74.9 ps on the estimate to 96.9 ps. No attempt has been made on this
+  tree.
+- **compact-cha-clock-slew**: in the compact outline's layout (S27) the
+  cha_clk leaf net `clknet_leaf_68_cha_clk_regs` gives 60.05 ps of clock
+  pin slew at SS at the scan lock-up latch `scan_lockup_8_chb_clk`, 25.9
+  um from its BUFx8 driver, against the 60 ps that the own clock report
+  holds at every corner; at TT, the sign-off command's bar, it is 55.3
+  ps. Its routed wire has 3.0 kohm and 13.3 fF in the SS extraction.
 
 **RTL freeze** was declared at commit `a475ace`, lifted for the record
 rule at `1abdd8f`, and lifted again for the mends and the reach of
@@ -120,46 +117,45 @@ the die of 285.12 x 159.84 um around a core of 280.80 x 155.52 um
 ## Targets and results
 
 The standard outline's column gives its sign-off run S26 on the repaired
-database E39, a layout of this release's RTL, unless the run column names
-another. The compact outline's column gives its last finished layout,
-sign-off run S24 on the repaired database E35, of the RTL of `2468b28`
-(see Status), unless the run column names another. Misses are in bold.
+database E39, and the compact outline's column its sign-off run S27 on
+the repaired database E41, both layouts of this release's RTL, unless
+the run column names another. Misses are in bold.
 
 | Target | Specification | Standard outline | Run | Compact outline | Run |
 |---|---|---|---|---|---|
-| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +21.6, cha +57.8, chb +32.1, ring +339.7 ps; TT +181.7 ps or more | S26 | SS core +17.7, cha +16.6, chb +89.9, ring +213.9 ps; TT +178.9 ps or more | S24 |
-| Hold, func, routed | 0 ps | SS +11.0, TT +8.3, FF +5.3 ps | S26 | SS +17.2, TT +11.2, FF +5.2 ps | S24 |
-| Hold, shift, routed | 0 ps | SS +11.0, TT +8.3, FF +5.3 ps | S26 | SS +17.2, TT +11.2, FF +5.2 ps | S24 |
-| Hold at macro inputs, routed | 0 ps | SS +33.1, FF +17.2 ps | S26 | SS +47.0, FF +18.0 ps | S24 |
-| Removal, shift, routed | 0 ps | SS +56.5, TT +33.6, FF +18.7 ps | S26 | SS +85.6, TT +56.4, FF +36.2 ps | S24 |
-| Setup, shift, routed | 10 ns | +1,350.5 ps or more | S26 | +1,358.9 ps or more | S24 |
+| Setup, func, routed | 941 / 1000 / 1000 ps | SS core +21.6, cha +57.8, chb +32.1, ring +339.7 ps; TT +181.7 ps or more | S26 | SS core +23.6, cha +26.4, chb +14.0, ring +178.3 ps; TT +179.4 ps or more | S27 |
+| Hold, func, routed | 0 ps | SS +11.0, TT +8.3, FF +5.3 ps | S26 | SS +14.0, TT +9.9, FF +5.2 ps | S27 |
+| Hold, shift, routed | 0 ps | SS +11.0, TT +8.3, FF +5.3 ps | S26 | SS +14.0, TT +9.9, FF +5.2 ps | S27 |
+| Hold at macro inputs, routed | 0 ps | SS +33.1, FF +17.2 ps | S26 | SS +36.2, FF +18.2 ps | S27 |
+| Removal, shift, routed | 0 ps | SS +56.5, TT +33.6, FF +18.7 ps | S26 | SS +89.5, TT +59.2, FF +37.1 ps | S27 |
+| Setup, shift, routed | 10 ns | +1,350.5 ps or more | S26 | +1,345.7 ps or more | S27 |
 | Macro views | slow and fast views, factors 1.3 to 1.7 at SS and 0.6 to 0.8 at FF | x1.581 at SS, x0.677 at FF (estimates) | V1 | the same views | V1 |
-| DRC, LVS | clean | pass | S26 | pass | S24 |
-| Detailed route violations | 0 | 0, and 0 after the repair | R17; E39 | 0, and 0 after both repairs | R13; E34, E35 |
-| Global route overflow | 0 | 0, busiest layer M2 at 32.4% | G11 | 0, busiest layer M2 at 42.5% | G9 |
-| Skew within each domain, SS | 80 ps | core 60.0, cha 40.4, chb 45.9, ring 27.6 ps | S26 | **core 98.0**, cha 53.9, chb 61.2, **ring 81.3** ps | S24 |
-| Insertion delay, SS | 350 ps | core 308.6, cha 254.7, chb 238.0, ring 237.1 ps | S26 | **core 390.0**, cha 255.2, chb 248.7, ring 306.6 ps | S24 |
-| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 32.6, TT 28.2, FF 26.6 ps | S26 | **SS 121.7, TT 119.1, FF 118.8 ps** (ring_clk, one leaf net) | S24 |
-| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 64.5, TT 43.2, FF 32.0 ps | S26 | SS 57.0, TT 39.9, FF 30.8 ps | S24 |
-| Macro leaves | BUFx4 or larger | 21 BUFx4, 8 BUFx5, 3 BUFx8 | S26 | - | |
-| Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 31 of 32 within 5 ps, worst error 5.0 ps | T26 | 12.2 to 24.8 ps, 30 of 32 within 5 ps | T22 |
-| Hold buffers | under 10% of standard-cell area | 5.21% (7,821 buffers) | S26 | 6.42% (9,852 buffers) | S24 |
-| SLVT share of cells | at most 35% | 10.0% | S26 | 10.2% | S24 |
-| Static IR drop | 3% per rail | 2.01%, 14.1 mV, worst rail (estimate) | S26 | 2.16%, 15.1 mV, worst rail (estimate) | S24 |
-| Power, bench workload | recorded | 226.9 mW, of which macros 183.1 mW (estimate) | S26 | 229.6 mW, of which macros 183.3 mW (estimate) | S24 |
-| Scan chains | 16 of similar length | 16 of 951 to 953 flip-flops | S26 | 16 of 947 to 949 flip-flops | S24 |
-| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S26 | 16 of 16 chains pass on the routed netlist | S24 |
-| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S26 | passes on the routed netlist | S24 |
-| Floorplan and scan check | all items | 16 of 16 on its own placement, the die area item included | S26 | 16 of 16 on its own placement, the die area item included | S24 |
+| DRC, LVS | clean | pass | S26 | pass | S27 |
+| Detailed route violations | 0 | 0, and 0 after the repair | R17; E39 | 0, and 0 after both repairs | R18; E40, E41 |
+| Global route overflow | 0 | 0, busiest layer M2 at 32.4% | G11 | 0, busiest layer M2 at 42.3% | G12 |
+| Skew within each domain, SS | 80 ps | core 60.0, cha 40.4, chb 45.9, ring 27.6 ps | S26 | **core 112.1**, cha 45.1, chb 65.1, ring 77.4 ps | S27 |
+| Insertion delay, SS | 350 ps | core 308.6, cha 254.7, chb 238.0, ring 237.1 ps | S26 | **core 408.7**, cha 237.0, chb 257.7, ring 308.0 ps | S27 |
+| Clock pin slew, registers | 60 ps, sign-off bar at TT, held at every corner | SS 32.6, TT 28.2, FF 26.6 ps | S26 | **SS 60.05** (cha_clk, one leaf net), TT 55.3, FF 53.2 ps | S27 |
+| Clock pin slew, macros | 227 ps, range of the macros' Liberty views | SS 64.5, TT 43.2, FF 32.0 ps | S26 | SS 56.3, TT 39.2, FF 30.0 ps | S27 |
+| Macro leaves | BUFx4 or larger | 21 BUFx4, 8 BUFx5, 3 BUFx8 | S26 | 31 BUFx4, 1 BUFx5 | S27 |
+| Macro advance, tree stage | 10 to 25 ps, within 5 ps of target | 31 of 32 within 5 ps, worst error 5.0 ps | T26 | 29 of 32 within 5 ps, worst error 6.7 ps | T25 |
+| Hold buffers | under 10% of standard-cell area | 5.21% (7,821 buffers) | S26 | 6.48% (10,041 buffers) | S27 |
+| SLVT share of cells | at most 35% | 10.0% | S26 | 9.8% | S27 |
+| Static IR drop | 3% per rail | 2.01%, 14.1 mV, worst rail (estimate) | S26 | 2.17%, 15.2 mV, worst rail (estimate) | S27 |
+| Power, bench workload | recorded | 226.9 mW, of which macros 183.1 mW (estimate) | S26 | 229.9 mW, of which macros 183.4 mW (estimate) | S27 |
+| Scan chains | 16 of similar length | 16 of 951 to 953 flip-flops | S26 | 16 of 951 to 953 flip-flops | S27 |
+| Scan shift simulation | every chain | 16 of 16 chains pass on the routed netlist | S26 | 16 of 16 chains pass on the routed netlist | S27 |
+| Four-state simulation after reset | no unknown control output | passes on the routed netlist | S26 | passes on the routed netlist | S27 |
+| Floorplan and scan check | all items | 16 of 16 on its own placement, the die area item included | S26 | 16 of 16 on its own placement, the die area item included | S27 |
 | Throughput | 68,000 MB/s | 68,013 MB/s (bench workload, core_clk period 0.941 ns) | S26 | the same RTL | |
 | Verdict latency after leaving the FIFO | 7 core cycles | 7 worst case (model), assertion in the RTL | M1, B8 | the same RTL | |
 | Latency reach | 32 to 48 CK | 32 CK (LAT_REACH 34) | B6, B8 | the same RTL | |
-| Line and branch coverage | 90% | 100% and 100% | S26 | 100% and 100% | S24 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | S26 | 28 of 30, 20 of 20 | S24 |
-| Synthesized cells | about 48,000 | 57,968 (Specification, section 8) | Y3 | 57,562 | Y2 |
-| Utilization at floorplan | 54 to 58%; 65 to 67% (compact) | 56.5% | S26 | 65.1% | S24 |
-| Die | 45,550 to 45,600 um2; at most 39,700 um2 (compact) | 45,574 um2 (285.12 x 159.84 um) | S26 | 39,533 um2 (265.248 x 149.040 um) | S24 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass | S26 | pass | S24 |
+| Line and branch coverage | 90% | 100% and 100% | S26 | 100% and 100% | S27 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | S26 | 28 of 30, 20 of 20 | S27 |
+| Synthesized cells | about 48,000 | 57,968 (Specification, section 8) | Y3 | 57,968 | S27 |
+| Utilization at floorplan | 54 to 58%; 65 to 67% (compact) | 56.5% | S26 | 65.3% | S27 |
+| Die | 45,550 to 45,600 um2; at most 39,700 um2 (compact) | 45,574 um2 (285.12 x 159.84 um) | S26 | 39,533 um2 (265.248 x 149.040 um) | S27 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass | S26 | pass | S27 |
 
 This release's RTL gives 57,968 synthesized cells (run Y3), 68,013 MB/s of
 throughput on the bench workload, and 28 of 30 and 20 of 20 mutants
