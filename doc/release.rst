@@ -272,9 +272,8 @@ passed; the target ended with status 1, and ``runs/signoff.csv`` took
 its 14 figures. ``make OUTLINE=compact handoff`` at ``b3e2dde`` (run
 D17) wrote the set with S27's sign-off report and read it back
 (Peridot-DCC Runs, section 2.69).
-``.ci/run`` on a clean clone of ``40c19c5`` passed in 27 min 14 s at
-nice 19, with the function checks (bench, coverage and mutants) passing
-(run CI13).
+``.ci/run`` on a clean clone of ``c6097db`` passed in 32 min 11 s, with
+the function checks (bench, coverage and mutants) passing (run CI14).
 
 The earlier layouts, of the RTL of ``2468b28``, were checked as
 follows.
