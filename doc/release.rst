@@ -210,13 +210,14 @@ mutant-survivors                            two surviving mutants, each a reset 
 compact-clock-tree                          in the compact outline's layout (S27) the core_clk tree
                                             misses the own clock report's targets, skew 112.1 ps at
                                             SS against 80 (101.2 at TT, 95.7 at FF) and insertion
-                                            408.7 ps at SS against 350. The latest registers are
-                                            ungated ones in the east, which the tree stage puts
-                                            behind eight delay buffers to meet the gated branches,
-                                            under long branches that route 27 to 34 ps slower than
-                                            their estimate; the registers' spread grew from 74.9 ps
-                                            on the estimate to 96.9 ps routed. No attempt has been
-                                            made on this tree
+                                            408.7 ps at SS against 350. The latest register is an
+                                            ungated one of channel B's FIFO; the tree stage puts
+                                            the ungated registers behind eight delay buffers to
+                                            meet the gated branches, under long branches that
+                                            route 27 to 34 ps slower than their estimate; the
+                                            registers' spread grew from 74.9 ps on the estimate
+                                            to 96.9 ps routed. No attempt has been made on this
+                                            tree
 compact-cha-clock-slew                      in the compact outline's layout (S27) one cha_clk leaf
                                             net gives 60.05 ps of clock pin slew at SS at the
                                             lock-up latch ``scan_lockup_8_chb_clk``, 25.9 um from
