@@ -366,8 +366,11 @@ surviving mutants that no legal use observes and the compact outline's
 two misses, ``compact-clock-tree`` (core_clk skew 112.1 ps and
 insertion 408.7 ps at SS against 80 and 350 ps) and
 ``compact-cha-clock-slew`` (60.05 ps at one lock-up latch's clock pin
-at SS against 60 ps); D16's lists the same rows as they stood at
-``e10e5c4``. The runs are recorded in Peridot-DCC Runs. The following concern integration directly.
+at SS against 60 ps). D16's, written at ``e10e5c4`` before S27, lists
+the mutants and the compact rows of that time: ``compact-mend-layout``,
+and ``compact-clock-tree`` and ``compact-ring-clock-slew`` with S24's
+figures. The runs are recorded in Peridot-DCC Runs. The following
+concern integration directly.
 
 - The hand-off constraints hold for the routed database that they were
   written from. A new layout needs new files from ``make handoff``.
